@@ -1,0 +1,33 @@
+# ==============================================================================
+# flow.sdc : functional timing for placement and repair
+# ==============================================================================
+
+source constraints/clocks.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional clocks: every clock mux passes core_clk or hclk
+set_case_analysis 0 [get_ports test_mode]
+
+# The timer does not stop a clock at an AND-OR mux input whose select is held
+# by case analysis. Each clock mux passes clock_0 on B1 and clock_1 on A1, so
+# the deselected test clock input is cut here.
+set_disable_timing -from A1 -to Y [get_cells {u_clock_reset.u_core_mux_*.u_mux u_clock_reset.u_bus_mux_*.u_mux}]
+
+# scan_enable is left free, so that both the D and the SI paths of every scan
+# flop are timed on the functional clocks and the chain hops get hold repair.
+# The sign-off modes hold it by case analysis.
+
+source constraints/functional_ports.sdc
+source constraints/crossings.sdc
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_enable changes only with the clocks stopped. Half a core period keeps
+# its buffer tree to every scan flop within reach of one cycle.
+set_input_delay {*}$core_side -max 500 [get_ports scan_enable]
+set_input_delay {*}$core_side -min 0   [get_ports scan_enable]

@@ -1,0 +1,281 @@
+..
+   =============================================================================
+   design_review.rst : review findings against the plan and their cover
+   =============================================================================
+
+=========================
+Mussel-HPT Design Review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below gives the failing case, its severity, the fix now in the
+design (or the reason for none), and the testbench run, model or sign-off run
+that covers it. DR rows come from the first review of the plan, SR rows from a
+second review of the plan, and PR rows from review of the design while the
+specification and RTL were written. Testbench runs are named by their ``test=``
+argument, and the protocol models run under ``make model``.
+
+
+1 Findings
+==========
+
+The findings and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The entry lies in the secondary group of a cached pair. The primary
+       compare misses in cycle 5, the secondary set is read after it, and the
+       response leaves in cycle 10, over the bound of 9.
+     - high
+     - The set is folded from index bits that the complement leaves unchanged,
+       so both groups share one set and one compare. Tables under 512 KB are
+       rejected.
+     - ``test=latency`` (secondary-group hit), ``hit_latency_cycles`` of
+       ``test=workload``
+   * - DR-2
+     - With ``core_rsp_ready`` registered, the block learns one cycle late
+       whether a response was taken, so it must drop, repeat, or halve the
+       rate.
+     - high
+     - ``core_rsp_ready`` drives only the load enables of the response buffer.
+       ``core_req_ready`` comes from a flop with a two-entry skid buffer.
+     - ``test=random`` seeds 1 and 2 (random response stalls under
+       back-to-back hits), ``signoff`` timing of the ``core_rsp_ready`` path
+   * - DR-3
+     - A miss result wants the response register in the cycle of a later hit.
+       Either the hit is late or the miss waits forever in a hit stream and
+       holds its probe slot.
+     - high
+     - Completion registers, one per probe slot, with a completion leaving in
+       a place no hit uses (see SR-6).
+     - ``test=workload``, ``test=random`` seeds 1 and 2,
+       ``protocol/lookup_pipeline.m``
+   * - DR-4
+     - A fill of the way that a hit is reading lands between its tag read and
+       its second-doubleword read, and the hit returns another group's RPN. A
+       stall instead loses the macro data, and the kit models OR writes.
+     - high
+     - Fills write only in free stage-4 and stage-6 slots in a fixed order
+       (see SR-1), no stage stalls after issue, plain-write macro models.
+     - ``test=races`` (fill of the way being read),
+       ``protocol/lookup_pipeline.m``
+   * - DR-5
+     - A translation of page P waits in the response buffer when P's
+       broadcast is acknowledged, and reaches the core afterwards. A slot
+       removed by the broadcast is reused with its ID while the L2 still owes
+       beats.
+     - high
+     - The broadcast is compared with stages 5 to 8, the response buffer and
+       the completion registers, and matches become retry. A dropped slot
+       stays busy until its fourth beat. ``inv_ack`` follows the marking.
+     - ``test=races`` (broadcast in each stage and during a probe), both
+       protocol models
+   * - DR-6
+     - Eight reads outstanding with no credits left, and ``core_rst_n``
+       pulses. Returning credits overflow the count, or none return, and a new
+       read with ID 0 takes the old line.
+     - high
+     - The L2 side of the link is reset with ``core_rst_n``, and the
+       invalidation sender is quiet in reset (integration rules).
+     - ``test=reset_core`` (eight reads outstanding, L2 model reset along)
+   * - DR-7
+     - ``hresetn`` alone clears the BIST start toggle and the core side starts
+       BIST in mid-traffic. ``core_rst_n`` alone clears the table base in the
+       core domain while the register still reads the old value.
+     - high
+     - Four-phase level handshakes, each reset synchronized into the other
+       domain and clearing both ends, configuration fetched again after a core
+       reset.
+     - ``test=reset_core``, ``test=reset_bus``, ``test=reset_both`` (each
+       cycle of a crossing, minimum lengths)
+   * - DR-8
+     - March C- overwrites the VSID macros while the segment tags stay valid,
+       lookups read half-written tags, and traffic starves BIST past 50,000
+       cycles.
+     - high
+     - A start is granted only after a drain, BIST owns all macros, and
+       segment valid bits, tags, prefetch buffer and streams are cleared at
+       its end.
+     - ``test=bist`` (start under traffic, translations after),
+       ``bist_cycles``, BIST run on the final netlist
+   * - DR-9
+     - Staggered capture edges leave ``scan_enable`` a 2.5 ns window that no
+       single input budget can time, and the unreset divider starts in any
+       state, so group order differs by die and a four-state shift stays
+       unknown.
+     - medium
+     - All groups capture on ``group_clk0``, the test pins are static and
+       change only with ``test_clk`` stopped, and the divider is held in its
+       first state while ``test_mode`` is low.
+     - ``signoff`` timing in shift and capture, scan shift simulation on the
+       final netlist
+   * - DR-10
+     - The macros alone at full charge give 1.4 W/mm2 at 1.25 times load, and
+       one feed point per bump at 50 um scales past 3% static drop.
+     - high
+     - All macros charged in full, each bump modelled as the M9 strap segment
+       under its pad, grid designed for about 2.5 W/mm2 from the first
+       floorplan.
+     - ``signoff`` ir, the project's shift-load IR script
+   * - DR-11
+     - Each fill takes one tag and first-doubleword write and two
+       second-doubleword writes. At one demand miss in ten with two
+       prefetches, acceptance falls to about 0.77 per cycle.
+     - high
+     - Fills use slots left free by prefetch-buffer hits and segment misses,
+       and take a bubble only after waiting 16 cycles (see PR-3).
+     - ``accepted_per_kcycle`` and ``compared_per_kcycle`` of
+       ``test=workload``
+   * - DR-12
+     - The bands and macro blocks take 50 + 33.4 + 92.5 + 40 um of a 227 um
+       core, leaving about 11 um for all gaps.
+     - medium
+     - Band widths restated (55, 35, 5, 92.5 and 38 um), with the
+       second-doubleword block moved under the first-doubleword block if the
+       trial placement needs it.
+     - trial placement, ``scripts/check_floorplan.tcl``
+   * - SR-1
+     - A fill writes the new tag and first doublewords in one free cycle and
+       half of the second doublewords later. A lookup in between pairs the new
+       tag with the old group's second doubleword and returns a wrong page.
+     - high
+     - The victim tag is cleared first, both halves of the second
+       doublewords are written at least 2 cycles later, and the new tag and
+       first doublewords last.
+     - ``test=races`` (lookup of a set in every cycle of its fill),
+       ``protocol/lookup_pipeline.m``
+   * - SR-2
+     - After capture the divider rests with groups 2 and 3 high. Raising
+       ``scan_enable`` switches those groups to a high clock, and half the
+       flops get an edge with ``test_clk`` stopped, corrupting the response.
+     - high
+     - Each group clock is a ``test_clk`` pulse through a clock gate enabled
+       by the divider state, so all four are low when ``test_clk`` stops low.
+     - scan shift simulation with load, capture and unload in one sequence
+   * - SR-3
+     - A broadcast removes a demand probe while its read is outstanding. The
+       core never gets an answer for that tag, and a new miss in the same slot
+       takes the old read's beats for its line.
+     - high
+     - The cancelled slot stays busy until beat 3 of its read and discards the
+       beats, and the demand request is answered retry.
+     - ``test=races`` (broadcast during an outstanding probe),
+       ``protocol/invalidation_messages.m``
+   * - SR-4
+     - A hit of page P waits in the response buffer with ``core_rsp_ready``
+       low when P's broadcast is acknowledged, and the core takes the old
+       translation afterwards. Stages 5 to 7 and the completions have the same
+       hole.
+     - high
+     - The broadcast is compared with stages 5 to 8, the response buffer and
+       the completion registers before ``inv_ack``, and matches become retry
+       (see PR-7).
+     - ``test=races`` (broadcast against each stage with responses stalled),
+       both protocol models
+   * - SR-5
+     - Group tags in SRAM survive a core reset. Another core changes P's entry
+       during the reset, and after it P is answered from the stale cached
+       group. A table move leaves old translations in the prefetch buffer.
+     - high
+     - The tag clear and prefetch flush run after each core reset, each
+       ``hclk`` reset seen in the core domain, each BIST run and each table
+       change, before ``core_req_ready`` rises.
+     - ``test=reset_core``, ``test=table``, ``test=bist``
+   * - SR-6
+     - Each queued completion drops ``core_req_ready`` for one cycle. A
+       sustained stream keeps missing, so one completion per 1,000 cycles
+       already makes the locked 1,000 accepted per 1,000 cycles unreachable.
+     - high
+     - Completions take the places left empty by later misses, a bubble is
+       taken only after 32 cycles of waiting, and the predictor advances on
+       prefetch-buffer hits (see PR-4).
+     - ``accepted_per_kcycle`` of ``test=workload``
+   * - PR-1
+     - The free-place count of the response buffer is a register, so a place
+       returns one cycle after its handshake and serves one op per 8 cycles.
+       With two skid entries (3 places) sustained hits flow at 3 per 8 cycles.
+     - high
+     - The response buffer has 8 places, the response register and 7 skid
+       entries.
+     - ``compared_per_kcycle`` of ``test=workload``, ``test=random`` seeds 1
+       and 2
+   * - PR-2
+     - A demand miss meets eight busy probe slots. It cannot wait in the
+       pipeline, because no stage stalls after issue.
+     - high
+     - It is answered retry at once. The slot flag is registered and reserves
+       a slot for a miss in the next cycle as well.
+     - ``test=races`` (misses with all slots busy), ``test=random`` seeds 1
+       and 2
+   * - PR-3
+     - Filling both prefetch lines of each stream step needs three free
+       stage-4 and two free stage-6 slots per line and holds the two line
+       buffers, so fills fall behind and take bubbles in the prefetch window.
+     - high
+     - Prefetch lines are not filled. Only their matching entry goes to the
+       prefetch buffer, and only demand lines are filled.
+     - ``accepted_per_kcycle`` of ``test=workload``
+   * - PR-4
+     - With launches only on demand misses, a stream fetches P + 1 and P + 2
+       and then misses on P + 3, so every third page costs an L2 round trip
+       and a completion.
+     - high
+     - A prefetch-buffer hit on page P of a stream launches P + 2, so the
+       stream stays two pages ahead.
+     - ``accepted_per_kcycle`` and ``COUNT_PREFETCH_HIT`` in
+       ``test=workload``
+   * - PR-5
+     - A prefetch probe of P ends between the broadcast's intake, which
+       removes P from the prefetch buffer, and the marking cycle. Its write
+       lands afterwards and survives the acknowledge.
+     - high
+     - A window from intake to one cycle after the marking removes matching
+       entries in every cycle and discards matching writes.
+     - ``test=races`` (prefetch completion in each cycle of the window)
+   * - PR-6
+     - Two bubbles taken in successive cycles while the request skid buffer
+       holds requests delay a hit by two cycles, to 10.
+     - high
+     - One bubble at a time, and only while the request skid buffer is
+       empty.
+     - ``test=latency`` (bubbles of each source under a hit stream)
+   * - PR-7
+     - A completion that has reached the response buffer no longer carries
+       its page, so a broadcast for its page cannot be matched there.
+     - high
+     - Any broadcast turns the completions in the response buffer into
+       retry.
+     - ``test=races`` (broadcast with a completion held by a stall)
+   * - PR-8
+     - Software inserts a valid entry into a cached group. The block keeps
+       answering not found from the cached copy.
+     - medium
+     - No hardware fix. Software broadcasts an invalidation of the changed
+       entry's page after any entry change, as the interface states.
+     - ``test=random`` seeds 1 and 2 (entry changes with broadcasts),
+       ``test=model``
+   * - PR-9
+     - A credit, line or broadcast sent in the first cycles after
+       ``core_rst_n`` rises meets logic still in reset behind the
+       synchronizer and is lost. A lost broadcast is never acknowledged.
+     - medium
+     - First transfer at the fourth clock edge after a reset pin rises
+       (integration rule). AHB transfers during the ``hclk`` reset are
+       answered ERROR.
+     - ``test=reset_core``, ``test=reset_bus``, ``test=reset_both`` (first
+       transfer at the earliest permitted cycle)
+   * - PR-10
+     - A broadcast arrives during BIST, which owns the tag macros, so the tag
+       clear cannot be written and ``inv_ack`` would wait for the run.
+     - medium
+     - The broadcast is acknowledged without a tag write, since the block
+       holds no translation during a run and the clear follows it.
+     - ``test=bist`` (broadcast during a run)

@@ -1,0 +1,22 @@
+..
+   =============================================================================
+   index.rst : Mussel-HPT documents
+   =============================================================================
+
+=====================
+Mussel-HPT Documents
+=====================
+
+Mussel-HPT is the hashed-page-table translation prefetcher of one server CPU
+core, a flat ASAP7 block at 1.0 GHz. Its documents are:
+
+* `Specification <specification.rst>`_, the design with its pipeline,
+  memories, hash, invalidation ordering, BIST, clocks, resets, budgets,
+  floorplan, power and test.
+* `Interface <interface.rst>`_, the ports, formats, registers and handshakes,
+  and the outcome wherever requests can meet on one resource. It is written to
+  verify from.
+* `Integration notes <integration.rst>`_, the pin order, reset and test-clock
+  rules, and the hand-off views.
+* `Design review <design_review.rst>`_, the review findings with their fixes
+  and the runs that cover them.

@@ -1,0 +1,906 @@
+..
+   =============================================================================
+   specification.rst : Mussel-HPT block specification
+   =============================================================================
+
+=========================
+Mussel-HPT Specification
+=========================
+
+Mussel-HPT (``mussel_hpt``) is the hashed-page-table translation prefetcher of
+one server CPU core. It translates effective addresses through a 32-entry
+segment buffer and a cache of recently read page-table groups, reads missing
+groups from the L2, and prefetches the translations of the next pages of each
+sequential stream. The die carries one block per core, 24 in all.
+
+The block is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). It holds
+12 SRAM macros and is planned at about 50,000 standard cells. The cell count is
+an estimate until the first synthesis sets the stream count.
+
+Figures in this document that rest on the typical-only timing and power views
+of the ASAP7 fakeram macros are marked as estimates. Figures not yet measured
+(cell count, placed area, timing, power) are targets.
+
+
+1 Function and Data Flow
+========================
+
+A translate request carries an effective address (EA) and a tag. The segment
+buffer compares EA[63:28] with 32 effective-segment IDs and gives the virtual
+segment ID (VSID) and page size of the matching entry. The hash unit turns the
+VSID and the page index into the primary group and its complement, the
+secondary group, both masked to the table size. The group buffer holds 128
+recently read groups in two ways of 64 sets. Both candidate groups of a page
+always fall in one set, so one read of that set and 16 entry compares decide
+the lookup. The prefetch buffer is compared at the same time. A hit is answered
+with the second doubleword of the matching entry.
+
+A lookup that finds neither candidate group cached, or finds only a locked
+match, is handed to the probe engine. Its eight slots read groups from the L2
+as four 256-bit beats and compare each beat as it arrives. The result returns
+to the core as a completion, and a demand line is written into the group buffer
+as a fill. Each demand miss also starts a stream in the sequential-page
+predictor, which probes the next two pages and keeps their translations in the
+16-entry prefetch buffer.
+
+A global invalidation broadcast removes a page from everything that can hold
+it, and is acknowledged only afterwards. Table base and size, enables, event
+counters and the memory BIST are reached through a 32-bit AHB-Lite slave on its
+own clock.
+
+The RTL has one module per unit, with wrappers for the SRAM kinds, clock gates,
+clock muxes and synchronizers. The units are listed below with their top-level
+instance names.
+
+==================  ========================  ===============================================
+Unit                Instance                  Contents
+==================  ========================  ===============================================
+Core port           ``u_core_port``           request port flops and skid buffer, response
+                                              buffer, west edge
+Lookup control      ``u_lookup_pipeline``     stage valid bits, issue, bubbles, free-slot
+                                              arbitration, fill sequencing, start-up clear
+Segment buffer      ``u_segment_buffer``      32 ESID tags in flops, two 32x46 VSID macros
+Hash                ``u_hash_unit``           primary and secondary group index, set, tag,
+                                              group address
+Group buffer        ``u_group_buffer``        2 tag, 4 first-doubleword and 4
+                                              second-doubleword macros, 16-entry compare, LRU
+Prefetch buffer     ``u_prefetch_buffer``     16 translations in flops
+Invalidation        ``u_invalidation_unit``   broadcast intake, ordering, acknowledge
+Probe engine        ``u_probe_engine``        8 probe slots, L2 port flops, credits, beat
+                                              compare, lock retry, 2 line buffers,
+                                              completion registers
+Predictor           ``u_stream_predictor``    ``STREAMS`` streams and their launches
+Registers           ``u_ahb_registers``       AHB-Lite slave, crossings, event counters
+Memory BIST         ``u_memory_bist``         March C- controller for all 12 macros
+Clocks and resets   ``u_clock_reset``         test clock divider, group clock gates, clock
+                                              muxes, reset synchronizers
+==================  ========================  ===============================================
+
+``STREAMS`` is the sizing parameter. It is planned at 16 and may be set from 8
+to 24 after the trial synthesis, to the value that comes nearest 50,000 cells.
+
+
+2 Lookup Pipeline
+=================
+
+2.1 Stages
+----------
+
+The pipeline accepts one request and compares one group per cycle. Cycles are
+counted from the request handshake, which is cycle 0. The port flops take the
+request at the end of cycle 0, and each later stage does its work in the cycle
+of its number and registers the result at the end of it. A macro addressed in
+cycle *k* is clocked at the end of cycle *k*, and its read data is used in
+cycle *k* + 1. The stages are as follows.
+
+=====  ===============  ==========================================================
+Cycle  Stage            Work
+=====  ===============  ==========================================================
+0      Accept           request handshake, request into the west-edge port flops
+1      Segment          ESID compare with the 32 valid entries, lowest hit index
+                        registered
+2      Segment read     both VSID macros addressed by the hit index
+3      Hash             primary hash, table mask, group indexes, set and compare
+                        key registered, prefetch-buffer compare
+4      Group read       both tag macros and all four first-doubleword macros
+                        addressed by the set
+5      Compare          both tags against both candidate groups, 16 entry
+                        compares, match bits registered
+6      Select           winning entry chosen, its second-doubleword macro
+                        addressed
+7      Response data    second doubleword into the response register at the west
+                        edge
+8      Respond          ``core_rsp_valid`` high, response handshake
+=====  ===============  ==========================================================
+
+Each first-doubleword macro holds four entries of one way, so each entry
+compare sits against the pins of its own macro and only 16 match bits travel
+to the select stage. The 1,024 bits of first doublewords stay in the
+compare channel.
+
+2.2 Hit Latency
+---------------
+
+A request that hits the segment buffer and the group buffer, or the prefetch
+buffer, is answered in cycle 8, against the bound of 9 that the core sets. The
+spare cycle absorbs one bubble (section 2.7). A bubble is taken only while the
+request skid buffer is empty, so it delays at most the two requests accepted
+before ``core_req_ready`` falls, each by one cycle. A hit is therefore
+answered within 9 cycles while ``core_rsp_ready`` stays high.
+
+A cycle with ``core_rsp_ready`` low holds the response buffer and stops issue.
+The bound applies again to requests whose handshake falls at least 9 cycles
+after the last cycle with ``core_rsp_ready`` low, when the places held during
+the stall have all been returned.
+
+2.3 Flow Control
+----------------
+
+``core_req_ready`` is driven from a flop. A two-entry skid buffer behind the
+request port flops takes the request in the port flop and the one accepted in
+the cycle before ``core_req_ready`` falls. After an op leaves the skid buffer
+it never stalls, so no macro read is lost and no stage waits between a macro
+read and the register that takes its data.
+
+An op is issued into stage 1 only with a place reserved for it in the response
+buffer, and it keeps that place until its response handshake in cycle 8. The
+free-place count is a register, so a place returned by a handshake is seen by
+the issue logic one cycle later. A place therefore serves one op every 8 cycles
+(issue in cycle 1, handshake in cycle 8, reuse from cycle 9), and one response
+per cycle needs 8 places:
+
+* the response register, which drives ``core_rsp_valid`` and ``core_rsp_data``
+  from flops, and
+* 7 skid entries behind it.
+
+When ``core_rsp_ready`` falls, the ops in flight already hold places, so
+nothing is lost or repeated. With the two skid entries first planned (3 places)
+sustained hits would flow at 3 per 8 cycles. ``core_rsp_ready`` reaches only
+the load enables of the response register and the skid pointers, through a
+buffer tree of about 130 ps and no other logic.
+
+2.4 Free Cycles
+---------------
+
+The macros have one port each. A fill or a tag clear may use stage 4 only in a
+cycle when the op in stage 3 needs no group read, and stage 6 only when the op
+in stage 5 needs no second-doubleword read. Such cycles are called free. The
+table below gives the use of both stages by each kind of op.
+
+====================================================  ========  ========
+Op in the pipeline                                    Stage 4   Stage 6
+====================================================  ========  ========
+Translate, group-buffer hit                           read      read
+Translate, group-buffer miss or locked match          read      free
+Translate, prefetch-buffer hit                        free      free
+Translate, segment miss or reserved page size         free      free
+Translate with lookup disabled                        free      free
+Segment op                                            free      free
+Bubble                                                free      free
+====================================================  ========  ========
+
+An op that needs no read leaves its macros idle, and no logic uses their read
+data in the next cycle, because the project's macro models, like the kit's,
+give unknown read data after a cycle without a read.
+
+2.5 Group-Buffer Fill
+---------------------
+
+A fill writes one demand line from a line buffer into the group buffer. One
+fill runs at a time, and each step below takes one free slot.
+
+====  ==========  ================================================================
+Step  Slot        Action
+====  ==========  ================================================================
+1     stage 4     read both tags of the set and choose the victim, which is the way
+                  that already holds this group, else an invalid way, else the LRU way
+2     stage 4     write the victim tag invalid
+3a    stage 6     write second doublewords of entries 0 to 3 (k = 0), one per
+                  256x64 macro, at least 2 cycles after step 2
+3b    stage 6     write second doublewords of entries 4 to 7 (k = 1)
+4     stage 4     write the victim tag (valid) and both first-doubleword halves,
+                  after step 3b, and make the victim way most recently used
+5                 ``fill_done`` to the probe engine
+====  ==========  ================================================================
+
+The order keeps all lookups of the set consistent without a stall. A lookup
+that read the old tag before step 2 reads its second doubleword 2 cycles later,
+before step 3a can write. Between steps 2 and 4 the victim way is invalid and
+can only miss. A lookup that reads the new tag after step 4 finds the new second
+doublewords already written. Writing the tag and first doublewords first would
+let a lookup pair the new tag with old second doublewords, and writing the
+second doublewords first would pair the old tag with new data.
+
+The victim rule keeps a group in at most one way, because the second of two
+fills of one group finds the first one's tag in step 1. A fill step that has
+waited 16 cycles for a free slot asks for one bubble. A fill whose group is a
+candidate group of an invalidation taken while it is in progress is cancelled,
+its victim way stays invalid, and ``fill_done`` is still given.
+
+Prefetch lines are not filled. Only the matching entry of a prefetch line is
+written to the prefetch buffer. A fill needs three free stage-4 and two free
+stage-6 slots, and filling both lines of each stream step would use up the
+free slots and force bubbles in the prefetch window.
+
+2.6 Misses and Completions
+--------------------------
+
+The compare in stage 5 decides each translate that reached the group buffer.
+An unlocked match in a cached candidate group is a hit. If both candidate
+groups are cached and neither holds a match, the translate is answered not
+found at once. Otherwise it is a demand miss and asks for a probe slot, with
+``need_primary`` set when the primary group is not cached or holds the locked
+match, and ``need_secondary`` likewise for the secondary group. The probe engine
+reports a free slot through a registered flag (``miss_slot_free``), and a miss
+that finds the flag low is answered retry at once.
+
+A demand miss produces no response in the pipeline. Its place in the response
+buffer is handed to a waiting completion, if there is one, or returned. The completion queue holds one completion register per probe slot. A
+completion that has waited 32 cycles asks for one bubble, which carries a place
+for it. A completion does not take a place from a hit, so no hit waits behind
+one.
+
+2.7 Bubbles
+-----------
+
+A bubble is an empty op issued into stage 1 in place of a request. It frees one
+stage-4 and one stage-6 slot and costs one accept cycle. The sources are listed
+below in order of priority.
+
+================  ===============================================  ===============================
+Source            Asked for when                                   Used for
+================  ===============================================  ===============================
+Invalidation      a broadcast has been registered and hashed       the tag clear in stage 4
+Fill              a fill step has waited 16 cycles                 that fill step
+Completion        a completion has waited 32 cycles                that completion's place
+================  ===============================================  ===============================
+
+One bubble is taken at a time, and only while the request skid buffer is empty
+(section 2.2). The start-up clear, a BIST run and the drain before either hold
+``core_req_ready`` low instead, and use no bubbles.
+
+2.8 Throughput
+--------------
+
+Without bubbles the block accepts one request and compares one group per
+cycle. The workload run measures this in two windows with a request offered in
+every cycle and ``core_rsp_ready`` high. In the hit window every request hits
+both buffers, so no fill or completion arises. In the prefetch window the
+predictor advances on prefetch-buffer hits (section 6), so a sequential stream
+is answered from the prefetch buffer and does not miss again. Its prefetch
+lines need no fill, and the rare demand miss passes its place to its
+completion. The 16- and 32-cycle timeouts are longer than the spacing of
+misses in that window, so no bubble is needed and 1,000 requests can be
+accepted per 1,000 cycles. The figures, their goals and the run that gives
+them are listed below.
+
+=========================  =============  ===========================================  =========
+Figure                     Window         Meaning                                      Goal
+=========================  =============  ===========================================  =========
+``accepted_per_kcycle``    prefetch       requests accepted per 1,000 cycles           1,000
+``compared_per_kcycle``    hit            group-buffer compares per 1,000 cycles       1,000
+``hit_latency_cycles``     whole run      longest handshake-to-handshake latency of    9 at most
+                                          a hit on both buffers
+``bist_cycles``            BIST run       core cycles from BIST start to done          under
+                                                                                       50,000
+=========================  =============  ===========================================  =========
+
+Power and static IR drop use the activity of the prefetch window.
+
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The 12 macros are ASAP7 fakeram views, each with one read-write port and no
+write mask. All pins lie on the left edge on M4. They are listed below with
+their instances (below ``u_segment_buffer`` and ``u_group_buffer``), each a
+wrapper around the kit macro ``u_macro``.
+
+==================  ====================  =====  =============  ==========  =============  ==============================
+Use                 Cell                  Count  Size (um)      Area (um2)  Address        Wrappers
+==================  ====================  =====  =============  ==========  =============  ==============================
+VSID, attributes    ``fakeram_32x46``     2      6.08 x 11.20   136         segment index  ``u_vsid_0``, ``u_vsid_1``
+Group tags          ``fakeram7_64x28``    2      14.63 x 6.00   176         set            ``u_tag_0``, ``u_tag_1``
+First doublewords   ``fakeram7_64x256``   4      33.25 x 46.80  6,224       set            ``u_first_0_0`` to ``u_first_1_1``
+Second doublewords  ``fakeram_256x64``    4      16.72 x 42.00  2,809       {set, way, k}  ``u_second_0`` to ``u_second_3``
+Total                                     12                    9,345
+==================  ====================  =====  =============  ==========  =============  ==============================
+
+3.2 Word Formats
+----------------
+
+The word held by each macro is given below. W is the way, H the half, m the
+macro index and k = e / 4 for entry e.
+
+=========================  ===============================================================
+Macro                      Word
+=========================  ===============================================================
+``u_vsid_0``               VSID[45:0]
+``u_vsid_1``               {36'b0, C, N, Kp, Ks, page size[1:0], VSID[49:46]}
+``u_tag_W``                {valid, gi[32:6]}, valid in bit 27
+``u_first_W_H``            first doubleword of entry 4H + j of way W in bits 64j+63:64j,
+                           j = 0 to 3
+``u_second_m``             second doubleword of entry m + 4k of way W, at address
+                           {set[5:0], W, k}
+=========================  ===============================================================
+
+One LRU bit per set is kept in flops and updated on hits and on step 4 of a
+fill. The eight second doublewords of a group are spread over all four 256x64
+macros, two in each, so a fill writes them in two cycles.
+
+3.3 Timing and Models
+---------------------
+
+Read data appears 218 ps after the clock, and each input needs 50 ps of setup
+and 50 ps of hold. These figures come from the typical-only Liberty views
+(0.70 V, 25 C), so sign-off derates the macros by 10%, and all macro timing
+figures here are estimates. With the derate, read data arrives about 240 ps
+after the edge and leaves about 650 ps for the logic of the compare stage.
+
+The kit ships no behavioural model for the 64x28 and 64x256 views, and its
+models OR a write into the old word. The project's models in ``models/`` write
+plainly and give unknown read data in the cycle after ``ce_in`` was low, as the
+kit does. The testbench and sign-off use them.
+
+
+4 Hash and Group Addressing
+===========================
+
+The page index PI is EA[27:p], zero-extended to 39 bits, where p is 12, 16 or 24
+for 4 KB, 64 KB and 16 MB pages. With n = ``TABLE_SIZE`` (log2 of the number of
+groups) the block forms:
+
+* primary hash = VSID[38:0] XOR PI, secondary hash = NOT primary hash,
+* group index gi = hash[n-1:0],
+* group address = {TABLE_BASE[51:7+n], gi} followed by 7 zero bits, and
+  ``l2_req_addr`` = group address bits 51:7,
+* set = gi[5:0] XOR gi[11:6],
+* tag word = {valid, gi[32:6]}, and gi[5:0] = set XOR gi[11:6] on the way back.
+
+The base is aligned to the table size, so the group address is an OR and needs
+no adder. Base bits below 7 + n are ignored.
+
+The set fold keeps a page's two candidate groups in one set. The secondary
+index is the complement of the primary, and NOT a XOR NOT b = a XOR b, so both
+give the same set. The fold needs gi[11:0], so the table has at least 2^12
+groups of 128 bytes, which is 512 KB. ``TABLE_SIZE`` accepts n from 12 to 33.
+The upper limit follows from the tag macro, whose 28 bits hold the valid bit and
+gi[32:6], so the largest table is 2^33 x 128 bytes = 1 TB.
+
+Two candidate pairs are either equal or disjoint, so a pair is matched by
+comparing its primary index with both members of the other pair.
+
+
+5 Lock-Bit Retry Bound
+======================
+
+A matching entry whose lock bit is set is never used. A probe that finds the
+winning match locked reads the same group again, at most ``LOCK_RETRIES`` = 3
+times after the first read. If the match is still locked after the third
+re-read, a demand probe is answered retry and a prefetch probe writes nothing.
+A re-read that finds no match at all goes on to the secondary group when that
+group is needed. The count starts again for the secondary group, so one probe
+makes at most 2 x (1 + 3) = 8 group reads.
+
+The bound keeps a lock held by software from stalling the block. The pipeline
+does not wait on a lock, because the retries run in the probe slot. A slot is
+held for at most 8 L2 round trips, and a demand miss that finds no free slot is
+answered retry instead of waiting. A demand line is filled when its read
+ends, locked entries included, so a later lookup that meets the locked entry in
+the group buffer treats it as a miss and probes again.
+
+
+6 Prefetch Buffer and Predictor
+===============================
+
+The prefetch buffer holds 16 translations in flops, each with its VSID, page
+size, page index and the 62 returned bits of the second doubleword. It is
+compared in stage 3 with the VSID, page size and page index of the request, and
+a hit takes its data from the entry and skips both macro reads. It is written by
+the probe engine when a prefetch probe finds an unlocked match. Which entry a
+write replaces is free.
+
+The predictor holds ``STREAMS`` streams. It launches prefetches as follows:
+
+* A demand miss on page P (segment hit, group-buffer miss) claims a stream,
+  the least recently used one, and launches P + 1 and P + 2.
+* A prefetch-buffer hit on page P of a stream launches P + 2 if it has not been
+  launched yet, so the stream stays two pages ahead and does not miss again.
+* No page is launched twice, and pages beyond the end of the segment (page
+  index wrap) are not launched.
+* A launch allocates a probe slot only while at least 3 slots are free, so
+  prefetches do not take the last slots from demand misses. Launches wait in
+  their stream until then.
+* A prefetch probe reads the primary group first and the secondary group after
+  a primary miss, as a demand probe does.
+
+``CONTROL`` bit 1 enables launches. Streams and waiting launches are cleared
+by a flush (``flush``) in each start-up clear. Which stream is claimed and when
+a launch is sent are visible only as L2 reads and prefetch-buffer hits, and
+translations do not depend on them.
+
+
+7 Invalidation Ordering
+=======================
+
+A broadcast names one virtual page (VSID, page size and page index bits
+EA[27:p]). Its candidate groups are hashed with the table in effect. The
+invalidation unit then:
+
+1. registers and hashes the broadcast and opens a window in which matching
+   prefetch-buffer entries are removed in every cycle and matching
+   prefetch-buffer writes are discarded,
+2. asks for a bubble at accept,
+3. in the cycle T in which the bubble holds stage 4, writes both tags of the
+   candidate set invalid and marks everything listed below,
+4. closes the window one cycle after T and pulses ``inv_ack`` in cycle T + 1.
+
+Ops in stages 1 to 3 at T follow the bubble and see the cleared set and
+prefetch buffer. A translation can go stale only through page P, while a probe,
+line or fill of P's candidate groups can carry a stale copy of P's entry, so
+the places are compared as follows.
+
+====================================  =============  =================================================
+Place                                 Compared by    Action on a match
+====================================  =============  =================================================
+Prefetch buffer                       page           entry removed, in every cycle of the window
+Prefetch-buffer write                 page           discarded, in every cycle of the window
+Group buffer, candidate set           none           both tags written invalid
+Stages 5 to 8                         page           translate answered retry with data 0
+Response register and skid entries    page           answered retry with data 0
+Completion in the response buffer     none           answered retry with data 0, since it no longer
+                                                     carries its page
+Completion registers                  page           answered retry with data 0
+Demand probe slot                     page, pair     answered retry, an outstanding read is dropped
+Prefetch probe slot                   page, pair     discarded, an outstanding read is dropped
+Line buffer                           pair           not filled, freed
+Fill in progress                      pair           cancelled, victim way left invalid
+====================================  =============  =================================================
+
+"Page" compares the VSID, page size and the page index bits above p. "Pair"
+compares the candidate pair, which needs only the slot's primary index against
+both of the broadcast's (section 4).
+
+A slot whose read is dropped stays busy until the fourth beat of that read has
+arrived and been discarded, so its ID is not reused while the L2 still owes
+beats. The retry answer of a cancelled demand probe is queued at T and does not
+wait for those beats. A slot marked before its read was sent is freed at once.
+
+After ``inv_ack`` no translation of the page that was read before the
+broadcast can reach the core. Translations of the page read from the L2 after
+T are allowed, since the sender has finished its table change before the
+broadcast. During a BIST run and during the start-up clear the block holds no
+translation, and a broadcast is then acknowledged without a tag write. The
+bound on the time from ``inv_valid`` to ``inv_ack`` is given with the port
+rules in the interface document (section 5.4).
+
+
+8 Memory BIST
+=============
+
+8.1 Algorithm
+-------------
+
+The BIST controller runs March C- at core speed on all macros of one kind in
+parallel, kinds one after another (32x46, 64x28, 64x256, 256x64). One
+operation is issued per cycle, and each wrapper compares its own read data with
+the expected word in the next cycle and keeps a sticky fail flag. The March
+elements are:
+
+* any order (w0),
+* up (r0, w1), up (r1, w0),
+* down (r0, w1), down (r1, w0),
+* any order (r0),
+
+which is 10 operations per word.
+
+8.2 Data Backgrounds
+--------------------
+
+The data backgrounds are the optimal controlled random tests of "Optimal
+controlled random tests" (section on generating the set of optimal tests,
+Table 1 and Algorithm 1). For a word of N bits, let m = ceil(log2 N). The
+vectors are built at 2^m bits and cut to bits N-1:0. Vector 0 is all zeros, and
+bit i of vector s, for s = 1 to m, is bit m - s of i, which gives halves,
+quarters and so on down to alternating bits. Each vector and its complement
+form a pair, so there are m + 1 pairs of half-weight, complementary
+backgrounds (the first pair aside), as in Table 1 for N = 8.
+
+Algorithm 1 XORs each row of the masking matrix with a primary pattern. Here
+the matrix is used with its columns in order, and the primary pattern is the
+base word, ``BIST_SEED`` repeated every 32 bits and cut to N bits. A "0" of
+March C- writes vector s XOR base word and a "1" writes its complement, so one
+March pass exercises one pair. Note that the cut moves most vectors of the 46-
+and 28-bit words off half weight (14 to 23 ones of 46, 12 to 14 of 28), while
+the 64- and 256-bit words keep it exactly.
+
+8.3 Cycle Count
+---------------
+
+One pass costs 10 cycles per word. The count for each macro kind and the total
+are derived below.
+
+===================  ====  =====  ==============  =================
+Kind                 N     Words  Pairs (m + 1)   Cycles
+===================  ====  =====  ==============  =================
+``fakeram_32x46``    46    32     7               7 x 10 x 32 = 2,240
+``fakeram7_64x28``   28    64     6               6 x 10 x 64 = 3,840
+``fakeram7_64x256``  256   64     9               9 x 10 x 64 = 5,760
+``fakeram_256x64``   64    256    7               7 x 10 x 256 = 17,920
+Total                                             29,760
+===================  ====  =====  ==============  =================
+
+The limit is under 50,000 cycles, so 20,240 cycles are left for the controller's
+start, kind changes and done handshake, which take a few cycles each. Running
+each vector as a separate background, instead of as one half of a pair, would
+double the count to 59,520 and miss the limit.
+
+8.4 Start, Ownership and End
+----------------------------
+
+A start is written in ``BIST_CONTROL`` and crosses to the core domain as a
+four-phase level handshake. The pipeline grants it only after a drain.
+``core_req_ready`` is held low, and the grant waits until the request skid
+buffer, the pipeline, the response buffer, the completion registers, the probe
+slots, the line buffers and the fill sequence are empty and no broadcast is in
+progress. BIST then owns all 12 macros through the wrappers' BIST ports. The
+cycle count runs from the grant to done.
+
+At done the pipeline runs the start-up clear (section 10.4) and also clears the
+32 segment valid bits, because the VSID macros hold test patterns. Translates
+after a BIST run are answered segment miss until the segments are written
+again. A reset of either domain during a run aborts it (section 10.2).
+
+The fail flags form the 12-bit mask of ``BIST_RESULT``. Bits 0 and 1 are
+``u_vsid_0`` and ``u_vsid_1``, bits 2 and 3 ``u_tag_0`` and ``u_tag_1``, bits 4 to
+7 ``u_first_0_0``, ``u_first_0_1``, ``u_first_1_0`` and ``u_first_1_1``, and bits 8
+to 11 ``u_second_0`` to ``u_second_3``. A run passes when the mask is 0.
+
+
+9 Clocks and Modes
+==================
+
+9.1 Clocks
+----------
+
+The block has three clock inputs and four generated group clocks. The names
+are the SDC names used by the sign-off limits.
+
+=========================  ==================  ==========  ===========  ==========================================
+Clock                      Source              Period      Setup unc.   Use
+=========================  ==================  ==========  ===========  ==========================================
+``core_clk``               port                1.000 ns    30 ps        all units but the register slave
+``hclk``                   port                2.000 ns    60 ps        AHB-Lite slave and registers,
+                                                                        asynchronous to ``core_clk``
+``test_clk``               port                2.500 ns    75 ps        test clock divider and group clock gates
+``group_clk0`` to ``3``    group clock gates   10.000 ns   300 ps       shift groups, rising 0, 2.5, 5.0 and
+                                                                        7.5 ns after the group 0 edge
+=========================  ==================  ==========  ===========  ==========================================
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 10 ps on all
+clocks. The group clocks are created on the outputs (``GCLK``) of
+``u_clock_reset/u_group_gate_0/u_icg`` to ``u_group_gate_3/u_icg``.
+
+9.2 Divider and Group Clocks
+----------------------------
+
+The divider ``divider_state`` is a two-flop Johnson counter on ``test_clk`` that
+steps through 00, 01, 11 and 10. It is the only flop with an asynchronous
+clear. It is held at 00 while ``test_mode`` is low and is not scanned. Group
+clock g is ``test_clk`` through a clock gate enabled when the divider holds the
+code of g (00, 01, 11 and 10 for groups 0 to 3). Each group clock is thus one
+``test_clk`` pulse in every four, and all four are low whenever ``test_clk`` is
+stopped low. Because the divider starts at 00, the first ``test_clk`` edge
+after ``test_mode`` rises clocks group 0. The test enables of the four group
+clock gates are tied low, since a scan override would pass each pulse to all four
+groups.
+
+Each flop of a unit belongs to one of four groups and is clocked by the group
+clock of its domain. Register arrays are assigned by entry index (entry i in
+group i mod 4), pipeline registers by stage (stage s in group s mod 4), and the
+other registers so that each group holds 25 +- 2% of the unit's flops. The
+macros take group 0. Neighbouring flops therefore run on different group clocks
+in shift.
+
+Three levels of clock muxes select the clocks. The test mux of group g
+(``u_test_mux_g``) gives ``group_clk g`` when ``scan_enable`` is high and
+``group_clk0`` when it is low. The domain muxes (``u_core_mux_g``,
+``u_bus_mux_g``) give the test mux output when ``test_mode`` is high and
+``core_clk`` or ``hclk`` when it is low.
+
+9.3 Modes
+---------
+
+The four modes are set by case analysis on ``test_mode`` and ``scan_enable``,
+which are static in each mode. They change only while ``test_clk`` is stopped
+low, when all group clocks are low, so a mux switch can make no edge.
+
+==========  =============  ===============  ===========================================
+Mode        ``test_mode``  ``scan_enable``  Clocks
+==========  =============  ===============  ===========================================
+func        0              0                ``core_clk``, ``hclk``
+bist        0              0                as func, with the BIST controller owning
+                                            the macros
+shift       1              1                ``test_clk``, ``group_clk0`` to ``3``,
+                                            one group per ``test_clk`` edge
+capture     1              0                ``test_clk``, ``group_clk0`` on all groups
+==========  =============  ===============  ===========================================
+
+In shift the four groups shift in turn at 100 MHz, 2.5 ns apart, so one shift
+of all chains takes four ``test_clk`` cycles. In capture all flops take
+``group_clk0``, which pulses once in every four ``test_clk`` cycles, so all
+flops capture on one edge. With staggered capture edges no single input budget
+could time a running ``scan_enable`` against all four groups, which is why it
+is static.
+
+
+10 Clock-Domain Crossings and Resets
+====================================
+
+10.1 Crossings
+--------------
+
+Configuration (lookup and prefetch enables, table base and size) is held in
+``hclk`` flops and sent by a continuously repeating four-phase request and
+acknowledge, synchronized by two flops at each end. The core side captures the
+held words when it sees the request, and the ``hclk`` side changes them only
+between handshakes. A capture that carries a new base or size pulses
+``config_changed``, which starts a drain and the start-up clear. The counter
+snapshot and the BIST start and done cross as four-phase level handshakes in
+the same way. Each reset is synchronized into the other domain
+(``u_core_reset_to_bus_sync``, ``u_bus_reset_to_core_sync``), and either reset
+clears both ends of each crossing. After a reset each receiver waits to see
+the request low before it takes one, so a reset of one side alone can neither
+fire a transfer nor leave one half done.
+
+10.2 Reset of One Domain
+------------------------
+
+Each domain has one active-low reset pin, ``core_rst_n`` and ``hresetn``. Each
+is synchronized by two flops (``u_core_reset_sync``, ``u_bus_reset_sync``) into
+a synchronous reset of its domain, since no ASAP7 scan flop has an asynchronous
+reset. A domain's logic is in reset from the second or third rising edge after
+its pin falls until the second or third rising edge after it rises.
+
+A reset of the core domain alone clears the pipeline, both skid buffers and the
+response buffer, the probe slots, credits, line buffers and completions, the
+prefetch buffer, the streams, the segment valid bits and the event counters.
+Requests and responses in flight are lost, and an outstanding broadcast counts
+as acknowledged, since no translation survives. A BIST run is aborted. The
+``hclk`` side keeps its registers, clears its ends of the crossings, and shows
+the core reset in ``STATUS`` bit 4. A snapshot or BIST start in progress is
+dropped. After the reset the core side fetches the configuration again and runs
+the start-up clear before ``core_req_ready`` rises.
+
+A reset of the ``hclk`` domain alone returns the registers to their reset values,
+so lookups are disabled, and clears both ends of the crossings. The core domain
+keeps its state and answers the requests in flight, each from the old
+configuration or with retry. It then holds ``core_req_ready`` low, drains, runs
+the start-up clear and fetches the new (reset) configuration. A BIST run is aborted, and the clear then includes the
+segment valid bits as at the end of a run.
+
+10.3 Minimum Reset Lengths
+--------------------------
+
+Each reset must stay low until both ends of each crossing have been cleared,
+with both clocks running. The longest chain for each reset is the
+synchronizer into the other domain or its own domain, plus the edge that clears the
+flops behind it, counted from the pin's fall.
+
+==============  ============================================  ================  ================  ======
+Reset           Chain                                         Worst case        Minimum           Margin
+==============  ============================================  ================  ================  ======
+``core_rst_n``  core synchronizer, then the core flops        4 edges, 4 ns     16 cycles, 16 ns  12 ns
+``core_rst_n``  bus synchronizer, then the bus crossing ends  4 edges, 8 ns     16 cycles, 16 ns  8 ns
+``hresetn``     bus synchronizer, then the bus flops          4 edges, 8 ns     8 cycles, 16 ns   8 ns
+``hresetn``     core synchronizer, then the core crossing     4 edges, 4 ns     8 cycles, 16 ns   12 ns
+                ends
+==============  ============================================  ================  ================  ======
+
+Four edges allow two for the synchronizer, one lost to metastability and one to
+clear. Both minimums are twice the longest chain. A shorter core reset could
+be missed by the ``hclk`` synchronizer, leaving the ``hclk`` side of a
+handshake waiting for an acknowledge that the core side no longer gives.
+
+10.4 Start-Up Clear
+-------------------
+
+The start-up clear writes all 128 group tags invalid, both tag macros in each
+of 64 cycles, and empties the prefetch buffer and the streams. It runs after
+each core reset, after an ``hclk`` reset seen in the core domain, at the end
+of each BIST run, and after a drain whenever the table base or size has
+changed, so a stale cached group cannot answer after a reset or a table move.
+``core_req_ready`` stays low until the clear has finished and a full
+configuration has been received. It rises within 200 core cycles after the
+later reset ends, with both clocks running.
+
+
+11 Timing Budgets
+=================
+
+The port budgets hold in func and bist and count from the mean clock arrival
+at the port registers. A core port budget of 650 ps leaves 350 ps inside the
+block, and the margins left for the path inside are derived below. Setup
+figures of the ASAP7 scan flop are read from the SS Liberty, and the clock
+insertion delay is a planning figure.
+
+=========================================  ==============
+Core input path                            Time (ps)
+=========================================  ==============
+Period                                     1,000
+Input delay                                -650
+Setup uncertainty (3%)                     -30
+Flop setup at SS                           about -45
+OCV, 5% of a 600 ps capture clock path     about -30
+OCV, 5% of the data path                   about -10
+Left for the pin-to-flop route             about 235
+=========================================  ==============
+
+Each core input and output is therefore registered within a few micrometres
+of its pin, with no logic in between. The one exception is ``core_rsp_ready``,
+whose buffer tree of about 130 ps to the load enables leaves about 105 ps for
+the route from the pin. On an output, clock-to-output of about 90 ps at SS and
+5% on the launch clock path leave about 200 ps for the route to the pin. The
+budgets of the other interfaces leave more room, as shown below.
+
+=======================  =========  ========  ===========  =================
+Interface                Period     Budget    Uncertainty  Left inside block
+=======================  =========  ========  ===========  =================
+Core request, response   1.000 ns   650 ps    30 ps        320 ps
+L2 request and fill      1.000 ns   450 ps    30 ps        520 ps
+Invalidation             1.000 ns   400 ps    30 ps        570 ps
+AHB-Lite                 2.000 ns   1.000 ns  60 ps        940 ps
+Scan ports               10.000 ns  5.000 ns  300 ps       4.700 ns
+=======================  =========  ========  ===========  =================
+
+In shift and capture all ports have the 5 ns budget. Each port is timed
+against the group clocks of the flops that it reaches, which for
+``scan_in[4g+k]`` and ``scan_out[4g+k]`` is ``group_clk g`` alone. The port registers of
+each interface are targeted to lie within 30 ps of the mean clock arrival.
+Inside the block a macro's read data arrives about 240 ps after the edge with
+the 10% derate (an estimate), and each stage is planned at 12 to 15 gate levels.
+
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The core is a 1.6:1 rectangle at 54% utilization, counting macros and standard
+cells against the core area, and longer from west to east. The first estimate
+is 9,345 um2 of macros plus about 8,000 um2 of cells (50,000 cells at about
+0.16 um2), which gives:
+
+* area = (9,345 + 8,000) / 0.54 = 32,120 um2,
+* height = sqrt(32,120 / 1.6) = 141.7 um, width = 1.6 x 141.7 = 226.7 um,
+* a core of about 227 x 142 um (0.032 mm2).
+
+The eight large macros take 9,033 um2, 28% of that core. The outline is fixed
+at RTL freeze from the placed cell area of the trial placement by the same
+arithmetic, and it then joins the specification's limits. Until then 227 x
+142 um is an estimate.
+
+12.2 Regions
+------------
+
+Data flows from the core interface on the west, through the group buffer in
+the centre, to the L2 on the east. The regions are as follows.
+
+==================  =============================  ===================================================
+Region              Place and size                 Contents
+==================  =============================  ===================================================
+West band           west edge, about 55 um wide    core port flops against the edge, segment compare,
+                                                   VSID macros, hash, prefetch buffer, response stage
+Second doublewords  beside the west band, flush    four 256x64 macros in a 2x2 block, about 35 x 85 um,
+                    with the north edge            pins facing west toward the response stage
+First doublewords   centre, flush with the north   four 64x256 macros in a 2x2 block, 92.5 x 93.6 um,
+                    edge                           around a vertical compare channel of about 26 um,
+                                                   the west column mirrored so all pins face the
+                                                   channel
+Tags                south mouth of the channel     two 64x28 macros stacked, 14.63 x 12.0 um
+East band           east edge, about 38 um wide    probe engine, fill compare and assembly, line
+                                                   buffers, L2 and invalidation port flops
+South band          below the macros, 48 um high   AHB-Lite slave and registers, counters, BIST
+                                                   controller, predictor, clock muxes and divider at
+                                                   the centre beside the clock pins
+==================  =============================  ===================================================
+
+The first-doubleword block is 2 x 33.25 + 26 = 92.5 um wide and 2 x 46.8 =
+93.6 um high, which leaves 142 - 93.6 = 48.4 um for the south band. Across the
+width, 55 + 35 + 5 + 92.5 + 38 = 225.5 um leaves 1.5 um of the 227 um. The
+trial placement therefore decides the band widths, or moves the
+second-doubleword block under the west column of the first-doubleword block,
+which frees about 40 um of width.
+
+Macros sit on the core edge where they touch it, since rows under 14 um wide
+beside a macro get no taps. Channels between macros carry soft placement
+blockages, and the macro inputs get room for their hold buffers. Floorplan,
+macro and pin placement are scripts that find macros and ports by name
+pattern, and ``scripts/check_floorplan.tcl`` holds the placed design to this
+section.
+
+
+13 Power
+========
+
+Signals route on M1 to M7, and M8 and M9 carry power from bumps at a 50 um
+pitch per rail. The grid has M1 and M2 followpins, M5 and M6 straps, M7 straps
+and an M8 and M9 mesh. The macros' M4 supply pins are reached by M5 straps
+over each macro. The VDD and VSS bump arrays are offset by 25 um from each
+other, which gives about 12 bumps per rail over 0.032 mm2. Each bump is a
+20 um square pad and is given to sign-off as the feed points of the M9 strap
+segment under it.
+
+The static drop limit is 3% per rail at 1.25 times the larger of two loads,
+the sustained prefetch workload and the shift of an alternating pattern through
+all chains. Drop scales with current in a resistive grid, so at the workload's
+load itself the limit is 3.0 / 1.25 = 2.4%, which sign-off checks (16.8 mV at the
+typical corner of 0.70 V, the sign-off default). The shift load is computed by
+the project's own script, and the larger of the two decides.
+
+Each macro is charged the full figure for one access per cycle, 4 mW for each
+64x256 and 256x64 macro and 1 mW for each small macro, 8 x 4 + 4 x 1 = 36 mW in
+all, on top of the clock-pin power in the fakeram Liberty. The macros alone give
+1.25 x 36 / 0.032 = 1.4 W/mm2 before any logic. With about 44 mW of logic the
+block is near 80 mW, or 2.5 W/mm2, so the grid is designed for that density
+from the first floorplan. The macro charges, the total and the density are
+estimates resting on the typical-only SRAM views.
+
+
+14 Test
+=======
+
+14.1 Scan
+---------
+
+Scan replaces all flops but the test clock divider. The 16 chains are
+stitched by location, four per group, chains 4g to 4g + 3 in group g, each from
+``scan_in[4g+k]`` to ``scan_out[4g+k]``. The scan outputs are tied low in the RTL
+and driven once the flow has stitched the chains. Two targets hold in each
+group:
+
+* the longest and shortest chain differ by at most 2% of the longest, and
+* the group holds at most 27% of all scan flops (25% planned), which bounds the
+  flops clocked on any shift edge.
+
+ASAP7 scan flops have only an inverted output, so each hop inverts. A bit
+leaves a chain of L flops inverted L times, and the scan shift simulation
+expects that polarity. Clock gates are ICG cells behind ``clock_gate`` wrappers,
+with their test enable on ``scan_enable``, so they pass the clock in shift and
+follow their functional enable in capture. The group clock gates are the
+exception (section 9.2).
+
+Only flops of one group sit on a chain, so shift hops do not cross group
+clocks. Functional paths between groups are cut by ``scan_enable`` in shift
+and share ``group_clk0`` in capture. Fast-corner hold across the group offsets
+and shift IR drop are still checked, since they may exceed the functional case.
+
+14.2 BIST on the Netlist
+------------------------
+
+The BIST run of section 8 must pass on the final netlist in under 50,000
+cycles. A scan shift simulation through all chains on the final netlist, with
+load, capture and unload in one sequence, and a four-state reset simulation in
+which no control output is unknown after reset, complete the test targets.
+
+
+15 Protocol Models
+==================
+
+The invalidation ordering is model-checked in Murphi at the smallest size at
+which requests collide. ``protocol/invalidation_messages.m`` models the messages
+between the core, the cached groups, the prefetch buffer, the probe slots, the
+L2 link and the response buffer, with two pages that contend for one set, and
+treats a message that a state does not expect as an error. Each copy of a
+translation carries its age against the table, and a copy older than an
+acknowledged broadcast, a core reset or a table move must never reach the core.
+``protocol/lookup_pipeline.m`` models the lookup pipeline cycle by cycle with
+its tables, and only the stalls and bypasses stated in section 2. Both check
+ownership, data, order and deadlock, and ``make model`` runs them outside CI.
+What each model leaves out is stated in its header (cycle timing, the lock bit,
+segment ops and BIST are left to the pipeline model or the testbench), and each
+counterexample found becomes a testbench case.

@@ -1,0 +1,96 @@
+# ==============================================================================
+# floorplan.tcl : outline, macros, pins, taps, scan flops and grid
+# ==============================================================================
+
+source flow/setup.tcl
+read_views
+
+read_verilog $build/results/1_2_yosys.v
+link_design mussel_hpt
+read_sdc constraints/flow.sdc
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source flow/scan_replace.tcl
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The core holds the synthesized cells, with their scan flops, and the macros
+# at 54% utilization in a 1.6:1 rectangle, west to east. Its height is a
+# multiple of 2.16 um, the grid of the macros.
+set utilization 0.54
+set aspect      1.6
+set margin      2.16
+
+set cell_area  0.0
+set macro_area 0.0
+foreach instance [[ord::get_db_block] getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / 2.16) * 2.16}]
+set core_width  [expr {ceil($aspect * $core_height / 0.054) * 0.054}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2, aspect %.3f)" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {$core_width / $core_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+layer_settings
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+source flow/macro_place.tcl
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+source flow/pin_place.tcl
+
+
+# ------------------------------------------------------------------------------
+# Halos and taps
+# ------------------------------------------------------------------------------
+
+# Rows stop 2 um short of every macro, which leaves room for the hold buffers
+# of the fakeram inputs outside the halo.
+cut_rows -halo_width_x 2 -halo_width_y 2
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+source flow/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Ties
+# ------------------------------------------------------------------------------
+
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# ------------------------------------------------------------------------------
+# Checks and database
+# ------------------------------------------------------------------------------
+
+check_setup
+report_design_area
+write_db $build/2_floorplan.odb

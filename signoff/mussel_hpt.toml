@@ -1,0 +1,52 @@
+# ==============================================================================
+# mussel_hpt.toml : sign-off configuration of the Mussel-HPT block
+# ==============================================================================
+
+include = "signoff/mussel_hpt.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros, with the project's plain-write models
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]

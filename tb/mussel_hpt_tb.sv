@@ -1,0 +1,2784 @@
+// ==============================================================================
+// mussel_hpt_tb.sv : self-checking testbench of the Mussel-HPT block
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module mussel_hpt_tb;
+
+  import hpt_reference_model::*;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam logic [11:0] REGISTER_ID               = 12'h000;
+  localparam logic [11:0] REGISTER_CONTROL          = 12'h004;
+  localparam logic [11:0] REGISTER_TABLE_BASE_LOW   = 12'h008;
+  localparam logic [11:0] REGISTER_TABLE_BASE_HIGH  = 12'h00C;
+  localparam logic [11:0] REGISTER_TABLE_SIZE       = 12'h010;
+  localparam logic [11:0] REGISTER_STATUS           = 12'h014;
+  localparam logic [11:0] REGISTER_BIST_CONTROL     = 12'h018;
+  localparam logic [11:0] REGISTER_BIST_SEED        = 12'h01C;
+  localparam logic [11:0] REGISTER_BIST_RESULT      = 12'h020;
+  localparam logic [11:0] REGISTER_COUNTER_SNAPSHOT = 12'h024;
+  localparam logic [11:0] REGISTER_COUNT_ACCEPTED   = 12'h028;
+  localparam logic [11:0] REGISTER_COUNT_GROUP_HIT  = 12'h02C;
+  localparam logic [11:0] REGISTER_COUNT_PREFETCH   = 12'h030;
+  localparam logic [11:0] REGISTER_COUNT_SEGMENT    = 12'h034;
+  localparam logic [11:0] REGISTER_COUNT_NOT_FOUND  = 12'h038;
+  localparam logic [11:0] REGISTER_COUNT_RETRY      = 12'h03C;
+  localparam logic [11:0] REGISTER_COUNT_INVALIDATE = 12'h040;
+  localparam logic [11:0] REGISTER_COUNT_L2_READ    = 12'h044;
+
+  localparam logic [31:0] IDENTIFIER = 32'h4D48_5054;
+
+  localparam int CONTROL_LOOKUP   = 1;
+  localparam int CONTROL_PREFETCH = 2;
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int BUS_RESET_CYCLES  = 8;
+
+  // ===========================================================================
+  // Clocks and pins
+  // ===========================================================================
+
+  real core_period;
+
+  logic core_clk;
+  logic hclk;
+  logic test_clk;
+
+  logic         core_rst_n;
+  logic         core_req_valid;
+  wire          core_req_ready;
+  logic [79:0]  core_req_data;
+  wire          core_rsp_valid;
+  logic         core_rsp_ready;
+  wire  [71:0]  core_rsp_data;
+  wire          l2_req_valid;
+  wire  [44:0]  l2_req_addr;
+  wire  [2:0]   l2_req_id;
+  logic         l2_req_credit;
+  logic         l2_fill_valid;
+  logic [2:0]   l2_fill_id;
+  logic [1:0]   l2_fill_beat;
+  logic [255:0] l2_fill_data;
+  wire          l2_fill_credit;
+  logic         inv_valid;
+  logic [67:0]  inv_data;
+  wire          inv_ack;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  wire          hready;
+  wire  [31:0]  hrdata;
+  wire          hreadyout;
+  wire          hresp;
+  logic         test_mode;
+  logic         scan_enable;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  // ===========================================================================
+  // Run state, random numbers and errors
+  // ===========================================================================
+
+  string       test_name;
+  int          seed;
+  longint      cycle;
+  int          error_count;
+  bit          checking;
+  bit          finished;
+  logic [63:0] random_state;
+
+  // ===========================================================================
+  // Counts for the summary
+  // ===========================================================================
+
+  int accepted_count;
+  int response_count;
+  int found_count;
+  int not_found_count;
+  int retry_count;
+  int segment_miss_count;
+  int segment_op_count;
+  int invalidation_count;
+  int l2_read_count;
+  int dropped_count;
+  int hit_check_count;
+  int maximum_hit_latency;
+  int check_count;
+
+  // ===========================================================================
+  // Table configuration
+  // ===========================================================================
+
+  // Requests accepted while a table move or bus reset is in progress may be
+  // hashed with any configuration of the set. The set collapses to the
+  // newest at the first rise of core_req_ready, after at least 48 cycles
+  // low, that follows the STATUS read showing the last change in effect.
+  configuration_set active_configurations;
+  logic [51:0]      table_base;
+  int               table_size;
+  bit               configuration_pending;
+  longint           configuration_confirmed;
+
+  // ===========================================================================
+  // Request bookkeeping
+  // ===========================================================================
+
+  logic [79:0] request_queue [$];
+
+  bit               tag_busy           [256];
+  bit               tag_inflight       [256];
+  logic [79:0]      tag_request        [256];
+  longint           tag_request_time   [256];
+  bit               tag_segment_hit    [256];
+  logic [49:0]      tag_vsid           [256];
+  logic [1:0]       tag_size           [256];
+  configuration_set tag_configurations [256];
+  bit               tag_expect_hit     [256];
+  int               tag_expect_status  [256];
+  bit               tag_retry_allowed  [256];
+  bit               tag_answered       [256];
+  logic [1:0]       tag_status         [256];
+  logic [61:0]      tag_data           [256];
+  longint           tag_response_time  [256];
+  int               tag_pointer;
+  int               inflight_count;
+  int               busy_count;
+
+  longint deferred_retry_request  [$];
+  longint deferred_retry_response [$];
+  string  deferred_retry_message  [$];
+
+  bit     debug_responses;
+  bit     continue_after_errors;
+
+  bit     offer_enable;
+  int     request_gap_percent;
+  int     ready_mode;
+  int     ready_percent;
+  bit     ready_hold;
+  bit     previous_response_valid;
+  bit     previous_response_ready;
+  logic [71:0] previous_response_data;
+  longint last_response_cycle;
+  longint stall_cycles;
+  longint ready_low_run;
+  longint ready_low_start;
+  bit     bist_expected;
+  int     window_accepted;
+  bit     counting_window;
+
+  // ===========================================================================
+  // L2 model
+  // ===========================================================================
+
+  int          l2_initial_credits;
+  int          l2_credits_to_give;
+  longint      l2_credit_start;
+  int          l2_block_credits;
+  int          l2_line_credits;
+  longint      l2_credit_return [$];
+  bit          l2_credit_hold;
+  bit          l2_pause;
+  int          l2_latency_minimum;
+  int          l2_latency_maximum;
+  int          l2_beat_gap_percent;
+  bit          l2_out_of_order;
+  bit          l2_outstanding   [8];
+  bit          l2_sent          [8];
+  logic [44:0] l2_address       [8];
+  longint      l2_ready_time    [8];
+  longint      l2_issue_time    [8];
+  longint      l2_done_time     [8];
+  bit          l2_line_active;
+  int          l2_line_id;
+  int          l2_line_beat;
+  logic [255:0] l2_line_data    [4];
+  byte         busy_history     [8192];
+  int          l2_reads_of_group [logic [44:0]];
+  longint      l2_last_read_time [logic [44:0]];
+
+  // Unlock hook: after this many reads of the group, rewrite the entry
+  bit          unlock_armed;
+  logic [44:0] unlock_group;
+  int          unlock_after_reads;
+  int          unlock_entry;
+  logic [63:0] unlock_first;
+  logic [63:0] unlock_second;
+
+  // ===========================================================================
+  // Invalidation sender
+  // ===========================================================================
+
+  typedef struct {
+    logic [1:0]  size;
+    logic [49:0] vsid;
+    logic [15:0] page_bits;
+    int          change_count;
+    int          changes [4];
+  } broadcast_record;
+
+  broadcast_record broadcast_queue [$];
+  broadcast_record broadcast_current;
+  bit              broadcast_waiting;
+  int              broadcast_index;
+  longint          broadcast_time;
+  bit              broadcast_enable;
+  longint          last_acknowledge_time;
+
+  // ===========================================================================
+  // Core-domain step
+  // ===========================================================================
+
+  longint core_reset_cycles;
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  bit     ahb_zero_wait;
+  bit     ahb_abort;
+  longint ahb_data_phase_cycle;
+
+  // One master process serves every transfer, in order
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } ahb_command;
+
+  ahb_command  ahb_commands [$];
+  int          ahb_issued;
+  int          ahb_completed;
+  logic [31:0] ahb_result_data  [int];
+  bit          ahb_result_error [int];
+
+  // ===========================================================================
+  // Segments and pages of the stimulus
+  // ===========================================================================
+
+  localparam int PAGES = 2048;
+
+  int          segment_total;
+  logic [35:0] stimulus_esid [32];
+  logic [49:0] stimulus_vsid [32];
+  logic [1:0]  stimulus_size [32];
+
+  int          page_total;
+  logic [63:0] page_ea        [PAGES];
+  int          page_segment   [PAGES];
+  bit          page_present   [PAGES];
+  bit          page_secondary [PAGES];
+  bit          page_locked    [PAGES];
+  logic [44:0] page_group     [PAGES];
+  int          page_entry     [PAGES];
+
+  bit page_used [int];
+
+  // Entries rewritten while BIST owns the macros
+  int bist_rewrite_pages [$];
+
+  // ===========================================================================
+  // Pin drivers
+  // ===========================================================================
+
+  // Bench procedures set these, and module processes drive the pins from
+  // them. Writes from class methods do not wake the design's combinational
+  // logic in Verilator, so no procedure drives a pin itself.
+  logic         next_core_req_valid;
+  logic [79:0]  next_core_req_data;
+  logic         next_core_rsp_ready;
+  logic         next_l2_req_credit;
+  logic         next_l2_fill_valid;
+  logic [2:0]   next_l2_fill_id;
+  logic [1:0]   next_l2_fill_beat;
+  logic [255:0] next_l2_fill_data;
+  logic         next_inv_valid;
+  logic [67:0]  next_inv_data;
+  logic         core_reset_level;
+  logic         bus_reset_level;
+  bit           presented_valid;
+  bit           presented_taken;
+  logic [79:0]  presented_data;
+
+  // ===========================================================================
+  // Bench procedures
+  // ===========================================================================
+
+  class bench;
+
+    // -------------------------------------------------------------------------
+    // Random numbers and errors
+    // -------------------------------------------------------------------------
+
+    static function automatic logic [31:0] random_word();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[31:0];
+    endfunction
+
+    static function automatic logic [63:0] random_double();
+      logic [63:0] value;
+      value[63:32] = random_word();
+      value[31:0]  = random_word();
+      return value;
+    endfunction
+
+    static function automatic int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    static function automatic bit random_chance(int percent);
+      return int'(random_word() % 100) < percent;
+    endfunction
+
+    static function automatic void print_summary();
+      $display("SUMMARY %s seed=%0d cycles=%0d accepted=%0d responses=%0d found=%0d not_found=%0d retry=%0d segment_miss=%0d segment_ops=%0d invalidations=%0d l2_reads=%0d dropped_in_reset=%0d hits_timed=%0d directed_checks=%0d errors=%0d",
+               test_name, seed, cycle, accepted_count, response_count, found_count,
+               not_found_count, retry_count, segment_miss_count, segment_op_count,
+               invalidation_count, l2_read_count, dropped_count, hit_check_count, check_count,
+               error_count);
+    endfunction
+
+    static function automatic void finish_run();
+      if (finished)
+        return;
+      finished = 1;
+      print_summary();
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    endfunction
+
+    static function automatic void fail(string reason);
+      error_count++;
+      if (error_count <= 25 || continue_after_errors)
+        $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+      if (error_count >= 25 && !continue_after_errors)
+        finish_run();
+    endfunction
+
+    static function automatic void expect_true(bit condition, string reason);
+      check_count++;
+      if (!condition)
+        fail(reason);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Table configuration
+    // -------------------------------------------------------------------------
+
+    static function automatic bit same_table(logic [51:0] base_a, int size_a, logic [51:0] base_b,
+                                      int size_b);
+      logic [44:0] mask;
+      if (size_a != size_b)
+        return 0;
+      mask = (45'd1 << size_a) - 45'd1;
+      return (base_a[51:7] & ~mask) == (base_b[51:7] & ~mask);
+    endfunction
+
+    static function automatic void configuration_now(logic [51:0] base, int size);
+      table_base                    = base;
+      table_size                    = size;
+      active_configurations.count   = 1;
+      active_configurations.base[0] = base;
+      active_configurations.size[0] = size;
+      configuration_pending         = 0;
+    endfunction
+
+    static function automatic void append_configuration(ref configuration_set set,
+                                                 input logic [51:0] base, input int size);
+      for (int index = 0; index < set.count; index++)
+        if (same_table(set.base[index], set.size[index], base, size))
+          return;
+      if (set.count == CONFIGURATIONS) begin
+        for (int index = 0; index < CONFIGURATIONS - 1; index++) begin
+          set.base[index] = set.base[index + 1];
+          set.size[index] = set.size[index + 1];
+        end
+        set.count--;
+      end
+      set.base[set.count] = base;
+      set.size[set.count] = size;
+      set.count++;
+    endfunction
+
+    static function automatic void configuration_add(logic [51:0] base, int size);
+      if (!same_table(table_base, table_size, base, size) || configuration_pending) begin
+        append_configuration(active_configurations, base, size);
+        configuration_pending   = 1;
+        configuration_confirmed = FOREVER;
+      end
+      table_base = base;
+      table_size = size;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Request bookkeeping
+    // -------------------------------------------------------------------------
+
+    // Returns -1 when every tag is taken
+    static function automatic int allocate_tag();
+      for (int step = 0; step < 256; step++) begin
+        int tag;
+        tag = (tag_pointer + step) % 256;
+        if (!tag_busy[tag]) begin
+          tag_pointer            = (tag + 1) % 256;
+          tag_busy[tag]          = 1;
+          tag_expect_hit[tag]    = 0;
+          tag_expect_status[tag] = -1;
+          tag_retry_allowed[tag] = 0;
+          tag_answered[tag]      = 0;
+          busy_count++;
+          return tag;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function automatic logic [79:0] translate_request(int tag, logic [63:0] ea);
+      return {2'b00, 1'b0, 5'd0, tag[7:0], ea};
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // L2 model
+    // -------------------------------------------------------------------------
+
+    static function automatic void l2_reset();
+      l2_credits_to_give = 0;
+      l2_block_credits   = 0;
+      l2_line_credits    = 0;
+      l2_credit_return.delete();
+      l2_line_active     = 0;
+      for (int id = 0; id < 8; id++) begin
+        l2_outstanding[id] = 0;
+        l2_sent[id]        = 0;
+        l2_done_time[id]   = -100000;
+      end
+    endfunction
+
+    // Upper estimate of busy probe slots: reads outstanding, slots that
+    // finished a read recently (completion or fill still pending), and every
+    // slot while the block holds no request credit
+    static function automatic int busy_estimate();
+      int count;
+      count = 0;
+      if (l2_block_credits == 0)
+        return 8;
+      for (int id = 0; id < 8; id++)
+        if (l2_outstanding[id] || cycle - l2_done_time[id] < 160)
+          count++;
+
+      // A slot also stays busy while its completion waits behind stalled
+      // responses, so every slow translate may hold one
+      for (int tag = 0; tag < 256; tag++)
+        if (tag_inflight[tag] && tag_request[tag][79:78] == 2'b00
+            && cycle - tag_request_time[tag] > 12)
+          count++;
+      return count > 8 ? 8 : count;
+    endfunction
+
+    static function automatic bit slots_were_busy(longint first, longint last);
+      if (last - first >= 8000)
+        return 1;
+      for (longint moment = first; moment <= last; moment++)
+        if (busy_history[moment % 8192] >= 7)
+          return 1;
+      return 0;
+    endfunction
+
+    static function automatic bit address_in_table(logic [44:0] address);
+      for (int index = 0; index < active_configurations.count; index++) begin
+        logic [44:0] mask;
+        mask = (45'd1 << active_configurations.size[index]) - 45'd1;
+        if ((address & ~mask) == (active_configurations.base[index][51:7] & ~mask))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic void l2_step();
+      // Reads
+      if (l2_req_valid === 1'b1) begin
+        int id;
+        id = int'(l2_req_id);
+        l2_read_count++;
+        if (l2_block_credits <= 0)
+          fail($sformatf("L2 read id %0d address %h sent without a request credit", id,
+                         l2_req_addr));
+        else
+          l2_block_credits--;
+        if (l2_outstanding[id])
+          fail($sformatf("L2 read id %0d reused before the fourth beat of its previous read", id));
+        if (!address_in_table(l2_req_addr))
+          fail($sformatf("L2 read address %h lies outside the table", l2_req_addr));
+        if (debug_responses)
+          $display("debug read cycle %0d id %0d address %h", cycle, id, l2_req_addr);
+        l2_outstanding[id] = 1;
+        l2_sent[id]        = 0;
+        l2_address[id]     = l2_req_addr;
+        l2_issue_time[id]  = cycle;
+        l2_ready_time[id]  = cycle + random_range(l2_latency_minimum, l2_latency_maximum);
+        if (l2_reads_of_group.exists(l2_req_addr))
+          l2_reads_of_group[l2_req_addr]++;
+        else
+          l2_reads_of_group[l2_req_addr] = 1;
+        l2_last_read_time[l2_req_addr] = cycle;
+        l2_credit_return.push_back(cycle + random_range(1, 4));
+        if (unlock_armed && l2_req_addr == unlock_group
+            && l2_reads_of_group[l2_req_addr] >= unlock_after_reads) begin
+          void'(write_entry(unlock_group, unlock_entry, unlock_first, unlock_second, cycle + 1));
+          unlock_armed = 0;
+        end
+      end
+
+      // Line credits from the block
+      if (l2_fill_credit === 1'b1) begin
+        l2_line_credits++;
+        if (l2_line_credits > 2)
+          fail("line credit returned beyond the two line buffers");
+      end
+
+      // Request credits to the block
+      next_l2_req_credit  = 0;
+      if (l2_credits_to_give > 0 && cycle >= l2_credit_start) begin
+        next_l2_req_credit  = 1;
+        l2_credits_to_give--;
+        l2_block_credits++;
+      end else if (l2_credit_return.size() > 0 && !l2_credit_hold) begin
+        if (l2_credit_return[0] <= cycle) begin
+          void'(l2_credit_return.pop_front());
+          next_l2_req_credit  = 1;
+          l2_block_credits++;
+        end
+      end
+
+      // Start a line
+      if (!l2_line_active && l2_line_credits > 0 && !l2_pause) begin
+        int chosen;
+        chosen = -1;
+        for (int id = 0; id < 8; id++)
+          if (l2_outstanding[id] && !l2_sent[id] && l2_ready_time[id] <= cycle) begin
+            if (chosen < 0)
+              chosen = id;
+            else if (l2_out_of_order ? random_chance(50)
+                                     : l2_issue_time[id] < l2_issue_time[chosen])
+              chosen = id;
+          end
+        if (chosen >= 0) begin
+          l2_line_active = 1;
+          l2_line_id     = chosen;
+          l2_line_beat   = 0;
+          l2_sent[chosen] = 1;
+          l2_line_credits--;
+          for (int beat = 0; beat < 4; beat++)
+            l2_line_data[beat] = read_beat(l2_address[chosen], beat);
+        end
+      end
+
+      // Beats
+      next_l2_fill_valid  = 0;
+      if (l2_line_active && !(l2_line_beat > 0 && random_chance(l2_beat_gap_percent))) begin
+        next_l2_fill_valid  = 1;
+        next_l2_fill_id     = 3'(l2_line_id);
+        next_l2_fill_beat   = 2'(l2_line_beat);
+        next_l2_fill_data   = l2_line_data[l2_line_beat];
+        if (l2_line_beat == 3) begin
+          l2_line_active             = 0;
+          l2_outstanding[l2_line_id] = 0;
+          l2_done_time[l2_line_id]   = cycle;
+        end
+        l2_line_beat++;
+      end
+
+      busy_history[cycle % 8192] = byte'(busy_estimate());
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Invalidation sender
+    // -------------------------------------------------------------------------
+
+    static function automatic void invalidation_step();
+      next_inv_valid  = 0;
+      if (inv_ack === 1'b1) begin
+        if (!broadcast_waiting)
+          fail("inv_ack without a broadcast");
+        else begin
+          invalidation_acknowledged(broadcast_index, cycle);
+          for (int index = 0; index < broadcast_current.change_count; index++)
+            set_kill(broadcast_current.changes[index], cycle, 0);
+          broadcast_waiting     = 0;
+          last_acknowledge_time = cycle;
+          invalidation_count++;
+        end
+      end
+      if (broadcast_waiting && cycle - broadcast_time > 2000)
+        fail($sformatf("no inv_ack for the broadcast of cycle %0d", broadcast_time));
+      if (!broadcast_waiting && broadcast_queue.size() > 0 && broadcast_enable && core_rst_n) begin
+        broadcast_current = broadcast_queue.pop_front();
+        next_inv_valid         = 1;
+        next_inv_data          = {broadcast_current.size, broadcast_current.vsid,
+                             broadcast_current.page_bits};
+        broadcast_index   = invalidation_sent(broadcast_current.size, broadcast_current.vsid,
+                                              broadcast_current.page_bits, cycle + 1);
+        broadcast_time    = cycle + 1;
+        broadcast_waiting = 1;
+        if (debug_responses)
+          $display("debug broadcast cycle %0d size %0d vsid %h page %h", cycle + 1,
+                   broadcast_current.size, broadcast_current.vsid, broadcast_current.page_bits);
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Core port
+    // -------------------------------------------------------------------------
+
+    static function automatic void accept_request(logic [79:0] request);
+      int tag;
+      tag = int'(request[71:64]);
+      if (!tag_busy[tag] || tag_inflight[tag]) begin
+        fail($sformatf("request tag %0d accepted twice", tag));
+        return;
+      end
+      tag_inflight[tag]       = 1;
+      tag_request[tag]        = request;
+      tag_request_time[tag]   = cycle;
+      tag_configurations[tag] = active_configurations;
+      inflight_count++;
+      accepted_count++;
+      if (counting_window)
+        window_accepted++;
+      case (request[79:78])
+        2'b00: begin
+          logic [49:0] vsid;
+          logic [1:0]  size;
+          tag_segment_hit[tag] = segment_lookup(request[63:0], vsid, size);
+          tag_vsid[tag]        = vsid;
+          tag_size[tag]        = size;
+        end
+        2'b01: segment_tag_write(int'(request[76:72]), request[35:0], request[77]);
+        2'b10: segment_data_write(int'(request[76:72]), request[49:0], request[51:50]);
+        default: segment_clear();
+      endcase
+    endfunction
+
+    static function automatic void finish_request(int tag);
+      tag_inflight[tag] = 0;
+      tag_busy[tag]     = 0;
+      inflight_count--;
+      busy_count--;
+    endfunction
+
+    static function automatic void accept_response(logic [71:0] response);
+      int          tag;
+      logic [1:0]  status;
+      logic [61:0] data;
+      string       expected;
+      bit          retry_allowed;
+      int          latency;
+      int          newest;
+      string       message;
+      tag    = int'(response[71:64]);
+      status = response[63:62];
+      data   = response[61:0];
+      if (!tag_inflight[tag]) begin
+        fail($sformatf("response with tag %0d that is not outstanding (lost, repeated or unknown)",
+                       tag));
+        return;
+      end
+      response_count++;
+      last_response_cycle = cycle;
+      latency             = int'(cycle - tag_request_time[tag]);
+      if (debug_responses)
+        $display("debug response cycle %0d tag %0d ea %h accepted %0d status %b data %h busy %0d credits %0d",
+                 cycle, tag, tag_request[tag][63:0], tag_request_time[tag], status, data,
+                 busy_estimate(), l2_block_credits);
+      case (status)
+        STATUS_FOUND:     found_count++;
+        STATUS_NOT_FOUND: not_found_count++;
+        STATUS_RETRY:     retry_count++;
+        default:          segment_miss_count++;
+      endcase
+
+      if (tag_request[tag][79:78] != 2'b00) begin
+        segment_op_count++;
+        if (status != STATUS_FOUND || data != 0)
+          fail($sformatf("segment op tag %0d answered status %b data %h, expected 00 and 0", tag,
+                         status, data));
+      end else begin
+        retry_allowed = tag_retry_allowed[tag];
+        if (!check_translate(tag_request[tag][63:0], tag_segment_hit[tag], tag_vsid[tag],
+                             tag_size[tag], tag_configurations[tag], tag_request_time[tag], cycle,
+                             retry_allowed, status, data, expected)) begin
+          newest  = tag_configurations[tag].count - 1;
+          message = $sformatf("translate tag %0d ea %h accepted at cycle %0d: seen status %b data %h, allowed:%s (%0d tables, newest base %h size %0d, groups %h %h)",
+                              tag, tag_request[tag][63:0], tag_request_time[tag], status, data,
+                              expected, tag_configurations[tag].count,
+                              tag_configurations[tag].base[newest],
+                              tag_configurations[tag].size[newest],
+                              candidate_group(tag_vsid[tag], tag_request[tag][63:0], tag_size[tag], 0,
+                                              tag_configurations[tag].base[newest],
+                                              tag_configurations[tag].size[newest]),
+                              candidate_group(tag_vsid[tag], tag_request[tag][63:0], tag_size[tag], 1,
+                                              tag_configurations[tag].base[newest],
+                                              tag_configurations[tag].size[newest]));
+
+          // A retry for busy probe slots is judged later, once the reads
+          // of those slots have shown up at the L2
+          if (status == STATUS_RETRY && data == 0) begin
+            deferred_retry_request.push_back(tag_request_time[tag]);
+            deferred_retry_response.push_back(cycle);
+            deferred_retry_message.push_back(message);
+          end else
+            fail(message);
+        end
+      end
+
+      if (tag_expect_status[tag] >= 0 && int'(status) != tag_expect_status[tag])
+        fail($sformatf("tag %0d ea %h: status %b, the case expects %02b", tag,
+                       tag_request[tag][63:0], status, tag_expect_status[tag][1:0]));
+
+      if (tag_expect_hit[tag]) begin
+        hit_check_count++;
+        if (latency > maximum_hit_latency)
+          maximum_hit_latency = latency;
+        if (status != STATUS_FOUND)
+          fail($sformatf("tag %0d ea %h should hit both buffers but answered status %b", tag,
+                         tag_request[tag][63:0], status));
+        if (latency > 9)
+          fail($sformatf("hit tag %0d ea %h took %0d cycles from request to response", tag,
+                         tag_request[tag][63:0], latency));
+      end
+
+      tag_answered[tag]      = 1;
+      tag_status[tag]        = status;
+      tag_data[tag]          = data;
+      tag_response_time[tag] = cycle;
+      finish_request(tag);
+    endfunction
+
+    // A core reset loses every request inside the block
+    static function automatic void drop_inflight();
+      for (int tag = 0; tag < 256; tag++)
+        if (tag_inflight[tag]) begin
+          tag_answered[tag]      = 1;
+          tag_status[tag]        = 2'bxx;
+          tag_response_time[tag] = cycle;
+          finish_request(tag);
+          dropped_count++;
+        end
+    endfunction
+
+    // Runs at the falling edge. Outputs are stable then, and what is driven
+    // now is what the block samples at the next rising edge, so a handshake
+    // is known as soon as the bench has chosen its own valid or ready.
+    static task automatic core_step();
+      next_l2_req_credit = 0;
+      next_l2_fill_valid = 0;
+      next_l2_fill_id    = l2_fill_id;
+      next_l2_fill_beat  = l2_fill_beat;
+      next_l2_fill_data  = l2_fill_data;
+      next_inv_valid     = 0;
+      next_inv_data      = inv_data;
+
+      // Core reset
+      if (core_reset_level !== 1'b1) begin
+        if (core_reset_cycles == 0) begin
+          drop_inflight();
+          if (broadcast_waiting) begin
+            invalidation_acknowledged(broadcast_index, cycle);
+            broadcast_waiting = 0;
+          end
+        end
+        core_reset_cycles++;
+        if (core_reset_cycles >= 6)
+          checking = 1;
+        l2_reset();
+        if (checking && core_reset_cycles >= 6) begin
+          if (core_req_ready !== 1'b0)
+            fail("core_req_ready not low in core reset");
+          if (core_rsp_valid !== 1'b0)
+            fail("core_rsp_valid not low in core reset");
+          if (l2_req_valid !== 1'b0)
+            fail("l2_req_valid not low in core reset");
+          if (l2_fill_credit !== 1'b0)
+            fail("l2_fill_credit not low in core reset");
+          if (inv_ack !== 1'b0)
+            fail("inv_ack not low in core reset");
+        end
+
+        // The core withdraws its request in reset
+        if (presented_valid && !presented_taken)
+          finish_request_unsent(int'(presented_data[71:64]));
+        presented_valid         = 0;
+        presented_taken         = 0;
+        next_core_req_valid     = 0;
+        next_core_rsp_ready     = 1;
+        previous_response_valid = 0;
+        ready_low_run           = 0;
+        stall_cycles            = 0;
+        cycle++;
+        return;
+      end
+
+      if (core_reset_cycles > 0) begin
+        kill_all_pending(cycle);
+        l2_credits_to_give  = l2_initial_credits;
+        l2_credit_start     = cycle + 4;
+        last_response_cycle = cycle;
+      end
+      core_reset_cycles = 0;
+
+      // Outputs known
+      if (checking && ($isunknown(core_req_ready) || $isunknown(core_rsp_valid)
+                       || $isunknown(l2_req_valid) || $isunknown(l2_fill_credit)
+                       || $isunknown(inv_ack)))
+        fail("control output unknown after reset");
+
+      // Request port
+      if (!presented_valid || presented_taken) begin
+        presented_taken = 0;
+        if (request_queue.size() > 0 && offer_enable && !random_chance(request_gap_percent)) begin
+          presented_valid = 1;
+          presented_data  = request_queue.pop_front();
+        end else
+          presented_valid = 0;
+      end
+      next_core_req_valid = presented_valid;
+      next_core_req_data  = presented_data;
+      if (presented_valid && core_req_ready === 1'b1) begin
+        accept_request(presented_data);
+        presented_taken = 1;
+      end
+
+      // Response port: a stalled response stays, unchanged
+      case (ready_mode)
+        0:       next_core_rsp_ready = !ready_hold;
+        default: next_core_rsp_ready = !ready_hold && random_chance(ready_percent);
+      endcase
+      // A stalled response may turn into retry, with its tag, when a
+      // broadcast matches it; any other change is an error
+      if (previous_response_valid && !previous_response_ready
+          && (core_rsp_valid !== 1'b1 || core_rsp_data !== previous_response_data)
+          && !(core_rsp_valid === 1'b1 && core_rsp_data[71:64] == previous_response_data[71:64]
+               && core_rsp_data[63:0] == {STATUS_RETRY, 62'd0}
+               && (broadcast_waiting || cycle - last_acknowledge_time < 4)))
+        fail($sformatf("response %h withdrawn or changed to %h while core_rsp_ready was low",
+                       previous_response_data, core_rsp_data));
+      if (core_rsp_valid === 1'b1 && next_core_rsp_ready)
+        accept_response(core_rsp_data);
+      previous_response_valid = core_rsp_valid === 1'b1;
+      previous_response_ready = next_core_rsp_ready;
+      previous_response_data  = core_rsp_data;
+
+      // Configuration epochs and stall watchdogs
+      if (core_req_ready !== 1'b1) begin
+        if (ready_low_run == 0)
+          ready_low_start = cycle;
+        ready_low_run++;
+      end else begin
+        if (configuration_pending && ready_low_run >= 48 && cycle > configuration_confirmed) begin
+          active_configurations.count   = 1;
+          active_configurations.base[0] = table_base;
+          active_configurations.size[0] = table_size;
+          configuration_pending         = 0;
+        end
+        ready_low_run = 0;
+      end
+      if (presented_valid && core_req_ready !== 1'b1)
+        stall_cycles++;
+      else
+        stall_cycles = 0;
+      if (stall_cycles == (bist_expected ? 70000 : 3000))
+        fail($sformatf("core_req_ready low for %0d cycles with a request offered", stall_cycles));
+      if (inflight_count > 0 && cycle - last_response_cycle == (bist_expected ? 70000 : 5000))
+        fail($sformatf("no response for %0d cycles with %0d requests outstanding",
+                       cycle - last_response_cycle, inflight_count));
+
+      // Retries waiting for the probe-slot judgement
+      while (deferred_retry_response.size() > 0 && deferred_retry_response[0] + 24 < cycle) begin
+        if (!slots_were_busy(deferred_retry_request[0], deferred_retry_response[0] + 24))
+          fail({deferred_retry_message[0], " and fewer than seven probe slots were seen busy"});
+        void'(deferred_retry_request.pop_front());
+        void'(deferred_retry_response.pop_front());
+        void'(deferred_retry_message.pop_front());
+      end
+
+      // Environment
+      l2_step();
+      invalidation_step();
+      cycle++;
+    endtask
+
+    static function automatic void finish_request_unsent(int tag);
+      if (!tag_busy[tag] || tag_inflight[tag])
+        return;
+      tag_busy[tag]     = 0;
+      tag_answered[tag] = 1;
+      tag_status[tag]   = 2'bxx;
+      busy_count--;
+    endfunction
+
+    // Forget requests not yet offered
+    static function automatic void drop_queued();
+      request_queue.delete();
+      for (int tag = 0; tag < 256; tag++)
+        if (tag_busy[tag] && !tag_inflight[tag] && !(presented_valid && presented_data[71:64] == tag))
+          finish_request_unsent(tag);
+    endfunction
+
+
+    // -------------------------------------------------------------------------
+    // Time and requests
+    // -------------------------------------------------------------------------
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    static task automatic wait_quiet(int limit);
+      int waited;
+      waited = 0;
+      while ((request_queue.size() > 0 || inflight_count > 0 || broadcast_waiting
+              || broadcast_queue.size() > 0) && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("not quiet after %0d cycles: %0d queued, %0d outstanding, %0d broadcasts",
+                       limit, request_queue.size(), inflight_count, broadcast_queue.size()));
+    endtask
+
+    static task automatic wait_tag(int tag, int limit);
+      int waited;
+      waited = 0;
+      while (!tag_answered[tag] && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!tag_answered[tag])
+        fail($sformatf("tag %0d not answered within %0d cycles", tag, limit));
+    endtask
+
+    static task automatic wait_accepted(int tag, int limit);
+      int waited;
+      waited = 0;
+      while (!tag_inflight[tag] && !tag_answered[tag] && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    endtask
+
+    // Every case keeps well under 256 requests in flight
+    static function automatic int get_tag();
+      int tag;
+      tag = allocate_tag();
+      if (tag < 0) begin
+        fail("all 256 request tags in use");
+        finish_run();
+      end
+      return tag;
+    endfunction
+
+    static function automatic void issue_translate(logic [63:0] ea, output int tag);
+      tag = get_tag();
+      request_queue.push_back(translate_request(tag, ea));
+    endfunction
+
+    static function automatic void issue_segment_tag(int index, logic [35:0] esid, bit valid);
+      int tag;
+      tag = get_tag();
+      request_queue.push_back({2'b01, valid, index[4:0], tag[7:0], 28'd0, esid});
+    endfunction
+
+    static function automatic void issue_segment_data(int index, logic [49:0] vsid, logic [1:0] size);
+      int tag;
+      tag = get_tag();
+      request_queue.push_back({2'b10, 1'b0, index[4:0], tag[7:0], 8'd0, 4'd0, size, vsid});
+    endfunction
+
+    static function automatic void issue_segment_clear();
+      int tag;
+      tag = get_tag();
+      request_queue.push_back({2'b11, 6'd0, tag[7:0], 64'd0});
+    endfunction
+
+
+
+    // -------------------------------------------------------------------------
+    // AHB-Lite master
+    // -------------------------------------------------------------------------
+
+    static task automatic ahb_access(input bit write, input logic [11:0] address,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit error);
+      ahb_command command;
+      int         ticket;
+      command.write   = write;
+      command.address = address;
+      command.data    = write_data;
+      ticket          = ahb_issued;
+      ahb_issued++;
+      ahb_commands.push_back(command);
+      while (ahb_completed <= ticket)
+        @(posedge hclk);
+      read_data = ahb_result_data[ticket];
+      error     = ahb_result_error[ticket];
+      ahb_result_data.delete(ticket);
+      ahb_result_error.delete(ticket);
+    endtask
+
+    static task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      bit          error;
+      ahb_access(1, address, data, unused, error);
+      if (error)
+        fail($sformatf("AHB write %h to %h answered ERROR", data, address));
+    endtask
+
+    static task automatic ahb_write_rejected(logic [11:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      bit          error;
+      ahb_access(1, address, data, unused, error);
+      expect_true(error, $sformatf("AHB write %h to %h should answer ERROR", data, address));
+    endtask
+
+    static task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+      bit error;
+      ahb_access(0, address, 32'd0, data, error);
+      if (error)
+        fail($sformatf("AHB read of %h answered ERROR", address));
+    endtask
+
+    static task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      ahb_read(address, data);
+      expect_true(data === expected, $sformatf("%s: register %h reads %h, expected %h", what,
+                                               address, data, expected));
+    endtask
+
+    static task automatic wait_configuration(int limit);
+      logic [31:0] status;
+      int          reads;
+      reads = 0;
+      do begin
+        ahb_read(REGISTER_STATUS, status);
+        reads++;
+      end while (status[0] !== 1'b1 && reads < limit);
+      if (status[0] !== 1'b1)
+        fail("STATUS never showed the configuration in effect");
+    endtask
+
+    // Writes base, size and enables, and waits until the core side has
+    // them. Every register write can reach the core side on its own, so
+    // each intermediate table joins the configuration set.
+    static task automatic program_table(logic [51:0] base, int size, int control, bit immediate);
+      logic [51:0] step_base;
+      step_base = table_base;
+      ahb_write(REGISTER_TABLE_BASE_HIGH, {12'd0, base[51:32]});
+      step_base[51:32] = base[51:32];
+      if (!immediate)
+        configuration_add(step_base, table_size);
+      ahb_write(REGISTER_TABLE_BASE_LOW, {base[31:19], 19'd0});
+      if (!immediate)
+        configuration_add(base, table_size);
+      ahb_write(REGISTER_TABLE_SIZE, size);
+      ahb_write(REGISTER_CONTROL, control);
+      if (immediate)
+        configuration_now(base, size);
+      else
+        configuration_add(base, size);
+      wait_configuration(100);
+      if (configuration_pending)
+        configuration_confirmed = cycle;
+    endtask
+
+    static task automatic read_counter(logic [11:0] address, output logic [31:0] value);
+      ahb_read(address, value);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Segments and pages of the stimulus
+    // -------------------------------------------------------------------------
+
+    static function automatic void define_segment(int index, logic [35:0] esid, logic [49:0] vsid,
+                                          logic [1:0] size);
+      stimulus_esid[index] = esid;
+      stimulus_vsid[index] = vsid;
+      stimulus_size[index] = size;
+      issue_segment_tag(index, esid, 1);
+      issue_segment_data(index, vsid, size);
+    endfunction
+
+    static function automatic void rewrite_segments();
+      for (int index = 0; index < segment_total; index++) begin
+        issue_segment_tag(index, stimulus_esid[index], 1);
+        issue_segment_data(index, stimulus_vsid[index], stimulus_size[index]);
+      end
+    endfunction
+
+    static function automatic logic [63:0] page_address(int segment, int index);
+      logic [63:0] ea;
+      int          shift;
+      shift     = page_shift(stimulus_size[segment]);
+      ea        = {stimulus_esid[segment], 28'd0};
+      ea[27:0]  = 28'(index << shift) | (28'(random_word()) & ((28'd1 << shift) - 28'd1));
+      return ea;
+    endfunction
+
+    static function automatic int new_page(int segment, int index);
+      int page;
+      page                 = page_total;
+      page_total           = (page_total + 1) % PAGES;
+      page_ea[page]        = page_address(segment, index);
+      page_segment[page]   = segment;
+      page_present[page]   = 0;
+      page_locked[page]    = 0;
+      return page;
+    endfunction
+
+    static function automatic logic [44:0] page_candidate(int page, bit secondary);
+      int segment;
+      segment = page_segment[page];
+      return candidate_group(stimulus_vsid[segment], page_ea[page], stimulus_size[segment],
+                             secondary, table_base, table_size);
+    endfunction
+
+    static function automatic logic [5:0] page_set(int page);
+      int segment;
+      segment = page_segment[page];
+      return set_index(group_index(stimulus_vsid[segment], page_ea[page], stimulus_size[segment],
+                                   0, table_size));
+    endfunction
+
+    static function automatic logic [63:0] page_first(int page, bit secondary, bit lock);
+      int          segment;
+      logic [31:0] ignored;
+      segment = page_segment[page];
+      ignored = random_word();
+      return first_doubleword(stimulus_vsid[segment], page_ea[page], stimulus_size[segment],
+                              secondary, lock, ignored[3:0]);
+    endfunction
+
+    static function automatic int free_entry(logic [44:0] group);
+      int choices [$];
+      for (int entry = 0; entry < 8; entry++)
+        if (!read_word(group, entry, 0)[0])
+          choices.push_back(entry);
+      if (choices.size() == 0)
+        return -1;
+      return choices[random_range(0, choices.size() - 1)];
+    endfunction
+
+    // Places the page's entry. Before traffic the write needs no history;
+    // during traffic it is logged and returns its change index.
+    static function automatic int place_page(int page, bit secondary, bit lock, bit logged);
+      logic [44:0] group;
+      int          entry;
+      int          change;
+      group = page_candidate(page, secondary);
+      entry = free_entry(group);
+      if (entry < 0)
+        return -2;
+      change = -1;
+      if (logged)
+        change = write_entry(group, entry, page_first(page, secondary, lock), random_double(),
+                             cycle + 1);
+      else
+        preset_entry(group, entry, page_first(page, secondary, lock), random_double());
+      page_present[page]   = 1;
+      page_secondary[page] = secondary;
+      page_locked[page]    = lock;
+      page_group[page]     = group;
+      page_entry[page]     = entry;
+      return change;
+    endfunction
+
+    static function automatic int remove_page(int page);
+      logic [63:0] first;
+      if (!page_present[page])
+        return -1;
+      first              = random_double();
+      first[0]           = 0;
+      page_present[page] = 0;
+      return write_entry(page_group[page], page_entry[page], first, random_double(), cycle + 1);
+    endfunction
+
+    static function automatic int rewrite_page(int page, bit lock);
+      page_locked[page] = lock;
+      return write_entry(page_group[page], page_entry[page],
+                         page_first(page, page_secondary[page], lock), random_double(), cycle + 1);
+    endfunction
+
+    static function automatic void queue_invalidation(int page, int change_a, int change_b);
+      broadcast_record record;
+      int              segment;
+      segment             = page_segment[page];
+      record.size         = stimulus_size[segment];
+      record.vsid         = stimulus_vsid[segment];
+      record.page_bits    = page_ea[page][27:12];
+      record.change_count = 0;
+      if (change_a >= 0) begin
+        record.changes[record.change_count] = change_a;
+        record.change_count++;
+      end
+      if (change_b >= 0) begin
+        record.changes[record.change_count] = change_b;
+        record.change_count++;
+      end
+      broadcast_queue.push_back(record);
+    endfunction
+
+    // One software change of a page and its broadcast
+    static function automatic void change_page(int page, int kind);
+      int change_a;
+      int change_b;
+      change_a = -1;
+      change_b = -1;
+      if (!page_present[page])
+        change_a = place_page(page, random_chance(30), 0, 1);
+      else
+        case (kind)
+          0: change_a = rewrite_page(page, 0);
+          1: change_a = remove_page(page);
+          2: begin
+            change_a = remove_page(page);
+            change_b = place_page(page, !page_secondary[page], 0, 1);
+          end
+          default: change_a = rewrite_page(page, !page_locked[page]);
+        endcase
+      queue_invalidation(page, change_a, change_b);
+    endfunction
+
+    // Finds a page of the segment whose groups fall in the set, avoiding groups in use
+    static function automatic int page_in_set(int segment, logic [5:0] set, int first_index);
+      for (int index = first_index; index < first_index + 65536; index++) begin
+        logic [63:0] ea;
+        logic [32:0] group;
+        ea    = {stimulus_esid[segment], 28'(index << page_shift(stimulus_size[segment]))};
+        group = group_index(stimulus_vsid[segment], ea, stimulus_size[segment], 0, table_size);
+        if (set_index(group) == set)
+          return index;
+      end
+      return -1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Start of every run
+    // -------------------------------------------------------------------------
+
+    static task automatic start_run(logic [51:0] base, int size, int control);
+      core_reset_level = 0;
+      bus_reset_level    = 0;
+      wait_cycles(24);
+      @(posedge hclk);
+      bus_reset_level = 1;
+      @(posedge core_clk);
+      core_reset_level = 1;
+      ahb_zero_wait = 0;
+      repeat (8) @(posedge hclk);
+      program_table(base, size, control, 1);
+    endtask
+
+    static function automatic void standard_segments();
+      segment_total = 8;
+      define_segment(0, 36'h0_0000_0001, 50'h1_2345_6789_ABCD, SIZE_4K);
+      define_segment(1, 36'h0_0000_0002, 50'h2_0F0F_1234_5678, SIZE_4K);
+      define_segment(2, 36'h7_FFFF_0003, 50'h3_AAAA_5555_0001, SIZE_4K);
+      define_segment(3, 36'h0_1234_0004, 50'h0_0000_0000_0777, SIZE_4K);
+      define_segment(4, 36'h0_0000_0005, 50'h1_1111_2222_3333, SIZE_64K);
+      define_segment(5, 36'h0_0000_0006, 50'h2_4444_5555_6666, SIZE_64K);
+      define_segment(6, 36'h0_0000_0007, 50'h3_7777_8888_9999, SIZE_16M);
+      define_segment(7, 36'h0_0000_0008, 50'h0_CCCC_DDDD_EEEE, SIZE_RESERVED);
+    endfunction
+
+    // Pages of segments 0 to 6 around a base index, most present
+    static function automatic void populate_pages(int count, int spread, bit logged);
+      for (int step = 0; step < count; step++) begin
+        int segment;
+        int index;
+        int page;
+        segment = random_range(0, 6);
+        case (stimulus_size[segment])
+          SIZE_16M: index = random_range(0, 15);
+          SIZE_64K: index = random_range(0, spread);
+          default:  index = random_range(0, spread);
+        endcase
+        if (page_used.exists(segment * 65536 + index))
+          continue;
+        page_used[segment * 65536 + index] = 1;
+        page = new_page(segment, index);
+        if (random_chance(85))
+          void'(place_page(page, random_chance(25), random_chance(4), logged));
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: workload
+    // -------------------------------------------------------------------------
+
+    static task automatic run_workload();
+      int          hot_pages [64];
+      int          tag;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+      longint      window_first;
+      longint      window_last;
+      int          stream_pages [4][340];
+      int          window_cycles;
+
+      start_run(52'h0_00A5_C000_0000, 16, CONTROL_LOOKUP);
+      standard_segments();
+
+      // Hit set: 64 pages of segment 0, one per set, all in the primary group
+      for (int index = 0; index < 64; index++) begin
+        hot_pages[index] = new_page(0, 64 * 37 + index);
+        void'(place_page(hot_pages[index], 0, 0, 0));
+      end
+
+      // Stream pages: one sequential run in each of segments 0 to 3
+      for (int stream = 0; stream < 4; stream++)
+        for (int index = 0; index < 340; index++) begin
+          stream_pages[stream][index] = new_page(stream, 8192 + 512 * stream + index);
+          void'(place_page(stream_pages[stream][index], 0, 0, 0));
+        end
+      wait_quiet(2000);
+
+      // Warm the hit set in groups of six, then time a clean pass
+      for (int index = 0; index < 64; index++) begin
+        issue_translate(page_ea[hot_pages[index]], tag);
+        if (index % 6 == 5)
+          wait_quiet(2000);
+      end
+      wait_quiet(2000);
+      for (int index = 0; index < 64; index++) begin
+        issue_translate(page_ea[hot_pages[index]], tag);
+        tag_expect_hit[tag]    = 1;
+        tag_expect_status[tag] = STATUS_FOUND;
+      end
+      wait_quiet(2000);
+
+      // Hit window: one hit offered every cycle between two counter snapshots
+      fork
+        begin
+          for (int step = 0; step < 10400; step++) begin
+            while (request_queue.size() > 2)
+              @(posedge core_clk);
+            issue_translate(page_ea[hot_pages[step % 64]], tag);
+            tag_expect_hit[tag]    = 1;
+            tag_expect_status[tag] = STATUS_FOUND;
+          end
+        end
+        begin
+          wait_cycles(1000);
+          ahb_write(REGISTER_COUNTER_SNAPSHOT, 0);
+          window_first = ahb_data_phase_cycle;
+          read_counter(REGISTER_COUNT_GROUP_HIT, hits_before);
+          wait_cycles(8000);
+          ahb_write(REGISTER_COUNTER_SNAPSHOT, 0);
+          window_last = ahb_data_phase_cycle;
+          read_counter(REGISTER_COUNT_GROUP_HIT, hits_after);
+        end
+      join
+      wait_quiet(4000);
+      window_cycles = int'(window_last - window_first);
+      $display("hit window: %0d group hits in %0d cycles", hits_after - hits_before, window_cycles);
+      $display("FIGURE compared_per_kcycle %0d",
+               (longint'(hits_after - hits_before) * 1000 + window_cycles / 2) / window_cycles);
+
+      // Prefetch window: four sequential streams, each page touched eight times
+      program_table(52'h0_00A5_C000_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+      l2_latency_minimum = 8;
+      l2_latency_maximum = 24;
+      // Streams start one at a time, so each demand miss has the probe
+      // slots it needs for its two prefetches
+      for (int stream = 0; stream < 4; stream++) begin
+        issue_translate(page_ea[stream_pages[stream][0]], tag);
+        wait_quiet(2000);
+        wait_cycles(150);
+      end
+      window_accepted = 0;
+      fork
+        begin
+          for (int step = 0; step < 4 * 8 * 330; step++) begin
+            int stream;
+            int touch;
+            stream = step % 4;
+            touch  = step / 4;
+            while (request_queue.size() > 2)
+              @(posedge core_clk);
+            issue_translate(page_ea[stream_pages[stream][1 + touch / 8]], tag);
+          end
+        end
+        begin
+          wait_cycles(1000);
+          counting_window = 1;
+          wait_cycles(8000);
+          counting_window = 0;
+        end
+      join
+      wait_quiet(4000);
+      $display("prefetch window: %0d requests accepted in 8000 cycles", window_accepted);
+      $display("FIGURE accepted_per_kcycle %0d", (window_accepted * 1000 + 4000) / 8000);
+      $display("FIGURE hit_latency_cycles %0d", maximum_hit_latency);
+    endtask
+
+    static task automatic bist_once(logic [31:0] seed_word, bit leave_requested, output longint cycles);
+      logic [31:0] status;
+      longint      start;
+      bit          busy_seen;
+      int          reads;
+      ahb_write(REGISTER_BIST_SEED, seed_word);
+      ahb_expect(REGISTER_BIST_SEED, seed_word, "BIST seed read-back");
+      bist_expected = 1;
+      ahb_write(REGISTER_BIST_CONTROL, 1);
+      start     = ahb_data_phase_cycle;
+      busy_seen = 0;
+      reads     = 0;
+      do begin
+        ahb_read(REGISTER_STATUS, status);
+        reads++;
+        if (status[1] === 1'b1 && !busy_seen) begin
+          busy_seen = 1;
+
+          // Nothing is accepted from here to the end of the run, and the
+          // clear at its end empties every cache and segment
+          while (bist_rewrite_pages.size() > 0)
+            void'(rewrite_page(bist_rewrite_pages.pop_front(), 0));
+          segment_clear();
+          kill_all_pending(cycle);
+        end
+      end while (status[2] !== 1'b1 && reads < 40000);
+      cycles = cycle - start;
+      expect_true(status[2] === 1'b1, "BIST never reported done");
+      expect_true(status[3] === 1'b0, "BIST reported a failure");
+      expect_true(busy_seen, "STATUS never showed BIST busy");
+      if (!busy_seen) begin
+        segment_clear();
+        kill_all_pending(cycle);
+      end
+      ahb_expect(REGISTER_BIST_RESULT, 0, "BIST result");
+      if (!leave_requested)
+        ahb_write(REGISTER_BIST_CONTROL, 0);
+      wait_cycles(100);
+      bist_expected = 0;
+    endtask
+
+    static task automatic run_bist();
+      longint cycles;
+      int     tag;
+      int     pages [64];
+      bit     stop;
+
+      start_run(52'h0_0012_3400_0000, 14, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      standard_segments();
+      for (int index = 0; index < 64; index++) begin
+        pages[index] = new_page(index % 4, 64 * index + random_range(0, 63));
+        void'(place_page(pages[index], random_chance(30), 0, 0));
+      end
+      for (int index = 0; index < 64; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      wait_quiet(5000);
+
+      // Idle start gives the figure
+      bist_once(32'h5A5A_0F0F, 0, cycles);
+      $display("FIGURE bist_cycles %0d", cycles);
+      wait_quiet(2000);
+
+      // Segments are gone, so every translate is a segment miss
+      for (int index = 0; index < 8; index++) begin
+        issue_translate(page_ea[pages[index]], tag);
+        tag_expect_status[tag] = STATUS_SEGMENT_MISS;
+      end
+      wait_quiet(2000);
+      rewrite_segments();
+      for (int index = 0; index < 64; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      wait_quiet(5000);
+      for (int index = 0; index < 64; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      wait_quiet(5000);
+
+      // Start under traffic: the block drains first. Entries rewritten while
+      // BIST runs must come from the table afterwards, since no cached group
+      // survives the run.
+      for (int index = 0; index < 24; index++)
+        bist_rewrite_pages.push_back(pages[index]);
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            if (request_queue.size() < 2)
+              issue_translate(page_ea[pages[random_range(0, 63)]], tag);
+            @(posedge core_clk);
+          end
+        end
+        begin
+          wait_cycles(300);
+          bist_once(32'hC3C3_9696, 0, cycles);
+          $display("BIST under traffic: %0d cycles from start to done", cycles);
+          stop = 1;
+        end
+      join
+      wait_quiet(5000);
+      for (int index = 0; index < 8; index++) begin
+        issue_translate(page_ea[pages[index]], tag);
+        tag_expect_status[tag] = STATUS_SEGMENT_MISS;
+      end
+      wait_quiet(2000);
+      rewrite_segments();
+      for (int index = 0; index < 64; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      wait_quiet(5000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: random traffic
+    // -------------------------------------------------------------------------
+
+    static task automatic random_traffic(int cycles, int change_percent_x10, int segment_op_percent);
+      int tag;
+      for (int step = 0; step < cycles; step++) begin
+        if (request_queue.size() < 3 && busy_count < 200) begin
+          int choice;
+          choice = random_range(0, 99);
+          if (choice < 78 && page_total > 0) begin
+            issue_translate(page_ea[random_range(0, page_total - 1)], tag);
+          end else if (choice < 86) begin
+            int segment;
+            segment = random_range(0, 7);
+            issue_translate(page_address(segment, random_range(0, 4095)), tag);
+          end else if (choice < 88) begin
+            issue_translate({36'h0_0BAD_0000 + 36'(random_range(0, 15)), 28'(random_word())}, tag);
+          end else if (choice < 88 + segment_op_percent) begin
+            int segment;
+            segment = random_range(0, segment_total - 1);
+            if (random_chance(50))
+              issue_segment_tag(segment, stimulus_esid[segment], 1);
+            else
+              issue_segment_data(segment, stimulus_vsid[segment], stimulus_size[segment]);
+            if (random_chance(3)) begin
+              int spare;
+              spare = 20 + random_range(0, 3);
+              issue_segment_data(spare, 50'(random_double()), SIZE_4K);
+              issue_segment_tag(spare, 36'h0_0BAD_0000 + 36'(random_range(0, 15)),
+                                random_chance(50));
+            end
+            if (random_chance(1)) begin
+              issue_segment_clear();
+              rewrite_segments();
+            end
+          end
+        end
+        if (random_range(0, 999) < change_percent_x10 && broadcast_queue.size() < 2 && page_total > 0)
+          change_page(random_range(0, page_total - 1), random_range(0, 4));
+        @(posedge core_clk);
+      end
+    endtask
+
+    static task automatic run_random();
+      l2_initial_credits  = (seed % 2 == 0) ? 6 : 8;
+      start_run(52'h0_0003_0000_0000 + (52'(seed) << 40), 12 + (seed % 3),
+                CONTROL_LOOKUP | CONTROL_PREFETCH);
+      standard_segments();
+      populate_pages(200, 160, 0);
+      request_gap_percent = 55;
+      ready_mode          = 1;
+      ready_percent       = 75;
+      l2_latency_minimum  = 2;
+      l2_latency_maximum  = 40;
+      l2_beat_gap_percent = 20;
+      l2_out_of_order     = 1;
+      random_traffic(12000, 25, 2);
+
+      // Dense burst with few gaps and the core always ready
+      request_gap_percent = 20;
+      ready_mode          = 0;
+      random_traffic(4000, 15, 1);
+
+      // Long stalls of the response port
+      ready_mode    = 1;
+      ready_percent = 30;
+      random_traffic(4000, 25, 2);
+      ready_mode = 0;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: races
+    // -------------------------------------------------------------------------
+
+    // Page of segment 0 used once per case, present and in the primary group
+    static function automatic int fresh_page(int segment, int index, bit secondary);
+      int page;
+      page = new_page(segment, index);
+      void'(place_page(page, secondary, 0, 0));
+      return page;
+    endfunction
+
+    static task automatic warm_page(int page);
+      int tag;
+      issue_translate(page_ea[page], tag);
+      wait_quiet(3000);
+    endtask
+
+    static task automatic hold_until(longint moment);
+      while (cycle < moment)
+        @(posedge core_clk);
+    endtask
+
+    static task automatic run_races();
+      int tag;
+      int other;
+      int page;
+      int index;
+
+      start_run(52'h0_0040_0000_0000, 13, CONTROL_LOOKUP);
+      standard_segments();
+      index = 0;
+      l2_latency_minimum = 10;
+      l2_latency_maximum = 10;
+
+      // Broadcast in each cycle of a hit, from two cycles before its request
+      // handshake to past its response. With the core not ready the response
+      // waits behind two others in the response register and skid entries.
+      for (int offset = -2; offset < 16; offset++)
+        for (int hold = 0; hold < 2; hold++) begin
+          int neighbours [2];
+          page = fresh_page(0, 100 + index, hold);
+          neighbours[0] = fresh_page(1, 100 + index, 0);
+          neighbours[1] = fresh_page(2, 100 + index, 0);
+          index++;
+          warm_page(page);
+          warm_page(neighbours[0]);
+          warm_page(neighbours[1]);
+          if (hold) begin
+            ready_hold = 1;
+            issue_translate(page_ea[neighbours[0]], other);
+            issue_translate(page_ea[neighbours[1]], other);
+            wait_cycles(2);
+          end
+          if (offset < 0) begin
+            change_page(page, 0);
+            wait_cycles(-offset);
+            issue_translate(page_ea[page], tag);
+          end else begin
+            issue_translate(page_ea[page], tag);
+            wait_cycles(offset);
+            change_page(page, 0);
+          end
+          if (hold) begin
+            wait_cycles(30);
+            ready_hold = 0;
+          end
+          wait_quiet(3000);
+          issue_translate(page_ea[page], tag);
+          wait_quiet(3000);
+        end
+
+      // Broadcast in each cycle of a miss: probe outstanding, beats, fill steps
+      for (int offset = 0; offset < 48; offset++) begin
+        page = fresh_page(0, 400 + index, offset % 3 == 0);
+        index++;
+        issue_translate(page_ea[page], tag);
+        wait_accepted(tag, 200);
+        hold_until(tag_request_time[tag] + offset);
+        change_page(page, offset % 4 == 3 ? 1 : 0);
+        wait_quiet(3000);
+        issue_translate(page_ea[page], tag);
+        wait_quiet(3000);
+      end
+
+      // Broadcast while the probe waits long at the L2: answered retry or
+      // fresh, and the slot's id is not reused before its fourth beat
+      l2_latency_minimum = 150;
+      l2_latency_maximum = 150;
+      for (int round = 0; round < 3; round++) begin
+        int others [8];
+        page = fresh_page(0, 700 + index, 0);
+        index++;
+        issue_translate(page_ea[page], tag);
+        wait_cycles(30);
+        change_page(page, 0);
+        wait_cycles(20);
+        for (int step = 0; step < 8; step++) begin
+          others[step] = fresh_page(1 + step % 2, 700 + 16 * index + step, 0);
+          issue_translate(page_ea[others[step]], other);
+        end
+        wait_quiet(4000);
+        issue_translate(page_ea[page], tag);
+        wait_quiet(3000);
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 12;
+
+      // A fill replacing the way that hits are reading
+      for (int round = 0; round < 12; round++) begin
+        int first;
+        int second;
+        int third;
+        logic [5:0] set;
+        first  = fresh_page(0, 2000 + 64 * round, 0);
+        set    = page_set(first);
+        second = fresh_page(1, page_in_set(1, set, 3000 + 64 * round), 0);
+        third  = fresh_page(2, page_in_set(2, set, 5000 + 64 * round), 0);
+        warm_page(first);
+        warm_page(second);
+        l2_latency_minimum = 2 + round;
+        l2_latency_maximum = 2 + round;
+        for (int step = 0; step < 60; step++) begin
+          if (step == 4)
+            issue_translate(page_ea[third], tag);
+          issue_translate(page_ea[(step % 2) ? first : second], other);
+        end
+        wait_quiet(3000);
+        issue_translate(page_ea[third], tag);
+        issue_translate(page_ea[first], tag);
+        issue_translate(page_ea[second], tag);
+        wait_quiet(3000);
+      end
+
+      // A hit waiting in the response buffer when its page is invalidated
+      for (int round = 0; round < 4; round++) begin
+        page = fresh_page(0, 3000 + index, round % 2);
+        index++;
+        warm_page(page);
+        ready_hold = 1;
+        for (int step = 0; step < round; step++)
+          issue_translate(page_ea[page], other);
+        issue_translate(page_ea[page], tag);
+        wait_cycles(14);
+        change_page(page, 0);
+        while (broadcast_waiting || broadcast_queue.size() > 0)
+          @(posedge core_clk);
+        wait_cycles(round);
+        ready_hold = 0;
+        wait_quiet(3000);
+        expect_true(tag_response_time[tag] > last_acknowledge_time,
+                    "held response left before the acknowledge while core_rsp_ready was low");
+      end
+
+      // A fill written in separate free cycles while lookups read its set,
+      // with segment misses giving the free cycles
+      for (int round = 0; round < 10; round++) begin
+        int first;
+        int second;
+        logic [5:0] set;
+        first  = fresh_page(0, 6000 + 64 * round, 0);
+        set    = page_set(first);
+        second = fresh_page(1, page_in_set(1, set, 7000 + 64 * round), round % 2);
+        warm_page(first);
+        for (int step = 0; step < 80; step++) begin
+          if (step % 9 == 2)
+            issue_translate(page_ea[second], tag);
+          if (random_chance(10 * (round % 4)))
+            issue_translate({36'h0_0BAD_0001, 28'(random_word())}, other);
+          else
+            issue_translate(page_ea[first], other);
+        end
+        wait_quiet(3000);
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: core reset alone
+    // -------------------------------------------------------------------------
+
+    static task automatic core_reset_pulse(int length);
+      @(posedge core_clk);
+      core_reset_level = 0;
+      wait_cycles(length);
+      core_reset_level = 1;
+    endtask
+
+    static task automatic run_reset_core();
+      int          tag;
+      int          pages [32];
+      int          misses [8];
+      logic [31:0] status;
+
+      start_run(52'h0_0000_0700_0000, 17, CONTROL_LOOKUP);
+      standard_segments();
+      for (int index = 0; index < 32; index++) begin
+        pages[index] = new_page(index % 3, 10 + 7 * index);
+        void'(place_page(pages[index], index % 5 == 0, 0, 0));
+      end
+      for (int index = 0; index < 32; index++) begin
+        issue_translate(page_ea[pages[index]], tag);
+        if (index % 6 == 5)
+          wait_quiet(3000);
+      end
+      wait_quiet(5000);
+
+      for (int round = 0; round < 4; round++) begin
+        // Eight reads outstanding and no request credit left. The wait lets
+        // every slot finish its fill first.
+        wait_cycles(150);
+        l2_pause       = 1;
+        l2_credit_hold = 1;
+        for (int step = 0; step < 8; step++) begin
+          misses[step] = fresh_page(3, 4000 + 16 * round + step, 0);
+          issue_translate(page_ea[misses[step]], tag);
+        end
+        for (int step = 0; step < 12; step++)
+          issue_translate(page_ea[pages[random_range(0, 31)]], tag);
+        wait_cycles(40);
+        expect_true(l2_block_credits == 0, "credits not used up before the core reset");
+
+        // Page-table entries change while the block is in reset
+        @(posedge core_clk);
+        core_reset_level = 0;
+        offer_enable = 0;
+        for (int step = 0; step < 4; step++)
+          void'(rewrite_page(pages[step + 4 * round], 0));
+        if (round == 3) begin
+          wait_cycles(10);
+          ahb_read(REGISTER_STATUS, status);
+          expect_true(status[4] === 1'b1, "STATUS does not show the core domain in reset");
+        end
+        wait_cycles(round == 3 ? 40 : CORE_RESET_CYCLES);
+        core_reset_level = 1;
+        l2_pause       = 0;
+        l2_credit_hold = 0;
+        segment_clear();
+
+        // First request is waiting when core_req_ready rises
+        drop_queued();
+        offer_enable = 1;
+        rewrite_segments();
+        for (int index = 0; index < 32; index++)
+          issue_translate(page_ea[pages[index]], tag);
+        for (int step = 0; step < 8; step++)
+          issue_translate(page_ea[misses[step]], tag);
+        wait_quiet(5000);
+        ahb_read(REGISTER_STATUS, status);
+        expect_true(status[4] === 1'b0, "STATUS shows the core domain in reset after it ended");
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: bus reset alone
+    // -------------------------------------------------------------------------
+
+    // Requests inside the block may meet the register defaults or be retried
+    static function automatic void bus_reset_marks();
+      for (int tag = 0; tag < 256; tag++)
+        if (tag_inflight[tag]) begin
+          tag_retry_allowed[tag] = 1;
+          append_configuration(tag_configurations[tag], 52'd0, 12);
+        end
+      configuration_add(52'd0, 12);
+    endfunction
+
+    static task automatic bus_reset_pulse(int length);
+      @(posedge hclk);
+      bus_reset_level   = 0;
+      ahb_abort = 1;
+      bus_reset_marks();
+      repeat (length) @(posedge hclk);
+      bus_reset_level       = 1;
+      ahb_abort     = 0;
+      ahb_zero_wait = 0;
+    endtask
+
+    // After a bus reset the block runs on the register defaults (base 0,
+    // 4,096 groups) once lookups are enabled again
+    static task automatic check_defaults(int default_pages [8]);
+      int tag;
+      ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP);
+      ahb_expect(REGISTER_CONTROL, CONTROL_LOOKUP, "CONTROL after the bus reset");
+      ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default");
+      ahb_expect(REGISTER_TABLE_BASE_LOW, 0, "TABLE_BASE_LOW default");
+      ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH default");
+      ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL default");
+      wait_configuration(100);
+      wait_cycles(200);
+      for (int index = 0; index < 8; index++)
+        issue_translate(page_ea[default_pages[index]], tag);
+      wait_quiet(4000);
+    endtask
+
+    static task automatic run_reset_bus();
+      int          tag;
+      int          pages [16];
+      int          default_pages [8];
+      logic [31:0] value;
+      bit          stop;
+      longint      cycles;
+
+      start_run(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP);
+      standard_segments();
+      for (int index = 0; index < 16; index++) begin
+        pages[index] = new_page(index % 4, 20 + 3 * index);
+        void'(place_page(pages[index], 0, 0, 0));
+      end
+
+      // Pages of the default table (base 0, n = 12)
+      configuration_now(52'd0, 12);
+      for (int index = 0; index < 8; index++) begin
+        default_pages[index] = new_page(index % 4, 900 + index);
+        void'(place_page(default_pages[index], index % 2, 0, 0));
+      end
+      configuration_now(52'h0_0000_0280_0000, 15);
+      wait_quiet(2000);
+
+      // A completed BIST run whose start stays requested: the reset clears
+      // the request, and no run may start from that
+      bist_once(32'h0000_FFFF, 1, cycles);
+      rewrite_segments();
+      wait_quiet(2000);
+
+      // Reset in mid-traffic and at each hclk cycle of a configuration write
+      for (int offset = 0; offset < 14; offset++) begin
+        stop = 0;
+        fork
+          begin
+            while (!stop) begin
+              if (request_queue.size() < 2 && offer_enable)
+                issue_translate(page_ea[pages[random_range(0, 15)]], tag);
+              @(posedge core_clk);
+            end
+          end
+          begin
+            wait_cycles(60);
+            fork
+              ahb_write(REGISTER_TABLE_SIZE, 15 + offset % 2);
+            join_none
+            repeat (offset) @(posedge hclk);
+            offer_enable = 0;
+            bus_reset_pulse(BUS_RESET_CYCLES);
+            ahb_expect(REGISTER_ID, IDENTIFIER, "first access after the bus reset");
+            stop = 1;
+          end
+        join
+        drop_queued();
+        offer_enable = 1;
+        wait_quiet(4000);
+        check_defaults(default_pages);
+        program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
+        wait_cycles(100);
+        for (int index = 0; index < 16; index++)
+          issue_translate(page_ea[pages[index]], tag);
+        wait_quiet(4000);
+      end
+
+      // Reset at each hclk cycle of a counter snapshot
+      for (int offset = 0; offset < 10; offset++) begin
+        fork
+          ahb_write(REGISTER_COUNTER_SNAPSHOT, 0);
+        join_none
+        repeat (offset) @(posedge hclk);
+        bus_reset_pulse(BUS_RESET_CYCLES);
+        ahb_write(REGISTER_COUNTER_SNAPSHOT, 0);
+        wait_cycles(40);
+        ahb_read(REGISTER_COUNT_ACCEPTED, value);
+        check_defaults(default_pages);
+        program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
+        wait_cycles(100);
+        for (int index = 0; index < 4; index++)
+          issue_translate(page_ea[pages[index]], tag);
+        wait_quiet(4000);
+      end
+
+      // Reset at each hclk cycle of a BIST start handshake. The run may or
+      // may not have begun, but it must end, and nothing may start twice.
+      for (int offset = 0; offset < 6; offset++) begin
+        bist_expected = 1;
+        fork
+          ahb_write(REGISTER_BIST_CONTROL, 1);
+        join_none
+        repeat (offset) @(posedge hclk);
+        bus_reset_pulse(BUS_RESET_CYCLES);
+        ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL after the bus reset");
+        ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP);
+        wait_cycles(40);
+        segment_clear();
+        kill_all_pending(cycle);
+        issue_segment_clear();
+        rewrite_segments();
+        wait_quiet(70000);
+        bist_expected = 0;
+        check_defaults(default_pages);
+        program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
+        wait_cycles(100);
+        for (int index = 0; index < 4; index++)
+          issue_translate(page_ea[pages[index]], tag);
+        wait_quiet(4000);
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: both resets
+    // -------------------------------------------------------------------------
+
+    static task automatic run_reset_both();
+      int tag;
+      int pages [16];
+
+      start_run(52'h0_0000_0900_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      standard_segments();
+      populate_pages(200, 300, 0);
+      for (int index = 0; index < 16; index++) begin
+        pages[index] = new_page(index % 4, 3000 + index);
+        void'(place_page(pages[index], index % 3 == 0, 0, 0));
+      end
+
+      for (int round = 0; round < 18; round++) begin
+        int offset;
+        int pattern;
+        offset  = round % 6;
+        pattern = round / 6;
+
+        // Random traffic brings the block into a random state
+        request_gap_percent = 10;
+        ready_mode          = 1;
+        ready_percent       = 70;
+        l2_out_of_order     = 1;
+        l2_beat_gap_percent = 20;
+        random_traffic(random_range(200, 600), 30, 2);
+
+        // Resets together, or overlapping in either order, at each hclk
+        // cycle of a configuration write
+        fork
+          ahb_write(REGISTER_TABLE_SIZE, 16 + round % 2);
+        join_none
+        repeat (offset) @(posedge hclk);
+        offer_enable = 0;
+        case (pattern)
+          0: begin
+            @(posedge core_clk);
+            core_reset_level = 0;
+            bus_reset_level    = 0;
+            ahb_abort  = 1;
+            bus_reset_marks();
+            wait_cycles(CORE_RESET_CYCLES);
+            bus_reset_level    = 1;
+            core_reset_level = 1;
+          end
+          1: begin
+            @(posedge core_clk);
+            core_reset_level = 0;
+            wait_cycles(6);
+            bus_reset_level   = 0;
+            ahb_abort = 1;
+            bus_reset_marks();
+            wait_cycles(CORE_RESET_CYCLES - 6);
+            core_reset_level = 1;
+            repeat (BUS_RESET_CYCLES) @(posedge hclk);
+            bus_reset_level = 1;
+          end
+          default: begin
+            @(posedge hclk);
+            bus_reset_level   = 0;
+            ahb_abort = 1;
+            bus_reset_marks();
+            repeat (4) @(posedge hclk);
+            @(posedge core_clk);
+            core_reset_level = 0;
+            repeat (BUS_RESET_CYCLES - 4) @(posedge hclk);
+            bus_reset_level = 1;
+            wait_cycles(CORE_RESET_CYCLES);
+            core_reset_level = 1;
+          end
+        endcase
+        ahb_abort     = 0;
+        ahb_zero_wait = 0;
+
+        // Access right after the last reset ends
+        ahb_expect(REGISTER_ID, IDENTIFIER, "first access after both resets");
+        ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default after both resets");
+        drop_queued();
+        segment_clear();
+        broadcast_queue.delete();
+        offer_enable = 1;
+        ready_mode   = 0;
+        program_table(52'h0_0000_0900_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+        wait_cycles(150);
+        rewrite_segments();
+        for (int index = 0; index < 16; index++)
+          issue_translate(page_ea[pages[index]], tag);
+        wait_quiet(5000);
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: latency
+    // -------------------------------------------------------------------------
+
+    // Page of the segment in the given set, present, used once
+    static function automatic int page_for_set(int segment, logic [5:0] set, int first_index,
+                                        bit secondary);
+      int index;
+      index = page_in_set(segment, set, first_index);
+      return fresh_page(segment, index, secondary);
+    endfunction
+
+    static task automatic run_latency();
+      int tag;
+      int page;
+      int hot [32];
+      int misses [9];
+      int locked_page;
+      int reads;
+      int miss_number;
+
+      start_run(52'h0_0000_0C00_0000, 18, CONTROL_LOOKUP);
+      miss_number = 0;
+      standard_segments();
+
+      // Entry in the secondary group, both groups cached
+      for (int round = 0; round < 6; round++) begin
+        page = page_for_set(round % 3, 6'(40 + round), 50 + 64 * round, 1);
+        warm_page(page);
+        issue_translate(page_ea[page], tag);
+        tag_expect_hit[tag] = 1;
+        wait_quiet(200);
+        $display("secondary-group hit: %0d cycles", tag_response_time[tag] - tag_request_time[tag]);
+      end
+
+      // Hit set in sets 0 to 31, half in the secondary group; misses below
+      // use sets 32 to 63 only, so no fill evicts a hit's group
+      for (int step = 0; step < 32; step++) begin
+        hot[step] = page_for_set(step % 4, 6'(step), 200 + 64 * step, step % 2);
+        warm_page(hot[step]);
+      end
+
+      // Back-to-back hits under random response stalls
+      ready_mode    = 1;
+      ready_percent = 60;
+      for (int step = 0; step < 3000; step++) begin
+        while (request_queue.size() > 2)
+          @(posedge core_clk);
+        issue_translate(page_ea[hot[step % 32]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+      end
+      wait_quiet(3000);
+      ready_percent = 90;
+      for (int step = 0; step < 2000; step++) begin
+        while (request_queue.size() > 2)
+          @(posedge core_clk);
+        issue_translate(page_ea[hot[random_range(0, 31)]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+      end
+      wait_quiet(3000);
+      ready_mode = 0;
+
+      // Misses mixed into a sustained hit stream: every miss answered, no
+      // hit over 9 cycles
+      l2_latency_minimum = 3;
+      l2_latency_maximum = 30;
+      for (int step = 0; step < 4000; step++) begin
+        while (request_queue.size() > 2)
+          @(posedge core_clk);
+        if (step % 23 == 11) begin
+          miss_number++;
+          page = page_for_set(step % 3, 6'(32 + random_range(0, 31)), 4096 + 70 * miss_number,
+                              random_chance(30));
+          issue_translate(page_ea[page], tag);
+        end else if (step % 37 == 5) begin
+          miss_number++;
+          page = new_page(3, page_in_set(3, 6'(32 + random_range(0, 31)), 4096 + 70 * miss_number));
+          issue_translate(page_ea[page], tag);
+        end else begin
+          issue_translate(page_ea[hot[random_range(0, 31)]], tag);
+          tag_expect_hit[tag] = 1;
+        end
+      end
+      wait_quiet(3000);
+
+      // Locked entry: the first read and three more, then retry
+      locked_page = new_page(0, page_in_set(0, 6'd50, 30000));
+      void'(place_page(locked_page, 0, 1, 0));
+      reads = l2_reads_of_group.exists(page_group[locked_page])
+              ? l2_reads_of_group[page_group[locked_page]] : 0;
+      issue_translate(page_ea[locked_page], tag);
+      tag_expect_status[tag] = STATUS_RETRY;
+      wait_quiet(3000);
+      expect_true(l2_reads_of_group[page_group[locked_page]] - reads == 4,
+                  $sformatf("locked entry read %0d times, expected 4 (first read and 3 retries)",
+                            l2_reads_of_group[page_group[locked_page]] - reads));
+
+      // Locked entry released after its second read: found
+      locked_page = new_page(1, page_in_set(1, 6'd51, 31000));
+      void'(place_page(locked_page, 1, 1, 0));
+      unlock_group       = page_group[locked_page];
+      unlock_entry       = page_entry[locked_page];
+      unlock_first       = page_first(locked_page, 1, 0);
+      unlock_second      = random_double();
+      unlock_after_reads = (l2_reads_of_group.exists(unlock_group)
+                            ? l2_reads_of_group[unlock_group] : 0) + 2;
+      unlock_armed       = 1;
+      issue_translate(page_ea[locked_page], tag);
+      tag_expect_status[tag] = STATUS_FOUND;
+      wait_quiet(3000);
+      expect_true(tag_answered[tag] && tag_data[tag] == unlock_second[61:0],
+                  "entry unlocked in time not answered with its new translation");
+      unlock_armed = 0;
+
+      // All eight probe slots busy: eight misses, back to back and then
+      // spaced, each send their read, and a ninth is answered retry
+      for (int spacing = 0; spacing < 2; spacing++) begin
+        wait_cycles(200);
+        reads    = l2_read_count;
+        l2_pause = 1;
+        for (int step = 0; step < 8; step++) begin
+          misses[step] = page_for_set(2, 6'(52 + step), 32000 + 512 * spacing + 64 * step, 0);
+          issue_translate(page_ea[misses[step]], tag);
+          tag_expect_status[tag] = STATUS_FOUND;
+          wait_cycles(spacing * 6);
+        end
+        wait_cycles(60);
+        expect_true(l2_read_count - reads == 8,
+                    $sformatf("eight misses with free probe slots sent %0d reads (spacing %0d cycles)",
+                              l2_read_count - reads, spacing * 6));
+        if (spacing == 0) begin
+          l2_pause = 0;
+          wait_quiet(3000);
+        end
+      end
+      misses[8] = page_for_set(3, 6'd61, 33000, 0);
+      issue_translate(page_ea[misses[8]], tag);
+      tag_expect_status[tag] = STATUS_RETRY;
+      wait_tag(tag, 400);
+      l2_pause = 0;
+      wait_quiet(3000);
+      for (int step = 0; step < 9; step++) begin
+        issue_translate(page_ea[misses[step]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+      end
+      wait_quiet(3000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: table registers and moves
+    // -------------------------------------------------------------------------
+
+    static task automatic counter_check(logic [31:0] counts_before [8], logic [31:0] counts_after [8],
+                                 int expected [8], string what);
+      string names [8];
+      names = '{"accepted", "group hits", "prefetch hits", "segment misses", "not found",
+                "retries", "invalidations", "L2 reads"};
+      for (int index = 0; index < 8; index++)
+        if (expected[index] >= 0)
+          expect_true(counts_after[index] - counts_before[index] == expected[index],
+                      $sformatf("%s: counter %s moved by %0d, expected %0d", what, names[index],
+                                counts_after[index] - counts_before[index], expected[index]));
+    endtask
+
+    static task automatic snapshot(output logic [31:0] values [8]);
+      ahb_write(REGISTER_COUNTER_SNAPSHOT, 32'h1234_5678);
+      wait_cycles(40);
+      for (int index = 0; index < 8; index++)
+        ahb_read(REGISTER_COUNT_ACCEPTED + 12'(4 * index), values[index]);
+    endtask
+
+    static task automatic run_table();
+      int          tag;
+      int          pages_old [24];
+      int          pages_new [24];
+      int          counter_pages [16];
+      logic [31:0] counts_before [8];
+      logic [31:0] counts_after [8];
+      int          expected [8];
+      int          accepted_start;
+      int          not_found_start;
+      int          segment_start;
+      int          l2_start;
+      bit          stop;
+
+      // Register map
+      start_run(52'h0_0000_0500_0000, 15, CONTROL_LOOKUP);
+      ahb_expect(REGISTER_ID, IDENTIFIER, "ID");
+      ahb_write(REGISTER_CONTROL, 3);
+      ahb_expect(REGISTER_CONTROL, 3, "CONTROL read-back");
+      ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP);
+      ahb_expect(REGISTER_CONTROL, CONTROL_LOOKUP, "CONTROL read-back");
+      ahb_expect(REGISTER_TABLE_BASE_LOW, 32'h0500_0000 & 32'hFFF8_0000, "TABLE_BASE_LOW read-back");
+      ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH read-back");
+      ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE read-back");
+      ahb_write_rejected(REGISTER_TABLE_SIZE, 11);
+      ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE kept after a rejected 11");
+      ahb_write_rejected(REGISTER_TABLE_SIZE, 34);
+      ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE kept after a rejected 34");
+      ahb_write_rejected(REGISTER_TABLE_SIZE, 63);
+      ahb_write_rejected(REGISTER_TABLE_SIZE, 0);
+      ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE kept after rejected values");
+      ahb_write(REGISTER_BIST_SEED, 32'hDEAD_BEEF);
+      ahb_expect(REGISTER_BIST_SEED, 32'hDEAD_BEEF, "BIST_SEED read-back");
+      ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL idle");
+      ahb_expect(REGISTER_BIST_RESULT, 0, "BIST_RESULT before any run");
+      wait_configuration(100);
+
+      standard_segments();
+      for (int index = 0; index < 24; index++) begin
+        pages_old[index] = new_page(index % 7, 40 + 5 * index);
+        void'(place_page(pages_old[index], index % 3 == 1, 0, 0));
+      end
+      for (int index = 0; index < 16; index++)
+        counter_pages[index] = page_for_set(index % 4, 6'(index + 16), 2000 + 64 * index, index % 3 == 0);
+
+      // Counters over a quiet stretch with known traffic: first misses, then
+      // group hits on pages in distinct sets, then segment misses
+      wait_quiet(3000);
+      snapshot(counts_before);
+      accepted_start  = accepted_count;
+      not_found_start = not_found_count;
+      segment_start   = segment_miss_count;
+      l2_start        = l2_read_count;
+      for (int index = 0; index < 16; index++) begin
+        issue_translate(page_ea[counter_pages[index]], tag);
+        if (index % 4 == 3)
+          wait_quiet(3000);
+      end
+      for (int index = 0; index < 16; index++) begin
+        issue_translate(page_ea[counter_pages[index]], tag);
+        tag_expect_hit[tag] = 1;
+      end
+      for (int index = 0; index < 5; index++)
+        issue_translate({36'h0_0BAD_0002, 28'(random_word())}, tag);
+      wait_quiet(3000);
+      snapshot(counts_after);
+      expected[0] = accepted_count - accepted_start;
+      expected[1] = 16;
+      expected[2] = 0;
+      expected[3] = segment_miss_count - segment_start;
+      expected[4] = not_found_count - not_found_start;
+      expected[5] = 0;
+      expected[6] = 0;
+      expected[7] = l2_read_count - l2_start;
+      counter_check(counts_before, counts_after, expected, "known traffic");
+
+      // Invalidation counter
+      snapshot(counts_before);
+      for (int index = 0; index < 3; index++)
+        change_page(pages_old[index], 0);
+      wait_quiet(3000);
+      snapshot(counts_after);
+      expected = '{0, 0, 0, 0, 0, 0, 3, 0};
+      counter_check(counts_before, counts_after, expected, "broadcasts");
+
+      // New table at another base and size, with other translations for the
+      // same pages; moved under traffic
+      configuration_now(52'h0_0000_0800_0000, 16);
+      for (int index = 0; index < 24; index++) begin
+        pages_new[index] = new_page(index % 7, 40 + 5 * index);
+        void'(place_page(pages_new[index], index % 3 == 2, 0, 0));
+      end
+      configuration_now(52'h0_0000_0500_0000, 15);
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            if (request_queue.size() < 2)
+              issue_translate(page_ea[pages_old[random_range(0, 23)]], tag);
+            @(posedge core_clk);
+          end
+        end
+        begin
+          wait_cycles(200);
+          program_table(52'h0_0000_0800_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+          wait_cycles(600);
+          expect_true(!configuration_pending, "no drain seen after the table move");
+          program_table(52'h0_0000_0500_0000, 15, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+          wait_cycles(600);
+          program_table(52'h0_0000_0800_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+          wait_cycles(600);
+          stop = 1;
+        end
+      join
+      wait_quiet(3000);
+
+      // Unaligned base: bits below the table size are ignored
+      program_table(52'h0_0000_0800_0000 | 52'h0_0000_0028_0000, 16, CONTROL_LOOKUP, 0);
+      wait_cycles(300);
+      for (int index = 0; index < 24; index++)
+        issue_translate(page_ea[pages_new[index]], tag);
+      wait_quiet(3000);
+
+      // Largest table
+      program_table(52'h0_1000_0000_0000, 33, CONTROL_LOOKUP, 0);
+      ahb_expect(REGISTER_TABLE_SIZE, 33, "TABLE_SIZE 33 accepted");
+      wait_cycles(300);
+      for (int index = 0; index < 12; index++) begin
+        int page;
+        page = new_page(index % 4, 77 + index);
+        void'(place_page(page, index % 2, 0, 0));
+        issue_translate(page_ea[page], tag);
+      end
+      wait_quiet(3000);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Run: protocol model cases
+    // -------------------------------------------------------------------------
+
+    // Invalidation of page P+1 racing its prefetch probe and its write into
+    // the prefetch buffer, at each offset from the demand read of page P
+    static task automatic run_model();
+      int          tag;
+      int          first;
+      int          next;
+      logic [44:0] first_group;
+      logic [44:0] next_group;
+      longint      demand_time;
+      longint      prefetch_time;
+      int          prefetches_seen;
+
+      start_run(52'h0_0000_0A00_0000, 14, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      standard_segments();
+      l2_latency_minimum = 6;
+      l2_latency_maximum = 6;
+      prefetches_seen    = 0;
+      for (int offset = 0; offset < 30; offset++) begin
+        int segment;
+        int base_index;
+        segment    = offset % 2;
+        base_index = 5000 + 32 * offset;
+        first      = fresh_page(segment, base_index, 0);
+        next       = fresh_page(segment, base_index + 1, offset % 4 == 1);
+        void'(fresh_page(segment, base_index + 2, 0));
+        first_group   = page_group[first];
+        next_group    = page_candidate(next, 0);
+        demand_time   = l2_last_read_time.exists(first_group) ? l2_last_read_time[first_group] : -1;
+        prefetch_time = l2_last_read_time.exists(next_group) ? l2_last_read_time[next_group] : -1;
+        issue_translate(page_ea[first], tag);
+        while (!(l2_last_read_time.exists(first_group) && l2_last_read_time[first_group] != demand_time)
+               && !tag_answered[tag])
+          @(posedge core_clk);
+        if (!tag_answered[tag]) begin
+          hold_until(l2_last_read_time[first_group] + offset);
+          change_page(next, offset % 3 == 2 ? 1 : 0);
+        end else
+          fail($sformatf("no L2 read for the demand miss of page %h", page_ea[first]));
+        wait_quiet(3000);
+        if (l2_last_read_time.exists(next_group) && l2_last_read_time[next_group] != prefetch_time)
+          prefetches_seen++;
+        issue_translate(page_ea[next], tag);
+        wait_quiet(3000);
+        issue_translate(page_ea[next], tag);
+        wait_quiet(3000);
+      end
+      expect_true(prefetches_seen > 0, "no prefetch read seen after a demand miss");
+      $display("prefetch reads of the next page seen in %0d of 30 cases", prefetches_seen);
+    endtask
+
+  endclass
+
+  // ===========================================================================
+  // Clocks, device under test and drivers
+  // ===========================================================================
+
+  // The block is the only slave, so the bus ready is its own
+  assign hready = hreadyout;
+
+  initial begin
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Phase offsets keep the three clocks from sharing edges
+  initial begin
+    hclk = 0;
+    #0.37;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  initial begin
+    test_clk = 0;
+    #0.11;
+    forever #1.25 test_clk = ~test_clk;
+  end
+
+  initial begin
+    test_mode   = 0;
+    scan_enable = 0;
+    scan_in     = 0;
+  end
+
+  mussel_hpt dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .core_req_valid (core_req_valid),
+    .core_req_ready (core_req_ready),
+    .core_req_data  (core_req_data),
+    .core_rsp_valid (core_rsp_valid),
+    .core_rsp_ready (core_rsp_ready),
+    .core_rsp_data  (core_rsp_data),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_addr    (l2_req_addr),
+    .l2_req_id      (l2_req_id),
+    .l2_req_credit  (l2_req_credit),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_id     (l2_fill_id),
+    .l2_fill_beat   (l2_fill_beat),
+    .l2_fill_data   (l2_fill_data),
+    .l2_fill_credit (l2_fill_credit),
+    .inv_valid      (inv_valid),
+    .inv_data       (inv_data),
+    .inv_ack        (inv_ack),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hready),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  always @(negedge core_clk) begin
+    if (!finished) begin
+      bench::core_step();
+      core_rst_n     <= core_reset_level;
+      core_req_valid <= next_core_req_valid;
+      core_req_data  <= next_core_req_data;
+      core_rsp_ready <= next_core_rsp_ready;
+      l2_req_credit  <= next_l2_req_credit;
+      l2_fill_valid  <= next_l2_fill_valid;
+      l2_fill_id     <= next_l2_fill_id;
+      l2_fill_beat   <= next_l2_fill_beat;
+      l2_fill_data   <= next_l2_fill_data;
+      inv_valid      <= next_inv_valid;
+      inv_data       <= next_inv_data;
+    end
+  end
+
+  always @(negedge hclk)
+    hresetn <= bus_reset_level;
+
+  task automatic ahb_idle();
+    hsel   <= 0;
+    htrans <= 2'b00;
+    hwrite <= 0;
+  endtask
+
+  // Called at a falling edge of hclk. What is driven now is sampled at the
+  // next rising edge, and hready as seen now tells whether that edge ends
+  // the phase.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] write_data, output logic [31:0] read_data,
+                              output bit error);
+    int waited;
+    hsel      <= 1;
+    htrans    <= 2'b10;
+    hwrite    <= write;
+    haddr     <= address;
+    hsize     <= 3'b010;
+    read_data = 0;
+    error     = 0;
+
+    // Address phase
+    waited = 0;
+    while (hready !== 1'b1 && waited < 200) begin
+      @(negedge hclk);
+      waited++;
+      if (ahb_abort) begin
+        ahb_idle();
+        return;
+      end
+    end
+    if (waited >= 200)
+      bench::fail($sformatf("AHB address phase at %h not accepted", address));
+
+    // Data phase
+    @(negedge hclk);
+    ahb_data_phase_cycle = cycle;
+    hsel   <= 0;
+    htrans <= 2'b00;
+    hwrite <= 0;
+    hwdata <= write ? write_data : 32'd0;
+    waited = 0;
+    while (hready !== 1'b1 && waited < 200) begin
+      @(negedge hclk);
+      waited++;
+      if (ahb_abort) begin
+        ahb_idle();
+        return;
+      end
+    end
+    if (waited >= 200)
+      bench::fail($sformatf("AHB data phase at %h never completed", address));
+    read_data = hrdata;
+    error     = hresp === 1'b1;
+    if (ahb_zero_wait && !error && waited != 0 && address != REGISTER_TABLE_SIZE
+        && address < REGISTER_COUNT_ACCEPTED)
+      bench::fail($sformatf("AHB transfer at %h took %0d wait states", address, waited));
+    ahb_zero_wait = 1;
+    @(negedge hclk);
+    ahb_idle();
+  endtask
+
+
+  initial begin
+    ahb_command  command;
+    logic [31:0] data;
+    bit          error;
+    ahb_issued    = 0;
+    ahb_completed = 0;
+    forever begin
+      @(negedge hclk);
+      while (ahb_commands.size() > 0) begin
+        command = ahb_commands.pop_front();
+        ahb_transfer(command.write, command.address, command.data, data, error);
+        ahb_result_data[ahb_completed]  = data;
+        ahb_result_error[ahb_completed] = error;
+        ahb_completed++;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+
+  initial begin
+    logic [63:0] initial_seed;
+    cycle               = 0;
+    error_count         = 0;
+    checking            = 0;
+    finished            = 0;
+    tag_pointer         = 0;
+    inflight_count      = 0;
+    busy_count          = 0;
+    offer_enable        = 1;
+    request_gap_percent = 0;
+    ready_mode          = 0;
+    ready_percent       = 100;
+    ready_hold          = 0;
+    bist_expected       = 0;
+    counting_window     = 0;
+    broadcast_enable    = 1;
+    broadcast_waiting   = 0;
+    core_reset_cycles   = 0;
+    l2_initial_credits  = 8;
+    l2_credit_hold      = 0;
+    l2_pause            = 0;
+    l2_latency_minimum  = 4;
+    l2_latency_maximum  = 20;
+    l2_beat_gap_percent = 0;
+    l2_out_of_order     = 0;
+    unlock_armed        = 0;
+    page_total          = 0;
+    segment_total       = 0;
+    maximum_hit_latency = 0;
+    accepted_count      = 0;
+    response_count      = 0;
+    found_count         = 0;
+    not_found_count     = 0;
+    retry_count         = 0;
+    segment_miss_count  = 0;
+    segment_op_count    = 0;
+    invalidation_count  = 0;
+    l2_read_count       = 0;
+    dropped_count       = 0;
+    hit_check_count     = 0;
+    check_count         = 0;
+    window_accepted     = 0;
+    presented_valid     = 0;
+    presented_taken     = 0;
+    presented_data      = 0;
+    last_acknowledge_time = -1000;
+    broadcast_time      = 0;
+    configuration_pending   = 0;
+    configuration_confirmed = 0;
+    ahb_zero_wait       = 0;
+    last_response_cycle = 0;
+    stall_cycles        = 0;
+    ready_low_run       = 0;
+    previous_response_valid = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_busy[tag]     = 0;
+      tag_inflight[tag] = 0;
+      tag_answered[tag] = 0;
+    end
+    for (int moment = 0; moment < 8192; moment++)
+      busy_history[moment] = 0;
+    segment_clear();
+    bench::l2_reset();
+    core_req_valid = 0;
+    core_req_data  = 0;
+    core_rsp_ready = 1;
+    l2_req_credit  = 0;
+    l2_fill_valid  = 0;
+    l2_fill_id     = 0;
+    l2_fill_beat   = 0;
+    l2_fill_data   = 0;
+    inv_valid      = 0;
+    inv_data       = 0;
+    hsel           = 0;
+    haddr          = 0;
+    htrans         = 0;
+    hwrite         = 0;
+    hsize          = 3'b010;
+    hwdata         = 0;
+    core_rst_n       = 0;
+    hresetn          = 0;
+    core_reset_level = 0;
+    bus_reset_level  = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    debug_responses       = $test$plusargs("debug");
+    continue_after_errors = $test$plusargs("continue");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    initial_seed = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    random_state = (initial_seed == 0) ? 64'd1 : initial_seed;
+
+    case (test_name)
+      "workload":   bench::run_workload();
+      "bist":       bench::run_bist();
+      "random":     bench::run_random();
+      "races":      bench::run_races();
+      "reset_core": bench::run_reset_core();
+      "reset_bus":  bench::run_reset_bus();
+      "reset_both": bench::run_reset_both();
+      "latency":    bench::run_latency();
+      "table":      bench::run_table();
+      "model":      bench::run_model();
+      default:      bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::wait_quiet(20000);
+    bench::wait_cycles(64);
+    bench::expect_true(inflight_count == 0, "requests still outstanding at the end");
+    bench::finish_run();
+  end
+
+  // Watchdog on simulated time
+  initial begin
+    string  name;
+    longint limit;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    case (name)
+      "bist":      limit = 400000;
+      "reset_bus": limit = 700000;
+      default:     limit = 300000;
+    endcase
+    #(real'(limit) * core_period);
+    bench::fail($sformatf("watchdog: run not finished after %0d core cycles", limit));
+    bench::finish_run();
+  end
+
+endmodule
