@@ -165,10 +165,3 @@ soft_blockage [expr {$second_left + $second_width}] $second_bottom \
     [expr {$second_left + $second_width + $second_channel}] $core_top
 soft_blockage [expr {$second_left + 2 * $second_width + $second_channel}] $first_bottom \
     $first_left $core_top
-
-# The compare channel holds the entry compares, so it is capped at half
-# density rather than closed.
-set compare_blockage [odb::dbBlockage_create $block \
-    [expr {round($compare_left * $micron)}] [expr {round($first_bottom * $micron)}] \
-    [expr {round($compare_right * $micron)}] [expr {round($core_top * $micron)}]]
-$compare_blockage setMaxDensity 50

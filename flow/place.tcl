@@ -9,12 +9,6 @@ layer_settings
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------
-# Port buffers
-# ------------------------------------------------------------------------------
-
-buffer_ports -inputs -outputs
-
-# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -22,15 +16,25 @@ set density 0.60
 
 global_placement -skip_io -density $density
 
+# ------------------------------------------------------------------------------
+# Port buffers, pins and timing-driven placement
+# ------------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+
+# buffer_ports leaves out an input under case analysis
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net test_mode \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 source flow/pin_place.tcl
-
-
 global_placement -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
+# Chains are stitched on the timing-driven placement. Until then the scan
+# outputs keep the tie cells of the RTL, so that they have buffers and pins.
 file mkdir $build/reports
 source flow/scan_stitch.tcl
 

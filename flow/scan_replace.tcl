@@ -33,21 +33,3 @@ foreach instance [$block getInsts] {
     incr swapped
 }
 puts "scan_replace: $swapped flops swapped for SDFH"
-
-# ------------------------------------------------------------------------------
-# Scan outputs
-# ------------------------------------------------------------------------------
-
-# The RTL ties scan_out low. The ports are freed here and driven by the last
-# flop of each chain once the chains are stitched after global placement.
-foreach bterm [$block getBTerms] {
-    if {![string match {scan_out\[*\]} [$bterm getName]]} continue
-    set tie_net [$bterm getNet]
-    if {$tie_net eq "NULL"} continue
-    $bterm disconnect
-    if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-    }
-}

@@ -76,6 +76,35 @@ proc port_net {name} {
     return $net
 }
 
+# The RTL ties each scan output low, and the port buffer, where there is one,
+# is kept. Its input moves from the tie to the end of the chain, and the tie
+# is removed.
+proc connect_scan_out {chain net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm scan_out\[$chain\]]
+    set port_net [$bterm getNet]
+    set target $bterm
+    if {$port_net ne "NULL"} {
+        foreach iterm [$port_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set target [$driver findITerm A]
+            }
+        }
+    }
+    set tie_net [$target getNet]
+    $target disconnect
+    $target connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tie_net
+        }
+    }
+}
+
 set report [open $build/reports/scan_chains.txt w]
 puts $report [format "%-6s %-6s %-8s %-s" chain group flops "first / last"]
 
@@ -99,10 +128,20 @@ foreach group {0 1 2 3} {
                 [$instance findITerm QN] connect $previous
             }
         }
-        [$block findBTerm scan_out\[$chain\]] connect $previous
+        connect_scan_out $chain $previous
 
         puts $report [format "%-6d %-6d %-8d %s / %s" $chain $group [llength $order] \
             [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
     }
 }
 close $report
+
+# ------------------------------------------------------------------------------
+# Scan input buffers
+# ------------------------------------------------------------------------------
+
+# The scan inputs drove nothing when the port buffers were inserted
+for {set chain 0} {$chain < 16} {incr chain} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[[$block findBTerm scan_in\[$chain\]] getNet] getName] \
+        -buffer_name scan_in_buffer_$chain
+}

@@ -8,7 +8,7 @@
 -- One rule firing is one core_clk cycle, with the inputs of that cycle chosen
 -- by the ruleset: an offered request, core_rsp_ready, and at most one event
 -- from outside the pipeline (a broadcast together with the table change in
--- front of it, the end of a probe read, a prefetch launch or its end).
+-- front of it, the end of a probe read, or a prefetch write).
 --
 -- Stages 3 to 7 are registers of the model. Stages 0 to 2 only delay a request
 -- and are folded into the accept step, so an accepted request is in stage 3 in
@@ -35,21 +35,34 @@
 --   replacement              way 0 is the victim when both ways hold other
 --                            groups, instead of the set's LRU way
 --   request skid buffer      left out, the accept step takes a request or not
---   requests                 two tags; translate A, translate B, segment tag
---                            write and segment invalidate all
+--   requests                 two tags; translate A, translate B, and a segment
+--                            op that sets or clears the one segment valid bit
+--   drain                    every request must be answered once the core
+--                            stops offering work and holds core_rsp_ready
+--                            high; starvation under traffic is bounded by
+--                            WAIT_LIMIT cycles on the fill and completion
+--                            waits
 -- The lock bit, secondary reads after a primary miss, the reserved page size,
 -- core reset and table moves are left to invalidation_messages.m and the
 -- testbench.
+--
+-- The design needs 8 response-buffer entries (the response register and 7
+-- skid entries) for one hit per cycle. A request takes its place when it
+-- leaves the request skid buffer for stage 1 and frees it in the cycle after
+-- the core takes its response, because the free count is a register. A hit
+-- handshaken in cycle 0 leaves for stage 1 in cycle 1 and is taken in cycle 8
+-- at the earliest, so eight requests hold places at any time.
 --
 -- FAULT selects one deliberate design fault (0 is the design):
 --   1  a fill writes the new tag and first doublewords before step 3
 --   2  a fill writes the second doublewords before step 2
 --   3  inv_ack rises without the response buffer being marked
 --   4  the set clear marks stages 6 to 8 but not stage 5
---   5  a request is issued on the response buffer's free count alone,
---      without the ops still in the pipeline
+--   5  a request is accepted on the response buffer's free count alone,
+--      without the ops still in the pipeline (seen only with RESPONSE_DEPTH
+--      below the two tags, so it is run with RESPONSE_DEPTH 1)
 --   6  a completion stays in its register after it enters the response buffer
---   7  a waiting fill step never asks for a bubble
+--   7  a cancelled fill never gives fill_done, so its line buffer stays full
 --   8  a waiting completion never asks for a bubble
 --   9  step 3 does not keep its 2-cycle distance from step 2
 
@@ -188,7 +201,7 @@ var
   draining         : boolean;
 
 -- ------------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ------------------------------------------------------------------------------
 
 function Step(a : Age; older : Age; newer : Age) : Age;
@@ -518,6 +531,7 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     moved      : boolean;
     performed  : boolean;
     started    : boolean;
+    acknowledge : boolean;
     candidate  : array [Group] of boolean;
     cached     : array [Group] of boolean;
     where      : array [Group] of Way;
@@ -533,6 +547,7 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     stage4_use := false;
     stage6_use := false;
     moved := false;
+    acknowledge := false;
 
     credit := Credit();
 
@@ -828,7 +843,7 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     elsif !started & fill.step != FillIdle & fill.step != FillDone then
       assert fill_wait < WAIT_LIMIT "fill step starved";
       fill_wait := fill_wait + 1;
-      if fill_wait = FILL_WAIT & FAULT != 7 then
+      if fill_wait = FILL_WAIT then
         fill_bubble := true;
       end;
     end;
@@ -896,13 +911,16 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
 
       if fill.step != FillIdle & fill.step != FillDone & PageOf(line.group) = PageA then
         fill.cancelled := true;
-        fill.step := FillDone;
+        if FAULT = 7 then
+          ClearFill();
+        else
+          fill.step := FillDone;
+        end;
       end;
 
       invalidation := InvCleared;
     elsif invalidation = InvCleared then
-      -- inv_ack
-      AgePageA(Changed, Stale);
+      acknowledge := true;
       invalidation := InvIdle;
     end;
 
@@ -914,6 +932,11 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
       undefine fill.distance;
     end;
     Normalize();
+
+    -- inv_ack
+    if acknowledge then
+      AgePageA(Changed, Stale);
+    end;
 
     -- Events from outside the pipeline
     -- Broadcast with the table change in front of it, registered in the
@@ -976,8 +999,10 @@ end;
 invariant "no group in two ways"
   !(ways[0].valid & ways[1].valid & ways[0].group = ways[1].group);
 
+-- Bookkeeping of the design, left off for fault 5 so that its run shows
+-- the lost response itself
 invariant "response buffer within its reservation"
-  response_count + Reserved() <= RESPONSE_DEPTH | FAULT = 5;
+  FAULT = 5 | response_count + Reserved() <= RESPONSE_DEPTH;
 
 invariant "no stale group cached"
   forall w : Way do

@@ -117,7 +117,7 @@ module ahb_registers (
     // A TABLE_SIZE write takes one wait state. Its check depends on hwdata,
     // which arrives too late in the data phase to reach hreadyout in the
     // same cycle. A COUNT read waits while a snapshot is being copied.
-    // Every other transfer has no wait state.
+    // Every other transfer outside reset has no wait state.
     reg        access_valid;
     reg        access_write;
     reg  [9:0] access_word;
@@ -125,11 +125,19 @@ module ahb_registers (
     reg        size_wait;
     reg        count_wait;
     reg        error_first;
+    reg        reset_taken;
+    reg        reset_taken_earlier;
 
     reg        access_valid_next;
     reg        size_wait_next;
     reg        count_wait_next;
     reg        error_first_next;
+    reg        reset_taken_next;
+    reg        reset_taken_earlier_next;
+
+    wire        held_size_write;
+    wire        held_count_read;
+    wire        reset_wait;
 
     wire [31:0] lane_mask;
     wire [31:0] merged_data;
@@ -140,16 +148,30 @@ module ahb_registers (
     assign merged_data  = (register_value & ~lane_mask) | (hwdata & lane_mask);
     assign size_allowed = (merged_data[5:0] >= SIZE_MINIMUM) && (merged_data[5:0] <= SIZE_MAXIMUM);
 
-    // A transfer that arrives while the bus domain is still in reset gets
-    // an ERROR response and changes nothing.
+    assign held_size_write = access_write & (access_word == WORD_TABLE_SIZE);
+    assign held_count_read = ~access_write & (access_word >= WORD_COUNT_FIRST) & (access_word <= WORD_COUNT_LAST);
+
+    // A transfer taken in the last two cycles of the internal reset, after
+    // hresetn has risen, waits and is then started as if taken anew. Its
+    // mark is a two-step shift rather than a held bit, so that it is known
+    // two cycles into any reset without a reset term of its own.
+    assign reset_wait = reset_taken | reset_taken_earlier;
+
     always @(*) begin
-        access_valid_next = 1'b0;
-        size_wait_next    = 1'b0;
-        count_wait_next   = 1'b0;
-        error_first_next  = 1'b0;
+        access_valid_next        = 1'b0;
+        size_wait_next           = 1'b0;
+        count_wait_next          = 1'b0;
+        error_first_next         = 1'b0;
+        reset_taken_next         = 1'b0;
+        reset_taken_earlier_next = 1'b0;
 
         if (bus_reset) begin
-            error_first_next = transfer_take;
+            reset_taken_next         = transfer_take;
+            reset_taken_earlier_next = reset_taken;
+        end else if (reset_wait) begin
+            access_valid_next = ~held_size_write & ~(held_count_read & snapshot_busy);
+            size_wait_next    = held_size_write;
+            count_wait_next   = held_count_read & snapshot_busy;
         end else if (error_first) begin
             error_first_next = 1'b0;
         end else if (size_wait) begin
@@ -165,12 +187,14 @@ module ahb_registers (
     end
 
     always @(posedge bus_clock[0]) begin
-        access_valid <= access_valid_next;
-        size_wait    <= size_wait_next;
-        count_wait   <= count_wait_next;
-        error_first  <= error_first_next;
-        hreadyout    <= ~(size_wait_next | count_wait_next | error_first_next);
-        hresp        <= error_first_next | error_first;
+        access_valid        <= access_valid_next;
+        size_wait           <= size_wait_next;
+        count_wait          <= count_wait_next;
+        error_first         <= error_first_next;
+        reset_taken         <= reset_taken_next;
+        reset_taken_earlier <= reset_taken_earlier_next;
+        hreadyout           <= ~(size_wait_next | count_wait_next | error_first_next | reset_taken_next | reset_taken_earlier_next);
+        hresp               <= error_first_next | error_first;
     end
 
     always @(posedge bus_clock[0]) begin

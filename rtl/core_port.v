@@ -37,6 +37,7 @@ module core_port (
     // Invalidation marking
     input  wire        mark_valid,
     input  wire [67:0] mark_key,
+    output wire        response_hold,
 
     // Counter pulses of answers taken by the core
     output wire        count_not_found,
@@ -177,7 +178,6 @@ module core_port (
     wire [WIDTH-1:0] fifo_marked [0:DEPTH-1];
     wire [WIDTH-1:0] incoming_word;
     wire [WIDTH-1:0] incoming_marked;
-    wire [WIDTH-1:0] output_marked;
     wire [WIDTH-1:0] head_marked;
     wire             fifo_empty;
     wire [2:0]       read_pointer_next;
@@ -196,7 +196,7 @@ module core_port (
 
     // A marked translation turns into a retry answer with zero data and is
     // no longer compared. Completions arrive without their page, so every
-    // held completion translation is marked by any invalidation.
+    // held completion answer is marked by any invalidation.
     function [WIDTH-1:0] marked;
         input [WIDTH-1:0] word;
         input             enable;
@@ -211,7 +211,6 @@ module core_port (
     endfunction
 
     assign incoming_marked = marked(incoming_word, mark_valid, mark_key);
-    assign output_marked = marked(output_word, mark_valid, mark_key);
 
     // ------------------------------------------------------------------------------
     // Response skid entries
@@ -268,7 +267,7 @@ module core_port (
     assign taken_valid = ~fifo_empty | incoming_valid;
     assign taken_word = fifo_empty ? incoming_marked : head_marked;
     assign held_valid = output_valid | incoming_valid;
-    assign held_word = output_valid ? output_marked : incoming_marked;
+    assign held_word = output_valid ? output_word : incoming_marked;
 
     always @(posedge clock[0]) begin
         if (reset) begin
@@ -299,6 +298,30 @@ module core_port (
 
     assign core_rsp_valid = output_valid;
     assign core_rsp_data = output_data;
+
+    // ------------------------------------------------------------------------------
+    // Shown answer hold
+    // ------------------------------------------------------------------------------
+
+    // A shown answer is never changed. When a broadcast names it, the
+    // acknowledge waits until the core has taken it, and a handshake in the
+    // marking cycle itself needs no hold.
+    reg  shown_hold;
+    wire shown_match;
+
+    assign shown_match = mark_valid & output_valid & output_side[MARK_BIT] & (output_side[WILDCARD_BIT] | (output_side[MARK_BIT-1:KEY_BIT] == mark_key));
+
+    always @(posedge clock[1]) begin
+        if (reset) begin
+            shown_hold <= 1'b0;
+        end else if (core_rsp_ready) begin
+            shown_hold <= 1'b0;
+        end else begin
+            shown_hold <= shown_hold | shown_match;
+        end
+    end
+
+    assign response_hold = shown_hold;
 
     // ------------------------------------------------------------------------------
     // Response pointers

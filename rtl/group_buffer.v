@@ -279,8 +279,13 @@ module group_buffer (
     wire [1:0]  tag_primary;
     wire [1:0]  tag_secondary;
     wire [15:0] entry_match;
-    wire [15:0] entry_primary_locked;
-    wire [15:0] entry_secondary_locked;
+    wire [15:0] entry_primary_found;
+    wire [15:0] entry_secondary_found;
+    wire [15:0] entry_locked;
+    wire [1:0]  way_primary_found;
+    wire [1:0]  way_secondary_found;
+    wire [1:0]  way_primary_first_locked;
+    wire [1:0]  way_secondary_first_locked;
     wire        large_page;
 
     assign large_page = (compare_page_size == 2'b10);
@@ -315,9 +320,24 @@ module group_buffer (
                 assign secondary_entry = entry_equal & tag_secondary[way] & secondary;
 
                 assign entry_match[8 * way + entry] = (primary_entry | secondary_entry) & ~lock;
-                assign entry_primary_locked[8 * way + entry] = primary_entry & lock;
-                assign entry_secondary_locked[8 * way + entry] = secondary_entry & lock;
+                assign entry_primary_found[8 * way + entry] = entry_equal & ~secondary;
+                assign entry_secondary_found[8 * way + entry] = entry_equal & secondary;
+                assign entry_locked[8 * way + entry] = lock;
             end
+
+            // First match of each hash in entry order, with its lock bit
+            wire [7:0] primary_matched;
+            wire [7:0] secondary_matched;
+            wire [7:0] locked;
+
+            assign primary_matched = entry_primary_found[8 * way + 7 : 8 * way];
+            assign secondary_matched = entry_secondary_found[8 * way + 7 : 8 * way];
+            assign locked = entry_locked[8 * way + 7 : 8 * way];
+
+            assign way_primary_found[way] = |primary_matched;
+            assign way_secondary_found[way] = |secondary_matched;
+            assign way_primary_first_locked[way] = |(primary_matched & ~(primary_matched - 8'd1) & locked);
+            assign way_secondary_first_locked[way] = |(secondary_matched & ~(secondary_matched - 8'd1) & locked);
         end
     endgenerate
 
@@ -328,8 +348,10 @@ module group_buffer (
     reg [15:0] select_match;
     reg [1:0]  select_tag_primary;
     reg [1:0]  select_tag_secondary;
-    reg        select_locked_primary;
-    reg        select_locked_secondary;
+    reg [1:0]  select_primary_found;
+    reg [1:0]  select_secondary_found;
+    reg [1:0]  select_primary_first_locked;
+    reg [1:0]  select_secondary_first_locked;
     reg [5:0]  select_set;
 
     // Macro outputs are unknown after a cycle without a read, so every
@@ -339,14 +361,18 @@ module group_buffer (
             select_match <= 16'd0;
             select_tag_primary <= 2'b00;
             select_tag_secondary <= 2'b00;
-            select_locked_primary <= 1'b0;
-            select_locked_secondary <= 1'b0;
+            select_primary_found <= 2'b00;
+            select_secondary_found <= 2'b00;
+            select_primary_first_locked <= 2'b00;
+            select_secondary_first_locked <= 2'b00;
         end else begin
             select_match <= entry_match;
             select_tag_primary <= tag_primary;
             select_tag_secondary <= tag_secondary;
-            select_locked_primary <= |entry_primary_locked;
-            select_locked_secondary <= |entry_secondary_locked;
+            select_primary_found <= way_primary_found;
+            select_secondary_found <= way_secondary_found;
+            select_primary_first_locked <= way_primary_first_locked;
+            select_secondary_first_locked <= way_secondary_first_locked;
         end
     end
 
@@ -360,6 +386,10 @@ module group_buffer (
 
     wire [7:0] primary_match;
     wire [7:0] secondary_match;
+    wire       primary_found;
+    wire       secondary_found;
+    wire       primary_first_locked;
+    wire       secondary_first_locked;
     wire       primary_hit;
     wire       secondary_hit;
     wire [6:0] chosen_match;
@@ -369,11 +399,19 @@ module group_buffer (
     assign primary_match = (select_match[7:0] & {8{select_tag_primary[0]}}) | (select_match[15:8] & {8{select_tag_primary[1]}});
     assign secondary_match = (select_match[7:0] & {8{select_tag_secondary[0]}}) | (select_match[15:8] & {8{select_tag_secondary[1]}});
 
-    assign primary_hit = |primary_match;
-    assign secondary_hit = |secondary_match;
+    assign primary_found = |(select_primary_found & select_tag_primary);
+    assign secondary_found = |(select_secondary_found & select_tag_secondary);
+    assign primary_first_locked = |(select_primary_first_locked & select_tag_primary);
+    assign secondary_first_locked = |(select_secondary_first_locked & select_tag_secondary);
 
-    assign chosen_match = primary_hit ? primary_match[6:0] : secondary_match[6:0];
-    assign chosen_way = primary_hit ? select_tag_primary[1] : select_tag_secondary[1];
+    // The first match decides, primary entries before secondary ones. A
+    // locked first match is no hit even when a later entry matches
+    // unlocked, and an unlocked first match is also the lowest unlocked one.
+    assign primary_hit = primary_found & ~primary_first_locked;
+    assign secondary_hit = ~primary_found & secondary_found & ~secondary_first_locked;
+
+    assign chosen_match = primary_found ? primary_match[6:0] : secondary_match[6:0];
+    assign chosen_way = primary_found ? select_tag_primary[1] : select_tag_secondary[1];
 
     // Lowest entry wins
     assign chosen_entry[2] = ~(|chosen_match[3:0]);
@@ -383,8 +421,8 @@ module group_buffer (
     assign select_hit = primary_hit | secondary_hit;
     assign select_primary_cached = |select_tag_primary;
     assign select_secondary_cached = |select_tag_secondary;
-    assign select_primary_locked = select_locked_primary;
-    assign select_secondary_locked = select_locked_secondary;
+    assign select_primary_locked = primary_found & primary_first_locked;
+    assign select_secondary_locked = ~primary_found & secondary_found & secondary_first_locked;
     assign second_free = ~select_hit;
 
     // ------------------------------------------------------------------------------

@@ -19,6 +19,7 @@ module invalidation_unit (
     output wire         bubble_request,
     input  wire         bubble_grant,
     input  wire         invalidation_slot,
+    input  wire         response_hold,
 
     // Held broadcast
     output wire         window,
@@ -132,8 +133,8 @@ module invalidation_unit (
     // Ordering sequence
     // ------------------------------------------------------------------------------
 
-    // The window opens the cycle after capture and stays open one cycle past
-    // the marking, so that prefetch writes read before the broadcast are
+    // The window opens the cycle after capture and stays open until the
+    // acknowledge, so that prefetch writes read before the broadcast are
     // dropped and matching entries are removed in every cycle of it.
     always @(posedge clock[3]) begin
         if (reset) begin
@@ -156,7 +157,9 @@ module invalidation_unit (
                     end
                 end
                 default: begin
-                    state <= IDLE;
+                    if (~response_hold) begin
+                        state <= IDLE;
+                    end
                 end
             endcase
         end
@@ -164,11 +167,13 @@ module invalidation_unit (
 
     assign invalidate_valid = (state == WAIT) & invalidation_slot;
 
+    // The hold falls in the cycle after the core took the named answer, so
+    // the acknowledge follows that handshake by at least two cycles.
     always @(posedge clock[0]) begin
         if (reset) begin
             inv_ack_q <= 1'b0;
         end else begin
-            inv_ack_q <= invalidate_valid;
+            inv_ack_q <= (state == ACK) & ~response_hold;
         end
     end
 

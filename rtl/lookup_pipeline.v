@@ -10,6 +10,10 @@ module lookup_pipeline (
     input  wire         config_valid,
     input  wire         config_lookup_enable,
     input  wire         config_changed,
+    input  wire [51:19] config_table_base,
+    input  wire [5:0]   config_table_size,
+    output wire [51:19] active_table_base,
+    output wire [5:0]   active_table_size,
 
     // Request head and response buffer
     input  wire         head_valid,
@@ -181,6 +185,7 @@ module lookup_pipeline (
     localparam FILL_DONE       = 3'd7;
 
     reg [1:0] mode;
+    reg [2:0] fill_step;
 
     // ------------------------------------------------------------------------------
     // Issue and bubbles
@@ -553,10 +558,42 @@ module lookup_pipeline (
     // inherits its credit. In a slot with no op it needs a spare credit
     // beyond the one that an issue in the same cycle may use.
     wire slot_empty;
-    wire completion_take;
 
     assign slot_empty = ~stage7_valid | miss_handed;
-    assign completion_take = completion_valid & slot_empty & (stage7_valid | (response_credits > 4'd1));
+
+    // ------------------------------------------------------------------------------
+    // Completion behind its fill
+    // ------------------------------------------------------------------------------
+
+    // A completion waits until its own line is in the group buffer, so that
+    // a translate sent after the answer hits. The line is the one offered
+    // when the completion appears with no fill running, else the one queued
+    // behind the running fill, so at most two fills are awaited.
+    reg        completion_seen;
+    reg  [1:0] completion_fills;
+    wire       completion_appears;
+    wire       fill_pending;
+    wire [1:0] fills_awaited;
+    wire [1:0] fills_left;
+    wire       completion_take;
+
+    assign completion_appears = completion_valid & ~completion_seen;
+    assign fill_pending = fill_valid | (fill_step != FILL_IDLE);
+
+    assign fills_awaited = completion_appears ? ((fill_step != FILL_IDLE) ? 2'd2 : {1'b0, fill_valid}) : completion_fills;
+    assign fills_left = fills_awaited - {1'b0, fill_done & (fills_awaited != 2'd0)};
+
+    assign completion_take = completion_valid & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
+
+    always @(posedge clock[0]) begin
+        if (reset | completion_take) begin
+            completion_seen <= 1'b0;
+            completion_fills <= 2'd0;
+        end else begin
+            completion_seen <= completion_seen | completion_valid;
+            completion_fills <= fills_left;
+        end
+    end
 
     assign completion_taken = completion_take;
     assign completion_extra = completion_take & ~stage7_valid;
@@ -565,7 +602,9 @@ module lookup_pipeline (
     assign incoming_valid = (stage7_valid & ~miss_handed) | completion_take;
     assign incoming_data = completion_take ? {completion_tag, completion_status, completion_data} : {stage7_tag, response_status, response_data};
     assign incoming_key = stage7_key;
-    assign incoming_markable = completion_take ? (completion_status == FOUND) : (response_translation & ~stage7_marked);
+    // Found and not-found translate answers both come from the table, so
+    // both are marked. Segment-op answers and retries are left alone.
+    assign incoming_markable = completion_take ? (completion_status != RETRY) : ((response_translation | ((stage7_outcome == OUTCOME_STATUS) & (stage7_status == NOT_FOUND))) & ~stage7_marked);
     assign incoming_wildcard = completion_take;
 
     // ------------------------------------------------------------------------------
@@ -601,7 +640,6 @@ module lookup_pipeline (
     // Fill sequencer
     // ------------------------------------------------------------------------------
 
-    reg [2:0]  fill_step;
     reg [32:0] fill_group_held;
     reg [5:0]  fill_set_held;
     reg        fill_way_held;
@@ -823,6 +861,47 @@ module lookup_pipeline (
             segment_clear <= clear_start & segment_clear_pending;
         end
     end
+
+    // ------------------------------------------------------------------------------
+    // Active table
+    // ------------------------------------------------------------------------------
+
+    // Every hash uses this copy, which takes a new base or size only at the
+    // start of the clear, so an op in flight never sees two tables.
+    reg [51:35] active_base_high;
+    reg [34:19] active_base_low;
+    reg [5:0]   active_size;
+
+    always @(posedge clock[1]) begin
+        if (reset) begin
+            active_base_high <= 17'd0;
+        end else if (clear_start) begin
+            active_base_high <= config_table_base[51:35];
+        end
+    end
+
+    always @(posedge clock[3]) begin
+        if (reset) begin
+            active_base_low <= 16'd0;
+        end else if (clear_start) begin
+            active_base_low <= config_table_base[34:19];
+        end
+    end
+
+    always @(posedge clock[0]) begin
+        if (reset) begin
+            active_size <= 6'd12;
+        end else if (clear_start) begin
+            active_size <= config_table_size;
+        end
+    end
+
+    assign active_table_base = {active_base_high, active_base_low};
+    assign active_table_size = active_size;
+
+    // ------------------------------------------------------------------------------
+    // Ready and grants
+    // ------------------------------------------------------------------------------
 
     assign accept_enable = (mode == MODE_RUN) & config_valid & config_lookup_enable & ~bist_request & ~clear_pending & ~accept_hold;
     assign bist_grant = (mode == MODE_GRANT);

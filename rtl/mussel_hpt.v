@@ -243,6 +243,10 @@ module mussel_hpt #(
 
     wire        invalidate_valid;
     wire [67:0] invalidation_key;
+    wire        response_hold;
+
+    wire [51:19] active_table_base;
+    wire [5:0]   active_table_size;
 
     core_port u_core_port (
         .clock             (core_clock),
@@ -269,6 +273,7 @@ module mussel_hpt #(
         .response_credits  (response_credits),
         .mark_valid        (invalidate_valid),
         .mark_key          (invalidation_key),
+        .response_hold     (response_hold),
         .count_not_found   (count_not_found),
         .count_retry       (count_retry)
     );
@@ -337,8 +342,8 @@ module mussel_hpt #(
         .vsid              (segment_vsid[32:0]),
         .address           (hash_address),
         .page_size         (segment_page_size),
-        .table_size        (config_table_size),
-        .table_base        (config_table_base),
+        .table_size        (active_table_size),
+        .table_base        (active_table_base),
         .page_index        (hash_page_index),
         .primary_group     (hash_primary_group),
         .secondary_group   (hash_secondary_group),
@@ -492,11 +497,12 @@ module mussel_hpt #(
         .inv_valid                  (inv_valid),
         .inv_data                   (inv_data),
         .inv_ack                    (inv_ack),
-        .config_table_size          (config_table_size),
-        .config_table_base          (config_table_base),
+        .config_table_size          (active_table_size),
+        .config_table_base          (active_table_base),
         .bubble_request             (invalidation_request),
         .bubble_grant               (invalidation_grant),
         .invalidation_slot          (invalidation_slot),
+        .response_hold              (response_hold),
         .window                     (invalidation_window),
         .busy                       (invalidation_busy),
         .key                        (invalidation_key),
@@ -550,6 +556,10 @@ module mussel_hpt #(
         .config_valid                 (config_valid),
         .config_lookup_enable         (config_lookup_enable),
         .config_changed               (config_changed),
+        .config_table_base            (config_table_base),
+        .config_table_size            (config_table_size),
+        .active_table_base            (active_table_base),
+        .active_table_size            (active_table_size),
         .head_valid                   (head_valid),
         .head_data                    (head_data),
         .response_credits             (response_credits),
@@ -667,13 +677,14 @@ module mussel_hpt #(
     wire [32:0] prefetch_request_primary_group;
     wire [32:0] prefetch_request_secondary_group;
     wire        prefetch_request_ready;
+    wire        predictor_busy;
 
     probe_engine u_probe_engine (
         .clock                            (core_clock),
         .reset                            (core_reset),
         .test_enable                      (scan_enable),
-        .config_table_base                (config_table_base),
-        .config_table_size                (config_table_size),
+        .config_table_base                (active_table_base),
+        .config_table_size                (active_table_size),
         .l2_req_valid                     (l2_req_valid),
         .l2_req_addr                      (l2_req_addr),
         .l2_req_id                        (l2_req_id),
@@ -723,6 +734,7 @@ module mussel_hpt #(
         .invalidate_secondary_group       (invalidate_secondary_group),
         .probe_idle                       (probe_idle),
         .flush                            (flush),
+        .predictor_busy                   (predictor_busy),
         .count_l2_read                    (count_l2_read)
     );
 
@@ -737,8 +749,8 @@ module mussel_hpt #(
         .reset                            (core_reset),
         .test_enable                      (scan_enable),
         .config_prefetch_enable           (config_prefetch_enable),
-        .config_table_base                (config_table_base),
-        .config_table_size                (config_table_size),
+        .config_table_base                (active_table_base),
+        .config_table_size                (active_table_size),
         .trigger_valid                    (trigger_valid),
         .trigger_kind                     (trigger_kind),
         .trigger_vsid                     (trigger_vsid),
@@ -751,7 +763,8 @@ module mussel_hpt #(
         .prefetch_request_page_size       (prefetch_request_page_size),
         .prefetch_request_primary_group   (prefetch_request_primary_group),
         .prefetch_request_secondary_group (prefetch_request_secondary_group),
-        .prefetch_request_ready           (prefetch_request_ready)
+        .prefetch_request_ready           (prefetch_request_ready),
+        .busy                             (predictor_busy)
     );
 
 endmodule

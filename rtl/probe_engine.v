@@ -76,6 +76,7 @@ module probe_engine (
 
     // Status
     output wire          probe_idle,
+    input  wire          predictor_busy,
     input  wire          flush,
     output wire          count_l2_read
 );
@@ -177,11 +178,27 @@ module probe_engine (
     wire [8*50-1:0]      slot_vsid;
     wire [8*16-1:0]      slot_page_index;
     wire [8*2-1:0]       slot_page_size;
-    wire [8*55-1:0]      slot_avpn;
     wire [7:0]           slot_hash;
-    wire [8*33-1:0]      slot_group;
+    wire [8*33-1:0]      slot_primary_group;
     wire [8*2-1:0]       slot_completion_status;
     wire [8*62-1:0]      slot_completion_data;
+
+    // =========================================================================
+    // Table mask
+    // =========================================================================
+
+    // Group index bits at and above the table size are zero
+    wire [32:0]  table_mask;
+
+    generate
+        for (bit_index = 0; bit_index < 33; bit_index = bit_index + 1) begin : table_mask_bit
+            if (bit_index < 12) begin : fixed
+                assign table_mask[bit_index] = 1'b1;
+            end else begin : sized
+                assign table_mask[bit_index] = (config_table_size > bit_index);
+            end
+        end
+    endgenerate
 
     // =========================================================================
     // L2 port registers
@@ -246,24 +263,34 @@ module probe_engine (
     // Beat compare
     // =========================================================================
 
-    reg  [54:0]  beat_key_avpn;
+    reg  [49:0]  beat_key_vsid;
+    reg  [15:0]  beat_key_page_index;
     reg  [1:0]   beat_key_size;
     reg          beat_key_hash;
+    wire [4:0]   beat_key_tail;
+    wire [54:0]  beat_key_avpn;
     wire [1:0]   beat_match;
     wire [1:0]   beat_lock;
 
     // Page of the beat's slot
     always @(*) begin : beat_key_mux
         integer slot;
-        beat_key_avpn = 55'd0;
+        beat_key_vsid = 50'd0;
+        beat_key_page_index = 16'd0;
         beat_key_size = 2'd0;
         beat_key_hash = 1'b0;
         for (slot = 0; slot < 8; slot = slot + 1) begin
-            beat_key_avpn = beat_key_avpn | ({55{l2_fill_slot_q[slot]}} & slot_avpn[55*slot +: 55]);
+            beat_key_vsid = beat_key_vsid | ({50{l2_fill_slot_q[slot]}} & slot_vsid[50*slot +: 50]);
+            beat_key_page_index = beat_key_page_index | ({16{l2_fill_slot_q[slot]}} & slot_page_index[16*slot +: 16]);
             beat_key_size = beat_key_size | ({2{l2_fill_slot_q[slot]}} & slot_page_size[2*slot +: 2]);
             beat_key_hash = beat_key_hash | (l2_fill_slot_q[slot] & slot_hash[slot]);
         end
     end
+
+    // EA[27:23] recovered from the page index EA[27:p]. EA[23] of a 16 MB
+    // page is not compared and is left 0.
+    assign beat_key_tail = beat_key_size[1] ? {beat_key_page_index[3:0], 1'b0} : (beat_key_size[0] ? beat_key_page_index[11:7] : beat_key_page_index[15:11]);
+    assign beat_key_avpn = {beat_key_vsid, beat_key_tail};
 
     // Both entries of the beat
     assign beat_match[0] = entry_match(beat_data[63:7], beat_data[1:0], beat_key_avpn, beat_key_size, beat_key_hash);
@@ -278,8 +305,6 @@ module probe_engine (
     reg          beat_buffer_q;
     reg  [1:0]   beat_match_q;
     reg  [1:0]   beat_lock_q;
-    reg  [61:0]  beat_even_data_q;
-    reg  [61:0]  beat_odd_data_q;
     wire         write_buffer;
 
     always @(posedge clock[1]) begin
@@ -300,66 +325,104 @@ module probe_engine (
         end
     end
 
-    always @(posedge clock[2]) begin
-        beat_even_data_q <= beat_data[125:64];
-    end
-
-    always @(posedge clock[3]) begin
-        beat_odd_data_q <= beat_data[253:192];
-    end
-
     // =========================================================================
     // Line result
     // =========================================================================
 
-    reg          line_found_q;
+    reg          line_matched_q;
     reg          line_locked_q;
-    reg  [61:0]  line_data_q;
+    reg          line_odd_q;
+    reg          line_hold_q;
+    reg  [61:0]  winner_even_data_q;
+    reg  [61:0]  winner_odd_data_q;
     wire         beat_last;
     wire         line_first;
-    wire         found_before;
-    wire         locked_before;
-    wire [1:0]   beat_hit;
-    wire         line_found_next;
+    wire         matched_before;
+    wire         beat_matched;
+    wire         beat_first_locked;
+    wire         line_matched_next;
     wire         line_locked_next;
+    wire         line_found_next;
+    wire         line_odd_next;
+    wire         line_hold_next;
+    wire         winner_write;
+    wire         winner_even_clock;
+    wire         winner_odd_clock;
     wire [61:0]  line_data_next;
 
     assign beat_last = beat_valid_q & (beat_index_q == 2'd3);
     assign line_first = (beat_index_q == 2'd0);
-    assign found_before = line_found_q & ~line_first;
-    assign locked_before = line_locked_q & ~line_first;
+    assign matched_before = line_matched_q & ~line_first;
 
-    // Locked matches never win
-    assign beat_hit = beat_match_q & ~beat_lock_q;
+    // The first matching entry of the group decides, locked or not
+    assign beat_matched = (beat_match_q != 2'd0);
+    assign beat_first_locked = beat_match_q[0] ? beat_lock_q[0] : beat_lock_q[1];
 
-    assign line_found_next = found_before | (beat_hit != 2'd0);
-    assign line_locked_next = locked_before | ((beat_match_q & beat_lock_q) != 2'd0);
-    assign line_data_next = found_before ? line_data_q : (beat_hit[0] ? beat_even_data_q : beat_odd_data_q);
+    assign line_matched_next = matched_before | beat_matched;
+    assign line_locked_next = matched_before ? line_locked_q : (beat_matched & beat_first_locked);
+    assign line_found_next = line_matched_next & ~line_locked_next;
+    assign line_odd_next = matched_before ? line_odd_q : ~beat_match_q[0];
 
     always @(posedge clock[1]) begin
         if (reset) begin
-            line_found_q <= 1'b0;
+            line_matched_q <= 1'b0;
             line_locked_q <= 1'b0;
+            line_odd_q <= 1'b0;
         end else if (beat_valid_q) begin
-            line_found_q <= line_found_next;
+            line_matched_q <= line_matched_next;
             line_locked_q <= line_locked_next;
+            line_odd_q <= line_odd_next;
         end
     end
 
-    always @(posedge clock[2]) begin
-        if (beat_valid_q & ~found_before) begin
-            line_data_q <= line_data_next;
+    // Winner data. The beat's second doublewords are taken as it enters this
+    // stage and then held until the line ends once an entry has matched, so
+    // no separate copy of the line result is needed.
+    assign line_hold_next = beat_valid_q ? (line_matched_next & (beat_index_q != 2'd3)) : line_hold_q;
+    assign winner_write = l2_fill_valid_q & ~line_hold_next;
+
+    always @(posedge clock[1]) begin
+        if (reset) begin
+            line_hold_q <= 1'b0;
+        end else begin
+            line_hold_q <= line_hold_next;
         end
     end
+
+    clock_gate u_winner_even_gate (
+        .clock       (clock[2]),
+        .enable      (winner_write),
+        .test_enable (test_enable),
+        .gated_clock (winner_even_clock)
+    );
+
+    clock_gate u_winner_odd_gate (
+        .clock       (clock[3]),
+        .enable      (winner_write),
+        .test_enable (test_enable),
+        .gated_clock (winner_odd_clock)
+    );
+
+    always @(posedge winner_even_clock) begin
+        winner_even_data_q <= beat_data[125:64];
+    end
+
+    always @(posedge winner_odd_clock) begin
+        winner_odd_data_q <= beat_data[253:192];
+    end
+
+    assign line_data_next = line_odd_next ? winner_odd_data_q : winner_even_data_q;
 
     // Beat slot at the end of its line
     wire         line_good;
     wire         fill_keep;
     wire         prefetch_keep;
-    reg  [32:0]  beat_group;
+    reg  [32:0]  beat_primary_group;
+    reg          beat_hash;
     reg  [49:0]  beat_vsid;
     reg  [15:0]  beat_page_index;
     reg  [1:0]   beat_page_size;
+    wire [32:0]  beat_group;
 
     assign line_good = beat_last & ((beat_slot_q & slot_waiting & ~slot_drop & ~slot_remove) != 8'd0);
     assign fill_keep = line_good & ((beat_slot_q & ~slot_kind) != 8'd0);
@@ -367,17 +430,22 @@ module probe_engine (
 
     always @(*) begin : beat_field_mux
         integer slot;
-        beat_group = 33'd0;
+        beat_primary_group = 33'd0;
+        beat_hash = 1'b0;
         beat_vsid = 50'd0;
         beat_page_index = 16'd0;
         beat_page_size = 2'd0;
         for (slot = 0; slot < 8; slot = slot + 1) begin
-            beat_group = beat_group | ({33{beat_slot_q[slot]}} & slot_group[33*slot +: 33]);
+            beat_primary_group = beat_primary_group | ({33{beat_slot_q[slot]}} & slot_primary_group[33*slot +: 33]);
+            beat_hash = beat_hash | (beat_slot_q[slot] & slot_hash[slot]);
             beat_vsid = beat_vsid | ({50{beat_slot_q[slot]}} & slot_vsid[50*slot +: 50]);
             beat_page_index = beat_page_index | ({16{beat_slot_q[slot]}} & slot_page_index[16*slot +: 16]);
             beat_page_size = beat_page_size | ({2{beat_slot_q[slot]}} & slot_page_size[2*slot +: 2]);
         end
     end
+
+    // The secondary group is the complement of the primary inside the table
+    assign beat_group = beat_hash ? (~beat_primary_group & table_mask) : beat_primary_group;
 
     // =========================================================================
     // Slot allocation
@@ -407,13 +475,13 @@ module probe_engine (
 
     assign taken_count = {4'd0, miss_valid} + {4'd0, prefetch_take};
 
-    // A miss in this cycle and the next must both find a slot
+    // A slot left after this cycle's allocations serves next cycle's miss
     always @(posedge clock[2]) begin
         if (reset) begin
             miss_slot_free_q <= 1'b0;
             prefetch_ready_q <= 1'b0;
         end else begin
-            miss_slot_free_q <= ({1'b0, free_count} >= (5'd2 + taken_count));
+            miss_slot_free_q <= ({1'b0, free_count} >= (5'd1 + taken_count));
             prefetch_ready_q <= ({1'b0, free_count} >= (5'd3 + taken_count)) & ~flush;
         end
     end
@@ -453,32 +521,25 @@ module probe_engine (
     end
 
     // Group address
-    reg  [32:0]  request_group;
-    reg  [32:12] table_mask_q;
+    reg  [32:0]  request_primary_group;
+    reg          request_hash;
+    wire [32:0]  request_group;
     wire [44:0]  request_address;
 
     always @(*) begin : request_group_mux
         integer slot;
-        request_group = 33'd0;
+        request_primary_group = 33'd0;
+        request_hash = 1'b0;
         for (slot = 0; slot < 8; slot = slot + 1) begin
-            request_group = request_group | ({33{request_grant_q[slot]}} & slot_group[33*slot +: 33]);
+            request_primary_group = request_primary_group | ({33{request_grant_q[slot]}} & slot_primary_group[33*slot +: 33]);
+            request_hash = request_hash | (request_grant_q[slot] & slot_hash[slot]);
         end
     end
 
-    wire [32:12] table_mask;
-
-    generate
-        for (bit_index = 12; bit_index < 33; bit_index = bit_index + 1) begin : table_mask_bit
-            assign table_mask[bit_index] = (config_table_size > bit_index);
-        end
-    endgenerate
-
-    always @(posedge clock[0]) begin
-        table_mask_q <= table_mask;
-    end
+    assign request_group = request_hash ? (~request_primary_group & table_mask) : request_primary_group;
 
     assign request_address[11:0] = request_group[11:0];
-    assign request_address[32:12] = (request_group[32:12] & table_mask_q) | (config_table_base[39:19] & ~table_mask_q);
+    assign request_address[32:12] = (request_group[32:12] & table_mask[32:12]) | (config_table_base[39:19] & ~table_mask[32:12]);
     assign request_address[44:33] = config_table_base[51:40];
 
     always @(posedge clock[0]) begin
@@ -576,10 +637,8 @@ module probe_engine (
             reg  [7:0]  tag;
             reg  [49:0] vsid;
             reg  [15:0] page_index;
-            reg  [4:0]  avpn_tail;
             reg  [1:0]  page_size;
             reg  [32:0] primary_group;
-            reg  [32:0] secondary_group;
             reg         completion_pending;
             reg  [1:0]  result_status;
             reg  [61:0] result_data;
@@ -629,13 +688,6 @@ module probe_engine (
                 page_index <= allocate_page_index;
                 page_size <= allocate_page_size;
                 primary_group <= demand ? miss_primary_group : prefetch_request_primary_group;
-                secondary_group <= demand ? miss_secondary_group : prefetch_request_secondary_group;
-            end
-
-            // EA[27:23] recovered from the page index EA[27:p]. EA[23] of a
-            // 16 MB page is not compared and is left 0.
-            always @(posedge static_clock) begin
-                avpn_tail <= allocate_page_size[1] ? {allocate_page_index[3:0], 1'b0} : (allocate_page_size[0] ? allocate_page_index[11:7] : allocate_page_index[15:11]);
             end
 
             // Invalidation compare
@@ -738,9 +790,8 @@ module probe_engine (
             assign slot_vsid[50*slot_index +: 50] = vsid;
             assign slot_page_index[16*slot_index +: 16] = page_index;
             assign slot_page_size[2*slot_index +: 2] = page_size;
-            assign slot_avpn[55*slot_index +: 55] = {vsid, avpn_tail};
             assign slot_hash[slot_index] = phase;
-            assign slot_group[33*slot_index +: 33] = phase ? secondary_group : primary_group;
+            assign slot_primary_group[33*slot_index +: 33] = primary_group;
             assign slot_completion_status[2*slot_index +: 2] = result_status;
             assign slot_completion_data[62*slot_index +: 62] = result_data;
         end
@@ -760,13 +811,11 @@ module probe_engine (
 
     reg               fill_valid_q;
     reg               fill_buffer_q;
-    reg  [32:0]       fill_group_q;
-    reg  [5:0]        fill_set_q;
     wire              fill_accept;
     wire [1:0]        fill_candidates;
     wire              fill_load;
     wire              fill_next_buffer;
-    wire [32:0]       fill_next_group;
+    wire [32:0]       fill_offered_group;
 
     // Credits guarantee a free buffer when a line starts
     assign beat_start = l2_fill_valid_q & (l2_fill_beat_q == 2'd0);
@@ -784,7 +833,6 @@ module probe_engine (
     assign fill_accept = fill_valid_q & fill_done;
     assign fill_load = (~fill_valid_q | fill_accept) & (fill_candidates != 2'd0);
     assign fill_next_buffer = ~fill_candidates[0];
-    assign fill_next_group = fill_next_buffer ? buffer_group[65:33] : buffer_group[32:0];
 
     generate
         for (buffer_index = 0; buffer_index < 2; buffer_index = buffer_index + 1) begin : line_buffer
@@ -851,26 +899,24 @@ module probe_engine (
         end
     endgenerate
 
-    // Fill offer
+    // Fill offer, group and data straight from the offered buffer
     always @(posedge clock[0]) begin
         if (reset) begin
             fill_valid_q <= 1'b0;
             fill_buffer_q <= 1'b0;
-            fill_group_q <= 33'd0;
-            fill_set_q <= 6'd0;
         end else if (fill_load) begin
             fill_valid_q <= 1'b1;
             fill_buffer_q <= fill_next_buffer;
-            fill_group_q <= fill_next_group;
-            fill_set_q <= fill_next_group[5:0] ^ fill_next_group[11:6];
         end else if (fill_accept) begin
             fill_valid_q <= 1'b0;
         end
     end
 
+    assign fill_offered_group = fill_buffer_q ? buffer_group[65:33] : buffer_group[32:0];
+
     assign fill_valid = fill_valid_q;
-    assign fill_group = fill_group_q;
-    assign fill_set = fill_set_q;
+    assign fill_group = fill_offered_group;
+    assign fill_set = fill_offered_group[5:0] ^ fill_offered_group[11:6];
     assign fill_data = fill_buffer_q ? buffer_data[2047:1024] : buffer_data[1023:0];
 
     // Line credits, one pulse per freed buffer
@@ -893,47 +939,14 @@ module probe_engine (
     // Prefetch-buffer write
     // =========================================================================
 
-    reg          prefetch_write_valid_q;
-    reg  [49:0]  prefetch_write_vsid_q;
-    reg  [15:0]  prefetch_write_page_index_q;
-    reg  [1:0]   prefetch_write_page_size_q;
-    reg  [61:0]  prefetch_write_data_q;
-    wire         prefetch_write_deliver;
-    wire         prefetch_write_match;
-    wire         prefetch_write_keep;
-
-    // Held for one cycle while an invalidation marks, then delivered or dropped
-    assign prefetch_write_deliver = prefetch_write_valid_q & ~invalidate_valid & ~flush;
-    assign prefetch_write_match = invalidate_valid & (prefetch_write_vsid_q == invalidate_vsid) & (prefetch_write_page_size_q == invalidate_page_size) & (prefetch_write_page_index_q == invalidate_page_index);
-    assign prefetch_write_keep = prefetch_write_valid_q & ~prefetch_write_deliver & ~prefetch_write_match & ~flush;
-
-    always @(posedge clock[1]) begin
-        if (reset) begin
-            prefetch_write_valid_q <= 1'b0;
-        end else begin
-            prefetch_write_valid_q <= prefetch_keep | prefetch_write_keep;
-        end
-    end
-
-    always @(posedge clock[1]) begin
-        if (reset) begin
-            prefetch_write_vsid_q <= 50'd0;
-            prefetch_write_page_index_q <= 16'd0;
-            prefetch_write_page_size_q <= 2'd0;
-            prefetch_write_data_q <= 62'd0;
-        end else if (prefetch_keep) begin
-            prefetch_write_vsid_q <= beat_vsid;
-            prefetch_write_page_index_q <= beat_page_index;
-            prefetch_write_page_size_q <= beat_page_size;
-            prefetch_write_data_q <= line_data_next;
-        end
-    end
-
-    assign prefetch_write_valid = prefetch_write_valid_q & ~invalidate_valid & ~flush;
-    assign prefetch_write_vsid = prefetch_write_vsid_q;
-    assign prefetch_write_page_index = prefetch_write_page_index_q;
-    assign prefetch_write_page_size = prefetch_write_page_size_q;
-    assign prefetch_write_data = prefetch_write_data_q;
+    // Written from the line end without a register of its own, because the
+    // prefetch buffer registers it on intake. A slot that an invalidation or
+    // flush removes in this cycle is not kept, so no hold is needed.
+    assign prefetch_write_valid = prefetch_keep;
+    assign prefetch_write_vsid = beat_vsid;
+    assign prefetch_write_page_index = beat_page_index;
+    assign prefetch_write_page_size = beat_page_size;
+    assign prefetch_write_data = line_data_next;
 
     // =========================================================================
     // Idle
@@ -945,7 +958,7 @@ module probe_engine (
         if (reset) begin
             probe_idle_q <= 1'b0;
         end else begin
-            probe_idle_q <= (slot_busy == 8'd0) & (slot_completion_pending == 8'd0) & (buffer_state == 4'd0) & ~prefetch_write_valid_q & ~beat_valid_q & ~prefetch_request_valid;
+            probe_idle_q <= (slot_busy == 8'd0) & (slot_completion_pending == 8'd0) & (buffer_state == 4'd0) & ~beat_valid_q & ~miss_valid & ~prefetch_request_valid & ~predictor_busy;
         end
     end
 

@@ -29,7 +29,10 @@ module stream_predictor #(
     output wire [1:0]    prefetch_request_page_size,
     output wire [32:0]   prefetch_request_primary_group,
     output wire [32:0]   prefetch_request_secondary_group,
-    input  wire          prefetch_request_ready
+    input  wire          prefetch_request_ready,
+
+    // Status
+    output wire          busy
 );
 
     function integer bits_for;
@@ -126,11 +129,8 @@ module stream_predictor #(
     reg          next_demand_q;
     reg  [49:0]  next_vsid_q;
     reg  [1:0]   next_page_size_q;
-    reg  [15:0]  next_page_q;
     reg  [16:0]  next_plus_1_q;
     reg  [16:0]  next_plus_2_q;
-    reg  [16:0]  next_plus_3_q;
-    reg  [16:0]  next_plus_4_q;
     reg          next_inside_1_q;
     reg          next_inside_2_q;
 
@@ -147,9 +147,7 @@ module stream_predictor #(
             next_demand_q <= ~trigger_kind_q;
             next_vsid_q <= trigger_vsid_q;
             next_page_size_q <= trigger_page_size_q;
-            next_page_q <= trigger_page_index_q;
             next_plus_1_q <= page_plus_1;
-            next_plus_2_q <= page_plus_2;
             next_inside_1_q <= inside_segment(page_plus_1[16:4], trigger_page_size_q);
             next_inside_2_q <= inside_segment(page_plus_2[16:4], trigger_page_size_q);
         end
@@ -157,8 +155,7 @@ module stream_predictor #(
 
     always @(posedge clock[3]) begin
         if (trigger_valid_q) begin
-            next_plus_3_q <= {1'b0, trigger_page_index_q} + 17'd3;
-            next_plus_4_q <= {1'b0, trigger_page_index_q} + 17'd4;
+            next_plus_2_q <= page_plus_2;
         end
     end
 
@@ -173,6 +170,8 @@ module stream_predictor #(
     wire [STREAMS-1:0] stream_at_3;
     wire [STREAMS-1:0] stream_at_4;
     wire [STREAMS-1:0] stream_at_5;
+    wire [STREAMS-1:0] stream_holds_1;
+    wire [STREAMS-1:0] stream_holds_2;
     wire [STREAMS-1:0] stream_oldest;
     wire [STREAMS-1:0] stream_next_oldest;
     wire [STREAMS*RANK_BITS-1:0] stream_rank;
@@ -186,44 +185,54 @@ module stream_predictor #(
     wire               advance;
     wire               duplicate_1;
     wire               duplicate_2;
+    wire               ahead_1;
+    wire               ahead_2;
     wire               segment_1;
     wire               segment_2;
     wire               launch_1;
     wire               launch_2;
     wire               claim;
     wire [15:0]        last_next;
+    wire [15:0]        first_next;
     reg  [STREAMS-1:0] touched_q;
 
     assign active = next_valid_q & ~clear;
 
     // The last launched page L decides: L = P is at_1, L = P+1 at_2, and so
-    // on. A stream's window is its last three launches, L-2 to L.
+    // on up to at_5
     assign covering = {STREAMS{active}} & (next_demand_q ? (stream_same & (stream_at_1 | stream_at_2 | stream_at_3 | stream_at_4 | stream_at_5)) : (stream_same & (stream_at_1 | stream_at_2 | stream_at_3)));
     assign covered = (covering != {STREAMS{1'b0}});
 
-    // A page inside any window is not launched again
-    assign duplicate_1 = ((stream_same & (stream_at_2 | stream_at_3 | stream_at_4)) != {STREAMS{1'b0}});
-    assign duplicate_2 = ((stream_same & (stream_at_3 | stream_at_4 | stream_at_5)) != {STREAMS{1'b0}});
+    // A stream has launched exactly the pages from its first to its last
+    assign duplicate_1 = ((stream_same & stream_holds_1) != {STREAMS{1'b0}});
+    assign duplicate_2 = ((stream_same & stream_holds_2) != {STREAMS{1'b0}});
+
+    // A covering stream only moves forward, so pages at or below its last
+    // launch are not launched from it. This keeps every range contiguous.
+    assign ahead_1 = ((covering & ~stream_at_1) != {STREAMS{1'b0}});
+    assign ahead_2 = ((covering & ~(stream_at_1 | stream_at_2)) != {STREAMS{1'b0}});
 
     assign segment_1 = next_inside_1_q;
     assign segment_2 = next_inside_2_q;
 
-    assign launch_1 = active & next_demand_q & segment_1 & ~duplicate_1;
-    assign launch_2 = active & (next_demand_q | covered) & segment_2 & ~duplicate_2;
+    assign launch_1 = active & (next_demand_q | covered) & segment_1 & ~duplicate_1 & ~ahead_1;
+    assign launch_2 = active & (next_demand_q | covered) & segment_2 & ~duplicate_2 & ~ahead_2;
 
     // Victim: an empty stream, else the least recently used one. A rank update
     // is one cycle late, so the stream touched last cycle is passed over.
     assign victim = (stream_valid != {STREAMS{1'b1}}) ? lowest_stream(~stream_valid) : (((stream_oldest & touched_q) != {STREAMS{1'b0}}) ? stream_next_oldest : stream_oldest);
 
-    // Written as sums of products to keep the enables shallow
-    assign claim = active & next_demand_q & ~covered;
+    // A demand miss that launches nothing claims no stream, so that every
+    // stream holds at least one launched page
+    assign claim = active & next_demand_q & ~covered & (launch_1 | launch_2);
     assign covering_first = lowest_stream(covering);
     assign target = covering_first | (victim & {STREAMS{claim}});
 
-    // L only moves forward, except for a new stream
-    assign advance = active & ((next_demand_q & segment_1 & ~duplicate_1) | (segment_2 & ~duplicate_2));
+    // Range update
+    assign advance = launch_1 | launch_2;
     assign last_enable = (covering_first & {STREAMS{advance}}) | (victim & {STREAMS{claim}});
-    assign last_next = ((claim & segment_2) | launch_2) ? next_plus_2_q[15:0] : ((claim & ~segment_1) ? next_page_q : next_plus_1_q[15:0]);
+    assign last_next = launch_2 ? next_plus_2_q[15:0] : next_plus_1_q[15:0];
+    assign first_next = launch_1 ? next_plus_1_q[15:0] : next_plus_2_q[15:0];
 
     always @(posedge clock[0]) begin
         if (reset | clear) begin
@@ -254,6 +263,7 @@ module stream_predictor #(
             reg                  valid;
             reg  [49:0]          vsid;
             reg  [1:0]           page_size;
+            reg  [15:0]          first;
             reg  [15:0]          last;
             reg  [RANK_BITS-1:0] rank;
             localparam [RANK_BITS-1:0] START_RANK = stream_index;
@@ -261,6 +271,12 @@ module stream_predictor #(
             wire                 last_here;
             wire                 identity_clock;
             wire                 last_clock;
+            wire [17:0]          last_offset;
+            wire [17:0]          first_offset;
+            wire                 last_near;
+            wire                 first_at_most_1;
+            wire                 last_at_least_1;
+            wire                 first_at_2;
 
             assign claim_here = claim & victim[stream_index];
             assign last_here = last_enable[stream_index];
@@ -276,6 +292,7 @@ module stream_predictor #(
             always @(posedge identity_clock) begin
                 vsid <= next_vsid_q;
                 page_size <= next_page_size_q;
+                first <= first_next;
             end
 
             // Last launched page
@@ -311,11 +328,23 @@ module stream_predictor #(
 
             assign stream_valid[stream_index] = valid;
             assign stream_same[stream_index] = valid & (vsid == next_vsid_q) & (page_size == next_page_size_q);
-            assign stream_at_1[stream_index] = (last == next_page_q);
-            assign stream_at_2[stream_index] = ({1'b0, last} == next_plus_1_q);
-            assign stream_at_3[stream_index] = ({1'b0, last} == next_plus_2_q);
-            assign stream_at_4[stream_index] = ({1'b0, last} == next_plus_3_q);
-            assign stream_at_5[stream_index] = ({1'b0, last} == next_plus_4_q);
+            // Both range ends against P+1, each by one subtraction
+            assign last_offset = {2'b00, last} - {1'b0, next_plus_1_q};
+            assign first_offset = {1'b0, next_plus_1_q} - {2'b00, first};
+
+            assign last_near = (last_offset[17:2] == 16'd0);
+            assign stream_at_1[stream_index] = (last_offset == 18'h3FFFF);
+            assign stream_at_2[stream_index] = last_near & (last_offset[1:0] == 2'd0);
+            assign stream_at_3[stream_index] = last_near & (last_offset[1:0] == 2'd1);
+            assign stream_at_4[stream_index] = last_near & (last_offset[1:0] == 2'd2);
+            assign stream_at_5[stream_index] = last_near & (last_offset[1:0] == 2'd3);
+
+            // Launched range against P+1 and P+2
+            assign first_at_most_1 = ~first_offset[17];
+            assign last_at_least_1 = ~last_offset[17];
+            assign first_at_2 = (first_offset == 18'h3FFFF);
+            assign stream_holds_1[stream_index] = first_at_most_1 & last_at_least_1;
+            assign stream_holds_2[stream_index] = (first_at_most_1 | first_at_2) & last_at_least_1 & ~stream_at_2[stream_index];
             assign stream_oldest[stream_index] = (rank == RANK_OLDEST);
             assign stream_next_oldest[stream_index] = (rank == RANK_NEXT);
             assign stream_rank[RANK_BITS*stream_index +: RANK_BITS] = rank;
@@ -368,7 +397,8 @@ module stream_predictor #(
         end
     end
 
-    // A launch that finds the queue full is dropped
+    // A launch that finds the queue full is dropped. Its page still counts
+    // as launched, so it is not prefetched again while its stream lives.
     assign push_first = (launch_1_q | launch_2_q) & (queue_count != 3'd4);
     assign push_second = launch_1_q & launch_2_q & (queue_count < 3'd3);
     assign first_page = launch_1_q ? launch_page_1_q : launch_page_2_q;
@@ -496,5 +526,13 @@ module stream_predictor #(
     assign prefetch_request_page_size = request_page_size_q;
     assign prefetch_request_primary_group = request_primary_group_q;
     assign prefetch_request_secondary_group = request_secondary_group_q;
+
+    // =========================================================================
+    // Busy
+    // =========================================================================
+
+    // The trigger input counts too, because the drain check that reads this
+    // arrives one cycle after the trigger has left the lookup pipeline
+    assign busy = trigger_valid | trigger_valid_q | next_valid_q | launch_1_q | launch_2_q | (queue_count != 3'd0) | request_valid_q;
 
 endmodule

@@ -136,12 +136,10 @@ foreach row [$block getRows] {
 check [expr {$halo_breaches == 0}] "no row within the $halo um halo of a macro ($halo_breaches found)"
 
 set soft 0
-set partial 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} { incr soft }
-    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr partial }
 }
-check [expr {$soft >= 2 && $partial >= 1}] "channel blockages: $soft soft, $partial partial"
+check [expr {$soft >= 2}] "soft blockages in the second-doubleword channels: $soft (2 planned)"
 
 # ------------------------------------------------------------------------------
 # Pin sides
@@ -215,26 +213,39 @@ foreach instance [$block getInsts] {
 set total [llength $scan_flops]
 foreach group {0 1 2 3} { set group_flops($group) 0 }
 
+# A chain is followed from its scan input through SI pins and QN outputs, and
+# through any buffers on the way, to its scan output.
+proc scan_successor {net chain {depth 0}} {
+    if {$net eq "NULL" || $depth > 8} { return [list none {}] }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} { return [list flop [$iterm getInst]] }
+        if {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    foreach port [$net getBTerms] {
+        if {[$port getName] eq "scan_out\[$chain\]"} { return [list port {}] }
+    }
+    foreach buffer $buffers {
+        set found [scan_successor [[$buffer findITerm Y] getNet] $chain [expr {$depth + 1}]]
+        if {[lindex $found 0] ne "none"} { return $found }
+    }
+    return [list none {}]
+}
+
 set visited [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set group [expr {$chain / 4}]
     set length 0
     set wrong_group 0
     set last ""
+    set ends_at_port 0
     set bterm [$block findBTerm scan_in\[$chain\]]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    set ends_at_port 0
-    while {$net ne "NULL" && $length <= $total} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst]; break }
-        }
-        if {$next eq "NULL"} {
-            foreach port [$net getBTerms] {
-                if {[$port getName] eq "scan_out\[$chain\]"} { set ends_at_port 1 }
-            }
-            break
-        }
+    while {$length <= $total} {
+        lassign [scan_successor $net $chain] kind next
+        if {$kind eq "port"} { set ends_at_port 1 }
+        if {$kind ne "flop"} break
         incr length
         dict set visited [$next getName] $chain
         if {[lindex [clock_group $next] 0] ne $group} { incr wrong_group }

@@ -314,6 +314,15 @@ package hpt_reference_model;
     return 0;
   endfunction
 
+  // Any broadcast between the request and its response
+  function automatic bit invalidation_during(longint request_time, longint response_time);
+    for (int index = invalidation_log.size() - 1; index >= 0; index--)
+      if (invalidation_log[index].sent <= response_time
+          && invalidation_log[index].acknowledged >= request_time)
+        return 1;
+    return 0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Allowed outcome of a translate
   // ---------------------------------------------------------------------------
@@ -379,7 +388,9 @@ package hpt_reference_model;
       end
 
       // Walk forward one version at a time. Changes made in one cycle form one
-      // version, which lives until the last of them is acknowledged.
+      // version, which lives until the last of them is acknowledged. A
+      // response taken in the cycle of inv_ack counts as after it, found and
+      // not found alike.
       position = 0;
       start    = -FOREVER;
       forever begin

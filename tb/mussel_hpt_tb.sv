@@ -111,6 +111,9 @@ module mussel_hpt_tb;
   int l2_read_count;
   int dropped_count;
   int hit_check_count;
+  int slow_count;
+  int probed_count;
+  longint outstanding_sum;
   int maximum_hit_latency;
   int check_count;
 
@@ -118,11 +121,13 @@ module mussel_hpt_tb;
   // Table configuration
   // ===========================================================================
 
-  // Requests accepted while a table move or bus reset is in progress may be
-  // hashed with any configuration of the set. The set collapses to the
-  // newest at the first rise of core_req_ready, after at least 48 cycles
-  // low, that follows the STATUS read showing the last change in effect.
+  // A written table joins the pending set. The core domain applies it only
+  // behind a drain, so it joins the set that new requests may use at the
+  // next rise of core_req_ready after at least 48 cycles low. That set
+  // collapses to the newest at the first such rise that follows the STATUS
+  // read showing the last change in effect.
   configuration_set active_configurations;
+  configuration_set pending_configurations;
   logic [51:0]      table_base;
   int               table_size;
   bit               configuration_pending;
@@ -232,7 +237,9 @@ module mussel_hpt_tb;
   int              broadcast_index;
   longint          broadcast_time;
   bit              broadcast_enable;
+  bit              broadcast_late;
   longint          last_acknowledge_time;
+  longint          response_stall_time;
 
   // ===========================================================================
   // Core-domain step
@@ -282,6 +289,17 @@ module mussel_hpt_tb;
   int          page_entry     [PAGES];
 
   bit page_used [int];
+
+  // Page sets of the random runs
+  localparam int HOT_PAGES  = 40;
+  localparam int RUNS       = 10;
+  localparam int RUN_LENGTH = 12;
+
+  int hot_pages  [HOT_PAGES];
+  int run_pages  [RUNS][RUN_LENGTH];
+  int run_cursor [RUNS];
+  int cold_first;
+  int cold_last;
 
   // Entries rewritten while BIST owns the macros
   int bist_rewrite_pages [$];
@@ -342,11 +360,11 @@ module mussel_hpt_tb;
     endfunction
 
     static function automatic void print_summary();
-      $display("SUMMARY %s seed=%0d cycles=%0d accepted=%0d responses=%0d found=%0d not_found=%0d retry=%0d segment_miss=%0d segment_ops=%0d invalidations=%0d l2_reads=%0d dropped_in_reset=%0d hits_timed=%0d directed_checks=%0d errors=%0d",
+      $display("SUMMARY %s seed=%0d cycles=%0d accepted=%0d responses=%0d found=%0d not_found=%0d retry=%0d segment_miss=%0d segment_ops=%0d invalidations=%0d l2_reads=%0d slow_answers=%0d dropped_in_reset=%0d hits_timed=%0d directed_checks=%0d errors=%0d",
                test_name, seed, cycle, accepted_count, response_count, found_count,
                not_found_count, retry_count, segment_miss_count, segment_op_count,
-               invalidation_count, l2_read_count, dropped_count, hit_check_count, check_count,
-               error_count);
+               invalidation_count, l2_read_count, slow_count, dropped_count, hit_check_count,
+               check_count, error_count);
     endfunction
 
     static function automatic void finish_run();
@@ -394,6 +412,7 @@ module mussel_hpt_tb;
       active_configurations.count   = 1;
       active_configurations.base[0] = base;
       active_configurations.size[0] = size;
+      pending_configurations.count  = 0;
       configuration_pending         = 0;
     endfunction
 
@@ -416,7 +435,9 @@ module mussel_hpt_tb;
 
     static function automatic void configuration_add(logic [51:0] base, int size);
       if (!same_table(table_base, table_size, base, size) || configuration_pending) begin
-        append_configuration(active_configurations, base, size);
+        append_configuration(pending_configurations, base, size);
+        if (debug_responses)
+          $display("debug table written cycle %0d base %h size %0d", cycle, base, size);
         configuration_pending   = 1;
         configuration_confirmed = FOREVER;
       end
@@ -493,8 +514,28 @@ module mussel_hpt_tb;
       if (last - first >= 8000)
         return 1;
       for (longint moment = first; moment <= last; moment++)
-        if (busy_history[moment % 8192] >= 7)
+        if (busy_history[moment % 8192] >= 8)
           return 1;
+      return 0;
+    endfunction
+
+    static function automatic bit group_read_since(int tag);
+      configuration_set tables;
+      tables = tag_configurations[tag];
+      for (int index = 0; index < tables.count; index++)
+        for (int hash = 0; hash < 2; hash++) begin
+          logic [44:0] group;
+          group = candidate_group(tag_vsid[tag], tag_request[tag][63:0], tag_size[tag], hash[0],
+                                  tables.base[index], tables.size[index]);
+          if (l2_last_read_time.exists(group) && l2_last_read_time[group] >= tag_request_time[tag])
+            return 1;
+        end
+      return 0;
+    endfunction
+
+    static function automatic int group_reads(logic [44:0] group);
+      if (l2_reads_of_group.exists(group))
+        return l2_reads_of_group[group];
       return 0;
     endfunction
 
@@ -603,6 +644,9 @@ module mussel_hpt_tb;
       end
 
       busy_history[cycle % 8192] = byte'(busy_estimate());
+      for (int id = 0; id < 8; id++)
+        if (l2_outstanding[id])
+          outstanding_sum++;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -610,6 +654,7 @@ module mussel_hpt_tb;
     // -------------------------------------------------------------------------
 
     static function automatic void invalidation_step();
+      longint acknowledge_start;
       next_inv_valid  = 0;
       if (inv_ack === 1'b1) begin
         if (!broadcast_waiting)
@@ -625,6 +670,17 @@ module mussel_hpt_tb;
       end
       if (broadcast_waiting && cycle - broadcast_time > 2000)
         fail($sformatf("no inv_ack for the broadcast of cycle %0d", broadcast_time));
+
+      // The acknowledge may wait for a held response, and otherwise comes
+      // within 32 cycles
+      acknowledge_start = broadcast_time;
+      if (response_stall_time > acknowledge_start)
+        acknowledge_start = response_stall_time;
+      if (broadcast_waiting && !broadcast_late && cycle - acknowledge_start > 32) begin
+        broadcast_late = 1;
+        fail($sformatf("no inv_ack 32 cycles after the broadcast of cycle %0d (core_rsp_ready low last in cycle %0d)",
+                       broadcast_time, response_stall_time));
+      end
       if (!broadcast_waiting && broadcast_queue.size() > 0 && broadcast_enable && core_rst_n) begin
         broadcast_current = broadcast_queue.pop_front();
         next_inv_valid         = 1;
@@ -634,6 +690,7 @@ module mussel_hpt_tb;
                                               broadcast_current.page_bits, cycle + 1);
         broadcast_time    = cycle + 1;
         broadcast_waiting = 1;
+        broadcast_late    = 0;
         if (debug_responses)
           $display("debug broadcast cycle %0d size %0d vsid %h page %h", cycle + 1,
                    broadcast_current.size, broadcast_current.vsid, broadcast_current.page_bits);
@@ -689,6 +746,7 @@ module mussel_hpt_tb;
       int          latency;
       int          newest;
       string       message;
+      bit          probed;
       tag    = int'(response[71:64]);
       status = response[63:62];
       data   = response[61:0];
@@ -700,6 +758,8 @@ module mussel_hpt_tb;
       response_count++;
       last_response_cycle = cycle;
       latency             = int'(cycle - tag_request_time[tag]);
+      if (latency > 12)
+        slow_count++;
       if (debug_responses)
         $display("debug response cycle %0d tag %0d ea %h accepted %0d status %b data %h busy %0d credits %0d",
                  cycle, tag, tag_request[tag][63:0], tag_request_time[tag], status, data,
@@ -717,7 +777,14 @@ module mussel_hpt_tb;
           fail($sformatf("segment op tag %0d answered status %b data %h, expected 00 and 0", tag,
                          status, data));
       end else begin
-        retry_allowed = tag_retry_allowed[tag];
+        // A completion carries no page, so any broadcast may turn it into
+        // retry. A read of one of the request's groups during its life marks
+        // a possible completion.
+        probed        = tag_segment_hit[tag] && group_read_since(tag);
+        retry_allowed = tag_retry_allowed[tag]
+                        || (probed && invalidation_during(tag_request_time[tag], cycle));
+        if (probed)
+          probed_count++;
         if (!check_translate(tag_request[tag][63:0], tag_segment_hit[tag], tag_vsid[tag],
                              tag_size[tag], tag_configurations[tag], tag_request_time[tag], cycle,
                              retry_allowed, status, data, expected)) begin
@@ -846,6 +913,31 @@ module mussel_hpt_tb;
                        || $isunknown(inv_ack)))
         fail("control output unknown after reset");
 
+      // Configuration epochs. A request taken in the cycle of the rise is
+      // already one of the new epoch.
+      if (core_req_ready !== 1'b1) begin
+        if (ready_low_run == 0)
+          ready_low_start = cycle;
+        ready_low_run++;
+      end else begin
+        if (ready_low_run >= 48) begin
+          if (debug_responses)
+            $display("debug core_req_ready rises cycle %0d after %0d cycles low, %0d tables pending",
+                     cycle, ready_low_run, pending_configurations.count);
+          for (int index = 0; index < pending_configurations.count; index++)
+            append_configuration(active_configurations, pending_configurations.base[index],
+                                 pending_configurations.size[index]);
+          pending_configurations.count = 0;
+        end
+        if (configuration_pending && ready_low_run >= 48 && cycle > configuration_confirmed) begin
+          active_configurations.count   = 1;
+          active_configurations.base[0] = table_base;
+          active_configurations.size[0] = table_size;
+          configuration_pending         = 0;
+        end
+        ready_low_run = 0;
+      end
+
       // Request port
       if (!presented_valid || presented_taken) begin
         presented_taken = 0;
@@ -862,40 +954,25 @@ module mussel_hpt_tb;
         presented_taken = 1;
       end
 
-      // Response port: a stalled response stays, unchanged
+      // Response port: a stalled response stays, unchanged, even when a
+      // broadcast matches it
       case (ready_mode)
         0:       next_core_rsp_ready = !ready_hold;
         default: next_core_rsp_ready = !ready_hold && random_chance(ready_percent);
       endcase
-      // A stalled response may turn into retry, with its tag, when a
-      // broadcast matches it; any other change is an error
+      if (!next_core_rsp_ready)
+        response_stall_time = cycle;
       if (previous_response_valid && !previous_response_ready
-          && (core_rsp_valid !== 1'b1 || core_rsp_data !== previous_response_data)
-          && !(core_rsp_valid === 1'b1 && core_rsp_data[71:64] == previous_response_data[71:64]
-               && core_rsp_data[63:0] == {STATUS_RETRY, 62'd0}
-               && (broadcast_waiting || cycle - last_acknowledge_time < 4)))
+          && (core_rsp_valid !== 1'b1 || core_rsp_data !== previous_response_data))
         fail($sformatf("response %h withdrawn or changed to %h while core_rsp_ready was low",
-                       previous_response_data, core_rsp_data));
+                       previous_response_data, core_rsp_valid === 1'b1 ? core_rsp_data : 72'd0));
       if (core_rsp_valid === 1'b1 && next_core_rsp_ready)
         accept_response(core_rsp_data);
       previous_response_valid = core_rsp_valid === 1'b1;
       previous_response_ready = next_core_rsp_ready;
       previous_response_data  = core_rsp_data;
 
-      // Configuration epochs and stall watchdogs
-      if (core_req_ready !== 1'b1) begin
-        if (ready_low_run == 0)
-          ready_low_start = cycle;
-        ready_low_run++;
-      end else begin
-        if (configuration_pending && ready_low_run >= 48 && cycle > configuration_confirmed) begin
-          active_configurations.count   = 1;
-          active_configurations.base[0] = table_base;
-          active_configurations.size[0] = table_size;
-          configuration_pending         = 0;
-        end
-        ready_low_run = 0;
-      end
+      // Stall watchdogs
       if (presented_valid && core_req_ready !== 1'b1)
         stall_cycles++;
       else
@@ -909,7 +986,7 @@ module mussel_hpt_tb;
       // Retries waiting for the probe-slot judgement
       while (deferred_retry_response.size() > 0 && deferred_retry_response[0] + 24 < cycle) begin
         if (!slots_were_busy(deferred_retry_request[0], deferred_retry_response[0] + 24))
-          fail({deferred_retry_message[0], " and fewer than seven probe slots were seen busy"});
+          fail({deferred_retry_message[0], " and fewer than eight probe slots were seen busy"});
         void'(deferred_retry_request.pop_front());
         void'(deferred_retry_response.pop_front());
         void'(deferred_retry_message.pop_front());
@@ -1469,6 +1546,7 @@ module mussel_hpt_tb;
         kill_all_pending(cycle);
       end
       ahb_expect(REGISTER_BIST_RESULT, 0, "BIST result");
+      ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL once the run was reported");
       if (!leave_requested)
         ahb_write(REGISTER_BIST_CONTROL, 0);
       wait_cycles(100);
@@ -1587,12 +1665,97 @@ module mussel_hpt_tb;
       end
     endtask
 
+    // Hot pages sit one to a set in sets 0 to 39 and stay cached. Runs of
+    // sequential pages feed the predictor, and a cold set over all sets
+    // gives the misses. The mix gives about one demand miss in 30 cycles
+    // and, with the prefetches, about 95 L2 reads per 1,000 cycles of some
+    // 40 cycles each, so about half of the eight probe slots are busy and
+    // retries come mainly from the bursts.
+    static task automatic random_mix(int cycles, int change_percent_x10, int burst_period);
+      int tag;
+      for (int step = 0; step < cycles; step++) begin
+        if (burst_period > 0 && step % burst_period == burst_period / 2)
+          for (int miss = 0; miss < 12; miss++)
+            issue_translate(page_address(random_range(0, 3), random_range(8192, 12287)), tag);
+        if (request_queue.size() < 3 && busy_count < 200) begin
+          int choice;
+          choice = random_range(0, 999);
+          if (choice < 780) begin
+            issue_translate(page_ea[hot_pages[random_range(0, HOT_PAGES - 1)]], tag);
+          end else if (choice < 840) begin
+            int run;
+            run = random_range(0, RUNS - 1);
+            issue_translate(page_ea[run_pages[run][run_cursor[run]]], tag);
+            run_cursor[run] = (run_cursor[run] + 1) % RUN_LENGTH;
+          end else if (choice < 870) begin
+            issue_translate(page_ea[random_range(cold_first, cold_last)], tag);
+          end else if (choice < 876) begin
+            issue_translate(page_address(random_range(0, 7), random_range(0, 4095)), tag);
+          end else if (choice < 896) begin
+            issue_translate({36'h0_0BAD_0000 + 36'(random_range(0, 15)), 28'(random_word())}, tag);
+          end else if (choice < 916) begin
+            int segment;
+            segment = random_range(0, segment_total - 1);
+            if (random_chance(50))
+              issue_segment_tag(segment, stimulus_esid[segment], 1);
+            else
+              issue_segment_data(segment, stimulus_vsid[segment], stimulus_size[segment]);
+            if (random_chance(3)) begin
+              int spare;
+              spare = 20 + random_range(0, 3);
+              issue_segment_data(spare, 50'(random_double()), SIZE_4K);
+              issue_segment_tag(spare, 36'h0_0BAD_0000 + 36'(random_range(0, 15)),
+                                random_chance(50));
+            end
+            if (random_chance(2)) begin
+              issue_segment_clear();
+              rewrite_segments();
+            end
+          end else
+            issue_translate(page_ea[hot_pages[random_range(0, HOT_PAGES - 1)]], tag);
+        end
+
+        // Changes are mostly rewrites. Locks are set on cold pages only,
+        // because a locked page holds a probe slot for four reads each time.
+        if (random_range(0, 999) < change_percent_x10 && broadcast_queue.size() < 2) begin
+          int kind;
+          kind = random_range(0, 19);
+          if (kind == 19)
+            change_page(random_range(cold_first, cold_last), 3);
+          else
+            change_page(random_range(0, page_total - 1), kind < 10 ? 0 : kind < 14 ? 1 : 2);
+        end
+        @(posedge core_clk);
+      end
+    endtask
+
     static task automatic run_random();
       l2_initial_credits  = (seed % 2 == 0) ? 6 : 8;
       start_run(52'h0_0003_0000_0000 + (52'(seed) << 40), 12 + (seed % 3),
                 CONTROL_LOOKUP | CONTROL_PREFETCH);
       standard_segments();
-      populate_pages(200, 160, 0);
+
+      // Pages
+      for (int index = 0; index < HOT_PAGES; index++)
+        hot_pages[index] = page_for_set(index % 6, 6'(index), 2048, random_chance(20));
+      for (int run = 0; run < RUNS; run++) begin
+        for (int index = 0; index < RUN_LENGTH; index++)
+          run_pages[run][index] = fresh_page(run % 4, 3000 + 32 * run + index, random_chance(20));
+        run_cursor[run] = 0;
+      end
+      cold_first = page_total;
+      populate_pages(120, 160, 0);
+      cold_last = page_total - 1;
+      wait_quiet(2000);
+      for (int index = 0; index < HOT_PAGES; index++) begin
+        int tag;
+        issue_translate(page_ea[hot_pages[index]], tag);
+        if (index % 6 == 5)
+          wait_quiet(2000);
+      end
+      wait_quiet(2000);
+
+      // Gaps and random response stalls
       request_gap_percent = 55;
       ready_mode          = 1;
       ready_percent       = 75;
@@ -1600,18 +1763,24 @@ module mussel_hpt_tb;
       l2_latency_maximum  = 40;
       l2_beat_gap_percent = 20;
       l2_out_of_order     = 1;
-      random_traffic(12000, 25, 2);
+      random_mix(11000, 5, 0);
 
-      // Dense burst with few gaps and the core always ready
-      request_gap_percent = 20;
+      // Dense traffic with the core always ready, and bursts of misses that
+      // take every probe slot
+      request_gap_percent = 15;
       ready_mode          = 0;
-      random_traffic(4000, 15, 1);
+      random_mix(4000, 3, 1000);
 
       // Long stalls of the response port
-      ready_mode    = 1;
-      ready_percent = 30;
-      random_traffic(4000, 25, 2);
+      request_gap_percent = 40;
+      ready_mode          = 1;
+      ready_percent       = 30;
+      random_mix(4000, 5, 0);
       ready_mode = 0;
+      wait_quiet(4000);
+      $display("random traffic: %0d demand misses and %0d L2 reads per 1000 cycles, %0d.%0d reads outstanding on average",
+               (longint'(probed_count) * 1000) / cycle, (longint'(l2_read_count) * 1000) / cycle,
+               outstanding_sum / cycle, (outstanding_sum * 10 / cycle) % 10);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1642,6 +1811,10 @@ module mussel_hpt_tb;
       int other;
       int page;
       int index;
+      int pages_a [8];
+      int pages_b [8];
+      bit stop;
+      bit moved;
 
       start_run(52'h0_0040_0000_0000, 13, CONTROL_LOOKUP);
       standard_segments();
@@ -1748,24 +1921,65 @@ module mussel_hpt_tb;
         wait_quiet(3000);
       end
 
-      // A hit waiting in the response buffer when its page is invalidated
-      for (int round = 0; round < 4; round++) begin
-        page = fresh_page(0, 3000 + index, round % 2);
+      // A shown answer whose page is invalidated while core_rsp_ready is
+      // low: it stays as it is, inv_ack waits until the core has taken it,
+      // and the answers of the page behind it turn into retry. The shown
+      // answer is a hit, a not-found of a page the change inserts, another
+      // page's hit, for which the acknowledge does not wait, or another
+      // page's completion, which carries no page and so holds the
+      // acknowledge as well.
+      for (int round = 0; round < 8; round++) begin
+        int kind;
+        int shown;
+        int neighbour;
+        int behind [2];
+        int waited;
+        kind = round % 4;
+        if (kind == 1) begin
+          page = new_page(0, 3000 + index);
+          warm_page(page);
+          warm_page(page);
+        end else begin
+          page = fresh_page(0, 3000 + index, round % 2);
+          warm_page(page);
+        end
+        neighbour = fresh_page(1, 3000 + index, 0);
         index++;
-        warm_page(page);
+        if (kind != 3)
+          warm_page(neighbour);
         ready_hold = 1;
-        for (int step = 0; step < round; step++)
-          issue_translate(page_ea[page], other);
-        issue_translate(page_ea[page], tag);
+        issue_translate(page_ea[kind >= 2 ? neighbour : page], shown);
+        waited = 0;
+        while (!(core_rsp_valid === 1'b1 && core_rsp_data[71:64] == shown) && waited < 300) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        expect_true(waited < 300, "first answer not shown with core_rsp_ready low");
+        for (int step = 0; step <= round / 4; step++) begin
+          issue_translate(page_ea[page], behind[step]);
+          tag_expect_status[behind[step]] = STATUS_RETRY;
+        end
         wait_cycles(14);
         change_page(page, 0);
-        while (broadcast_waiting || broadcast_queue.size() > 0)
-          @(posedge core_clk);
-        wait_cycles(round);
+        wait_cycles(40);
+        if (kind == 2)
+          expect_true(!broadcast_waiting,
+                      "inv_ack waited for a held answer of another page");
+        else
+          expect_true(broadcast_waiting,
+                      "inv_ack while an old answer or a completion was still shown");
         ready_hold = 0;
         wait_quiet(3000);
-        expect_true(tag_response_time[tag] > last_acknowledge_time,
-                    "held response left before the acknowledge while core_rsp_ready was low");
+        if (kind != 2) begin
+          expect_true(tag_status[shown] == (kind == 1 ? STATUS_NOT_FOUND : STATUS_FOUND),
+                      $sformatf("shown answer tag %0d changed to status %b under the broadcast",
+                                shown, tag_status[shown]));
+          expect_true(tag_response_time[shown] < last_acknowledge_time,
+                      $sformatf("inv_ack in cycle %0d, not after the shown answer taken in cycle %0d",
+                                last_acknowledge_time, tag_response_time[shown]));
+        end
+        issue_translate(page_ea[page], tag);
+        wait_quiet(3000);
       end
 
       // A fill written in separate free cycles while lookups read its set,
@@ -1788,6 +2002,62 @@ module mussel_hpt_tb;
         end
         wait_quiet(3000);
       end
+
+      // A broadcast while a table move drains, at several points of the
+      // drain and the clear. The move changes only the base, so no
+      // intermediate table can be taken. The broadcast changes the page's
+      // entry in the old table or in the new one.
+      for (int page_number = 0; page_number < 8; page_number++)
+        pages_a[page_number] = fresh_page(page_number % 4, 3500 + page_number,
+                                          page_number % 3 == 1);
+      configuration_now(52'h0_0048_0000_0000, 13);
+      for (int page_number = 0; page_number < 8; page_number++) begin
+        pages_b[page_number] = new_page(page_number % 4, 3500 + page_number);
+        void'(place_page(pages_b[page_number], page_number % 3 == 2, 0, 0));
+      end
+      configuration_now(52'h0_0040_0000_0000, 13);
+      for (int round = 0; round < 8; round++) begin
+        int target;
+        target = round % 8;
+        stop   = 0;
+        moved  = 0;
+        fork
+          begin
+            while (!stop) begin
+              if (request_queue.size() < 2)
+                issue_translate(page_ea[pages_a[random_range(0, 7)]], tag);
+              @(posedge core_clk);
+            end
+          end
+          begin
+            int waited;
+            wait_cycles(60);
+            fork
+              begin
+                program_table(round % 2 ? 52'h0_0040_0000_0000 : 52'h0_0048_0000_0000, 13,
+                              CONTROL_LOOKUP, 0);
+                moved = 1;
+              end
+            join_none
+            waited = 0;
+            while (ready_low_run < 2 && waited < 400) begin
+              @(posedge core_clk);
+              waited++;
+            end
+            expect_true(waited < 400, "no drain after the table move");
+            wait_cycles(9 * round);
+            change_page((round % 4 < 2) == (round % 2 == 0) ? pages_a[target] : pages_b[target], 0);
+            while (!moved)
+              @(posedge core_clk);
+            wait_cycles(150);
+            expect_true(!configuration_pending, "the table move was not seen to take effect");
+            stop = 1;
+          end
+        join
+        wait_quiet(3000);
+        issue_translate(page_ea[pages_a[target]], tag);
+        wait_quiet(3000);
+      end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1806,6 +2076,8 @@ module mussel_hpt_tb;
       int          pages [32];
       int          misses [8];
       logic [31:0] status;
+      logic [31:0] counts [8];
+      int          accepted_start;
 
       start_run(52'h0_0000_0700_0000, 17, CONTROL_LOOKUP);
       standard_segments();
@@ -1839,6 +2111,7 @@ module mussel_hpt_tb;
         @(posedge core_clk);
         core_reset_level = 0;
         offer_enable = 0;
+        accepted_start = accepted_count;
         for (int step = 0; step < 4; step++)
           void'(rewrite_page(pages[step + 4 * round], 0));
         if (round == 3) begin
@@ -1852,9 +2125,12 @@ module mussel_hpt_tb;
         l2_credit_hold = 0;
         segment_clear();
 
-        // First request is waiting when core_req_ready rises
+        // First request is waiting when core_req_ready rises. The reset
+        // cleared the segments, so it is a segment miss.
         drop_queued();
         offer_enable = 1;
+        issue_translate(page_ea[pages[round]], tag);
+        tag_expect_status[tag] = STATUS_SEGMENT_MISS;
         rewrite_segments();
         for (int index = 0; index < 32; index++)
           issue_translate(page_ea[pages[index]], tag);
@@ -1863,6 +2139,44 @@ module mussel_hpt_tb;
         wait_quiet(5000);
         ahb_read(REGISTER_STATUS, status);
         expect_true(status[4] === 1'b0, "STATUS shows the core domain in reset after it ended");
+
+        // The reset cleared the counters
+        snapshot(counts);
+        expect_true(counts[0] == 32'(accepted_count - accepted_start),
+                    $sformatf("COUNT_ACCEPTED reads %0d after the core reset, expected %0d",
+                              counts[0], accepted_count - accepted_start));
+      end
+
+      // Prefetched translations do not survive a core reset. A demand miss
+      // parks the next two pages in the prefetch buffer, and both change
+      // while the block is in reset.
+      program_table(52'h0_0000_0700_0000, 17, CONTROL_LOOKUP | CONTROL_PREFETCH, 0);
+      for (int round = 0; round < 3; round++) begin
+        int stream [3];
+        int reads_before;
+        for (int step = 0; step < 3; step++)
+          stream[step] = fresh_page(round, 6000 + 16 * round + step, 0);
+        reads_before = group_reads(page_group[stream[1]]);
+        wait_cycles(150);
+        issue_translate(page_ea[stream[0]], tag);
+        wait_quiet(3000);
+        wait_cycles(100);
+        expect_true(group_reads(page_group[stream[1]]) > reads_before,
+                    "no prefetch read of the next page before the core reset");
+        @(posedge core_clk);
+        core_reset_level = 0;
+        offer_enable     = 0;
+        void'(rewrite_page(stream[1], 0));
+        void'(rewrite_page(stream[2], 0));
+        wait_cycles(CORE_RESET_CYCLES);
+        core_reset_level = 1;
+        segment_clear();
+        drop_queued();
+        offer_enable = 1;
+        rewrite_segments();
+        issue_translate(page_ea[stream[1]], tag);
+        issue_translate(page_ea[stream[2]], tag);
+        wait_quiet(3000);
       end
     endtask
 
@@ -1870,13 +2184,9 @@ module mussel_hpt_tb;
     // Run: bus reset alone
     // -------------------------------------------------------------------------
 
-    // Requests inside the block may meet the register defaults or be retried
+    // Requests inside the block finish under the table they were accepted
+    // with. The defaults apply behind the drain that follows.
     static function automatic void bus_reset_marks();
-      for (int tag = 0; tag < 256; tag++)
-        if (tag_inflight[tag]) begin
-          tag_retry_allowed[tag] = 1;
-          append_configuration(tag_configurations[tag], 52'd0, 12);
-        end
       configuration_add(52'd0, 12);
     endfunction
 
@@ -1893,8 +2203,18 @@ module mussel_hpt_tb;
 
     // After a bus reset the block runs on the register defaults (base 0,
     // 4,096 groups) once lookups are enabled again
-    static task automatic check_defaults(int default_pages [8]);
+    static task automatic check_defaults(int default_pages [8], bit lookups_off);
       int tag;
+      int waiting;
+
+      // Lookups disabled: a translate waits at the port
+      if (lookups_off) begin
+        issue_translate(page_ea[default_pages[0]], waiting);
+        wait_cycles(150);
+        expect_true(!tag_inflight[waiting] && !tag_answered[waiting] && core_req_ready !== 1'b1,
+                    "translate accepted while lookups were disabled by the bus reset");
+      end
+      configuration_confirmed = cycle;
       ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP);
       ahb_expect(REGISTER_CONTROL, CONTROL_LOOKUP, "CONTROL after the bus reset");
       ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default");
@@ -1964,7 +2284,7 @@ module mussel_hpt_tb;
         drop_queued();
         offer_enable = 1;
         wait_quiet(4000);
-        check_defaults(default_pages);
+        check_defaults(default_pages, 1);
         program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
         wait_cycles(100);
         for (int index = 0; index < 16; index++)
@@ -1982,7 +2302,7 @@ module mussel_hpt_tb;
         ahb_write(REGISTER_COUNTER_SNAPSHOT, 0);
         wait_cycles(40);
         ahb_read(REGISTER_COUNT_ACCEPTED, value);
-        check_defaults(default_pages);
+        check_defaults(default_pages, 1);
         program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
         wait_cycles(100);
         for (int index = 0; index < 4; index++)
@@ -2008,7 +2328,7 @@ module mussel_hpt_tb;
         rewrite_segments();
         wait_quiet(70000);
         bist_expected = 0;
-        check_defaults(default_pages);
+        check_defaults(default_pages, 0);
         program_table(52'h0_0000_0280_0000, 15, CONTROL_LOOKUP, 0);
         wait_cycles(100);
         for (int index = 0; index < 4; index++)
@@ -2224,6 +2544,74 @@ module mussel_hpt_tb;
       expect_true(tag_answered[tag] && tag_data[tag] == unlock_second[61:0],
                   "entry unlocked in time not answered with its new translation");
       unlock_armed = 0;
+
+      // Locked first match with an unlocked later match. The first match in
+      // the order primary entries 0 to 7, then secondary entries 0 to 7,
+      // decides, so its group is read again and the answer is retry, or the
+      // first entry's translation once its lock has been released. The
+      // cases are: both in the primary group, twice, so that the second
+      // lookup meets them in the group buffer; locked in the primary and
+      // unlocked in the secondary; released after the second read; both in
+      // the secondary group.
+      for (int round = 0; round < 4; round++) begin
+        logic [44:0] groups [2];
+        int          reads_before [2];
+        int          expected_reads [2];
+        int          locked_hash;
+        int          locked_entry;
+        int          later_hash;
+        int          later_entry;
+        locked_page = new_page(round % 2,
+                               page_in_set(round % 2, 6'(44 + round), 34000 + 256 * round));
+        groups[0]   = page_candidate(locked_page, 0);
+        groups[1]   = page_candidate(locked_page, 1);
+        case (round)
+          1:       begin locked_hash = 0; locked_entry = 6; later_hash = 1; later_entry = 1; end
+          3:       begin locked_hash = 1; locked_entry = 1; later_hash = 1; later_entry = 4; end
+          default: begin locked_hash = 0; locked_entry = 2; later_hash = 0; later_entry = 5; end
+        endcase
+        preset_entry(groups[locked_hash], locked_entry, page_first(locked_page, locked_hash, 1),
+                     random_double());
+        preset_entry(groups[later_hash], later_entry, page_first(locked_page, later_hash, 0),
+                     random_double());
+        page_present[locked_page]   = 1;
+        page_secondary[locked_page] = locked_hash;
+        page_locked[locked_page]    = 1;
+        page_group[locked_page]     = groups[locked_hash];
+        page_entry[locked_page]     = locked_entry;
+        expected_reads[0] = 4;
+        expected_reads[1] = 0;
+        if (round == 3) begin
+          expected_reads[0] = 1;
+          expected_reads[1] = 4;
+        end
+        for (int pass = 0; pass < (round == 0 ? 2 : 1); pass++) begin
+          for (int hash = 0; hash < 2; hash++)
+            reads_before[hash] = group_reads(groups[hash]);
+          if (round == 2) begin
+            unlock_group       = groups[0];
+            unlock_entry       = locked_entry;
+            unlock_first       = page_first(locked_page, 0, 0);
+            unlock_second      = random_double();
+            unlock_after_reads = reads_before[0] + 2;
+            unlock_armed       = 1;
+          end
+          issue_translate(page_ea[locked_page], tag);
+          tag_expect_status[tag] = round == 2 ? STATUS_FOUND : STATUS_RETRY;
+          wait_quiet(3000);
+          unlock_armed = 0;
+          if (round == 2)
+            expect_true(tag_answered[tag] && tag_data[tag] == unlock_second[61:0],
+                        "released first match not answered with its own translation");
+          else
+            for (int hash = 0; hash < 2; hash++)
+              expect_true(group_reads(groups[hash]) - reads_before[hash] == expected_reads[hash],
+                          $sformatf("locked first match, case %0d pass %0d: %s group read %0d times, expected %0d",
+                                    round, pass, hash ? "secondary" : "primary",
+                                    group_reads(groups[hash]) - reads_before[hash],
+                                    expected_reads[hash]));
+        end
+      end
 
       // All eight probe slots busy: eight misses, back to back and then
       // spaced, each send their read, and a ninth is answered retry
@@ -2567,6 +2955,29 @@ module mussel_hpt_tb;
   always @(negedge hclk)
     hresetn <= bus_reset_level;
 
+  // The slave shows ready while its domain is in reset, once the reset has
+  // passed its two synchronizer flops
+  int bus_reset_edges;
+  bit bus_reset_reported;
+
+  initial begin
+    bus_reset_edges    = 0;
+    bus_reset_reported = 0;
+  end
+
+  always @(negedge hclk) begin
+    if (hresetn === 1'b0)
+      bus_reset_edges++;
+    else begin
+      bus_reset_edges    = 0;
+      bus_reset_reported = 0;
+    end
+    if (bus_reset_edges > 4 && hreadyout !== 1'b1 && !bus_reset_reported && !finished) begin
+      bus_reset_reported = 1;
+      bench::fail("hreadyout not high while hresetn is low");
+    end
+  end
+
   task automatic ahb_idle();
     hsel   <= 0;
     htrans <= 2'b00;
@@ -2693,15 +3104,22 @@ module mussel_hpt_tb;
     l2_read_count       = 0;
     dropped_count       = 0;
     hit_check_count     = 0;
+    slow_count          = 0;
+    probed_count        = 0;
+    outstanding_sum     = 0;
     check_count         = 0;
     window_accepted     = 0;
     presented_valid     = 0;
     presented_taken     = 0;
     presented_data      = 0;
     last_acknowledge_time = -1000;
+    response_stall_time   = -1000;
+    broadcast_late        = 0;
     broadcast_time      = 0;
     configuration_pending   = 0;
     configuration_confirmed = 0;
+    active_configurations.count  = 0;
+    pending_configurations.count = 0;
     ahb_zero_wait       = 0;
     last_response_cycle = 0;
     stall_cycles        = 0;
