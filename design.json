@@ -66,6 +66,7 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=races",
       "+test=reset_core",
       "+test=reset_bus",

@@ -536,8 +536,10 @@ module lookup_pipeline (
 
     assign response_translation = (stage7_outcome == OUTCOME_GROUP) | (stage7_outcome == OUTCOME_PREFETCH);
 
-    // A miss that reaches here was marked or found no free probe slot
-    assign response_status = (stage7_outcome == OUTCOME_STATUS) ? stage7_status : ((stage7_marked | (stage7_outcome == OUTCOME_MISS)) ? RETRY : FOUND);
+    // A miss that reaches here was marked or found no free probe slot. A
+    // not-found answer marked in stage 5 or 6 comes from the old table, so it
+    // also becomes retry.
+    assign response_status = (stage7_outcome == OUTCOME_STATUS) ? (((stage7_status == NOT_FOUND) & stage7_marked) ? RETRY : stage7_status) : ((stage7_marked | (stage7_outcome == OUTCOME_MISS)) ? RETRY : FOUND);
     assign response_data = (stage7_marked | ~response_translation) ? 62'd0 : ((stage7_outcome == OUTCOME_GROUP) ? second_data : stage7_prefetch_data);
 
     assign miss_valid = miss_handed;

@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module mussel_hpt #(
-    parameter STREAMS = 16
+    parameter STREAMS = 8
 ) (
     // Core clock and reset
     input  wire         core_clk,

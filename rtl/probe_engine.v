@@ -397,7 +397,7 @@ module probe_engine (
     );
 
     clock_gate u_winner_odd_gate (
-        .clock       (clock[3]),
+        .clock       (clock[1]),
         .enable      (winner_write),
         .test_enable (test_enable),
         .gated_clock (winner_odd_clock)

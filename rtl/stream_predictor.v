@@ -131,6 +131,8 @@ module stream_predictor #(
     reg  [1:0]   next_page_size_q;
     reg  [16:0]  next_plus_1_q;
     reg  [16:0]  next_plus_2_q;
+    reg  [16:3]  next_above_q;
+    reg  [16:3]  next_below_q;
     reg          next_inside_1_q;
     reg          next_inside_2_q;
 
@@ -153,9 +155,12 @@ module stream_predictor #(
         end
     end
 
+    // Eight-page blocks on either side of the block of P+1
     always @(posedge clock[3]) begin
         if (trigger_valid_q) begin
             next_plus_2_q <= page_plus_2;
+            next_above_q <= page_plus_1[16:3] + 14'd1;
+            next_below_q <= page_plus_1[16:3] - 14'd1;
         end
     end
 
@@ -271,9 +276,11 @@ module stream_predictor #(
             wire                 last_here;
             wire                 identity_clock;
             wire                 last_clock;
-            wire [17:0]          last_offset;
-            wire [17:0]          first_offset;
-            wire                 last_near;
+            wire [16:3]          last_block;
+            wire                 block_same;
+            wire                 block_above;
+            wire                 block_below;
+            wire [3:0]           low_offset;
             wire                 first_at_most_1;
             wire                 last_at_least_1;
             wire                 first_at_2;
@@ -328,23 +335,29 @@ module stream_predictor #(
 
             assign stream_valid[stream_index] = valid;
             assign stream_same[stream_index] = valid & (vsid == next_vsid_q) & (page_size == next_page_size_q);
-            // Both range ends against P+1, each by one subtraction
-            assign last_offset = {2'b00, last} - {1'b0, next_plus_1_q};
-            assign first_offset = {1'b0, next_plus_1_q} - {2'b00, first};
 
-            assign last_near = (last_offset[17:2] == 16'd0);
-            assign stream_at_1[stream_index] = (last_offset == 18'h3FFFF);
-            assign stream_at_2[stream_index] = last_near & (last_offset[1:0] == 2'd0);
-            assign stream_at_3[stream_index] = last_near & (last_offset[1:0] == 2'd1);
-            assign stream_at_4[stream_index] = last_near & (last_offset[1:0] == 2'd2);
-            assign stream_at_5[stream_index] = last_near & (last_offset[1:0] == 2'd3);
+            // L - (P+1), from -1 to 3, is found from the eight-page block of
+            // L and the low three bits alone. A full subtraction would put
+            // its sum bits on the path to the stream enables.
+            assign last_block = {1'b0, last[15:3]};
+            assign block_same = (last_block == next_plus_1_q[16:3]);
+            assign block_above = (last_block == next_above_q);
+            assign block_below = (last_block == next_below_q);
+            assign low_offset = {1'b0, last[2:0]} - {1'b0, next_plus_1_q[2:0]};
+
+            assign stream_at_1[stream_index] = (block_same & (low_offset == 4'hF)) | (block_below & (low_offset == 4'h7));
+            assign stream_at_2[stream_index] = block_same & (low_offset == 4'h0);
+            assign stream_at_3[stream_index] = (block_same & (low_offset == 4'h1)) | (block_above & (low_offset == 4'h9));
+            assign stream_at_4[stream_index] = (block_same & (low_offset == 4'h2)) | (block_above & (low_offset == 4'hA));
+            assign stream_at_5[stream_index] = (block_same & (low_offset == 4'h3)) | (block_above & (low_offset == 4'hB));
 
             // Launched range against P+1 and P+2
-            assign first_at_most_1 = ~first_offset[17];
-            assign last_at_least_1 = ~last_offset[17];
-            assign first_at_2 = (first_offset == 18'h3FFFF);
+            assign first_at_most_1 = ({1'b0, first} <= next_plus_1_q);
+            assign last_at_least_1 = ({1'b0, last} >= next_plus_1_q);
+            assign first_at_2 = ({1'b0, first} == next_plus_2_q);
             assign stream_holds_1[stream_index] = first_at_most_1 & last_at_least_1;
             assign stream_holds_2[stream_index] = (first_at_most_1 | first_at_2) & last_at_least_1 & ~stream_at_2[stream_index];
+
             assign stream_oldest[stream_index] = (rank == RANK_OLDEST);
             assign stream_next_oldest[stream_index] = (rank == RANK_NEXT);
             assign stream_rank[RANK_BITS*stream_index +: RANK_BITS] = rank;
@@ -383,7 +396,7 @@ module stream_predictor #(
         end
     end
 
-    always @(posedge clock[0]) begin
+    always @(posedge clock[1]) begin
         if (launch_1 | launch_2) begin
             launch_vsid_q <= next_vsid_q;
         end
@@ -531,8 +544,8 @@ module stream_predictor #(
     // Busy
     // =========================================================================
 
-    // The trigger input counts too, because the drain check that reads this
-    // arrives one cycle after the trigger has left the lookup pipeline
+    // The trigger input counts as busy, so that the probe engine's registered
+    // idle flag already falls in the cycle after the trigger
     assign busy = trigger_valid | trigger_valid_q | next_valid_q | launch_1_q | launch_2_q | (queue_count != 3'd0) | request_valid_q;
 
 endmodule

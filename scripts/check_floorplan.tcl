@@ -45,6 +45,7 @@ set halo              2.0
 set balance_limit     0.02
 set group_share_limit 0.27
 set chain_count       16
+set macro_grid        2.16
 
 # ------------------------------------------------------------------------------
 # Outline and utilization
@@ -89,7 +90,7 @@ foreach instance [$block getInsts] {
 }
 check [expr {[llength $macros] == 12}] "[llength $macros] macros placed (12 planned)"
 
-set site_width [microns [[lindex [$block getRows] 0] getSite] getWidth]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 foreach instance $macros {
@@ -112,7 +113,7 @@ foreach instance $macros {
     foreach pattern $flush_north {
         if {[string match $pattern $name]} {
             set gap [microns [expr {[$core yMax] - [$box yMax]}]]
-            check [expr {$gap < $row_height}] [format "%s flush with the north edge (gap %.3f um)" $name $gap]
+            check [expr {$gap >= 0 && $gap < $macro_grid}] [format "%s flush with the north edge (gap %.3f um, under one %.2f um grid step)" $name $gap $macro_grid]
         }
     }
 }
@@ -166,7 +167,7 @@ foreach bterm [$block getBTerms] {
     if {$name in {core_clk core_rst_n}} { set expected centre }
     set pins [$bterm getBPins]
     if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
-    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     switch $expected {
@@ -193,6 +194,7 @@ foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
             set layer [[$wire getTechLayer] getName]
             if {$supply && $layer ni $supply_layers} { lappend supply_layers $layer }
             if {!$supply && $layer in {M8 M9}} { lappend misplaced_layers "[$net getName] on $layer" }

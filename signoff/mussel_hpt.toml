@@ -50,3 +50,13 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Test logic that the flow adds
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_mode = 0, scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops and chains are stitched by the flow after synthesis. test_mode and scan_enable are static and low in the functional modes."

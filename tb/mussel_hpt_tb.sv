@@ -240,6 +240,7 @@ module mussel_hpt_tb;
   bit              broadcast_late;
   longint          last_acknowledge_time;
   longint          response_stall_time;
+  longint          broadcast_start;
 
   // ===========================================================================
   // Core-domain step
@@ -586,6 +587,8 @@ module mussel_hpt_tb;
 
       // Line credits from the block
       if (l2_fill_credit === 1'b1) begin
+        if (debug_responses)
+          $display("debug line credit cycle %0d", cycle);
         l2_line_credits++;
         if (l2_line_credits > 2)
           fail("line credit returned beyond the two line buffers");
@@ -660,6 +663,8 @@ module mussel_hpt_tb;
         if (!broadcast_waiting)
           fail("inv_ack without a broadcast");
         else begin
+          if (debug_responses)
+            $display("debug acknowledge cycle %0d", cycle);
           invalidation_acknowledged(broadcast_index, cycle);
           for (int index = 0; index < broadcast_current.change_count; index++)
             set_kill(broadcast_current.changes[index], cycle, 0);
@@ -681,7 +686,8 @@ module mussel_hpt_tb;
         fail($sformatf("no inv_ack 32 cycles after the broadcast of cycle %0d (core_rsp_ready low last in cycle %0d)",
                        broadcast_time, response_stall_time));
       end
-      if (!broadcast_waiting && broadcast_queue.size() > 0 && broadcast_enable && core_rst_n) begin
+      if (!broadcast_waiting && broadcast_queue.size() > 0 && broadcast_enable && core_rst_n
+          && cycle >= broadcast_start) begin
         broadcast_current = broadcast_queue.pop_front();
         next_inv_valid         = 1;
         next_inv_data          = {broadcast_current.size, broadcast_current.vsid,
@@ -903,6 +909,7 @@ module mussel_hpt_tb;
         kill_all_pending(cycle);
         l2_credits_to_give  = l2_initial_credits;
         l2_credit_start     = cycle + 4;
+        broadcast_start     = cycle + 4;
         last_response_cycle = cycle;
       end
       core_reset_cycles = 0;
@@ -1268,8 +1275,11 @@ module mussel_hpt_tb;
       entry = free_entry(group);
       if (entry < 0)
         return -2;
+      // A group already read may be cached without the new entry, and no
+      // broadcast follows, so the write is logged and both contents stay
+      // allowed
       change = -1;
-      if (logged)
+      if (logged || group_reads(group) > 0)
         change = write_entry(group, entry, page_first(page, secondary, lock), random_double(),
                              cycle + 1);
       else
@@ -1338,14 +1348,19 @@ module mussel_hpt_tb;
       queue_invalidation(page, change_a, change_b);
     endfunction
 
-    // Finds a page of the segment whose groups fall in the set, avoiding groups in use
+    // Finds a page of the segment whose groups fall in the set, avoiding
+    // groups already read
     static function automatic int page_in_set(int segment, logic [5:0] set, int first_index);
       for (int index = first_index; index < first_index + 65536; index++) begin
         logic [63:0] ea;
         logic [32:0] group;
         ea    = {stimulus_esid[segment], 28'(index << page_shift(stimulus_size[segment]))};
         group = group_index(stimulus_vsid[segment], ea, stimulus_size[segment], 0, table_size);
-        if (set_index(group) == set)
+        if (set_index(group) == set
+            && group_reads(candidate_group(stimulus_vsid[segment], ea, stimulus_size[segment], 0,
+                                           table_base, table_size)) == 0
+            && group_reads(candidate_group(stimulus_vsid[segment], ea, stimulus_size[segment], 1,
+                                           table_base, table_size)) == 0)
           return index;
       end
       return -1;
@@ -1665,12 +1680,11 @@ module mussel_hpt_tb;
       end
     endtask
 
-    // Hot pages sit one to a set in sets 0 to 39 and stay cached. Runs of
-    // sequential pages feed the predictor, and a cold set over all sets
-    // gives the misses. The mix gives about one demand miss in 30 cycles
-    // and, with the prefetches, about 95 L2 reads per 1,000 cycles of some
-    // 40 cycles each, so about half of the eight probe slots are busy and
-    // retries come mainly from the bursts.
+    // Hot pages sit one to a set in sets 0 to 39 and stay cached, runs of
+    // sequential pages feed the predictor, and cold pages give the misses.
+    // About one demand miss in 30 cycles and 95 L2 reads per 1,000 cycles
+    // keep half of the eight probe slots busy, so retries come mainly from
+    // the bursts.
     static task automatic random_mix(int cycles, int change_percent_x10, int burst_period);
       int tag;
       for (int step = 0; step < cycles; step++) begin
@@ -1715,15 +1729,20 @@ module mussel_hpt_tb;
             issue_translate(page_ea[hot_pages[random_range(0, HOT_PAGES - 1)]], tag);
         end
 
-        // Changes are mostly rewrites. Locks are set on cold pages only,
-        // because a locked page holds a probe slot for four reads each time.
+        // Changes are mostly rewrites, half of them of hot pages, which are
+        // the likeliest to have an answer in flight. Locks are set on cold
+        // pages only, because a locked page holds a probe slot for four reads
+        // each time.
         if (random_range(0, 999) < change_percent_x10 && broadcast_queue.size() < 2) begin
           int kind;
+          int page;
           kind = random_range(0, 19);
+          page = random_chance(50) ? hot_pages[random_range(0, HOT_PAGES - 1)]
+                                   : random_range(0, page_total - 1);
           if (kind == 19)
             change_page(random_range(cold_first, cold_last), 3);
           else
-            change_page(random_range(0, page_total - 1), kind < 10 ? 0 : kind < 14 ? 1 : 2);
+            change_page(page, kind < 10 ? 0 : kind < 14 ? 1 : 2);
         end
         @(posedge core_clk);
       end
@@ -1763,19 +1782,19 @@ module mussel_hpt_tb;
       l2_latency_maximum  = 40;
       l2_beat_gap_percent = 20;
       l2_out_of_order     = 1;
-      random_mix(11000, 5, 0);
+      random_mix(11000, 12, 0);
 
       // Dense traffic with the core always ready, and bursts of misses that
       // take every probe slot
       request_gap_percent = 15;
       ready_mode          = 0;
-      random_mix(4000, 3, 1000);
+      random_mix(4000, 6, 1000);
 
       // Long stalls of the response port
       request_gap_percent = 40;
       ready_mode          = 1;
       ready_percent       = 30;
-      random_mix(4000, 5, 0);
+      random_mix(4000, 15, 0);
       ready_mode = 0;
       wait_quiet(4000);
       $display("random traffic: %0d demand misses and %0d L2 reads per 1000 cycles, %0d.%0d reads outstanding on average",
@@ -1825,10 +1844,18 @@ module mussel_hpt_tb;
       // Broadcast in each cycle of a hit, from two cycles before its request
       // handshake to past its response. With the core not ready the response
       // waits behind two others in the response register and skid entries.
+      // The page is present, or absent with both groups cached, so that the
+      // answer is a not-found from the pipeline and the change inserts it.
       for (int offset = -2; offset < 16; offset++)
-        for (int hold = 0; hold < 2; hold++) begin
+        for (int variant = 0; variant < 4; variant++) begin
           int neighbours [2];
-          page = fresh_page(0, 100 + index, hold);
+          int hold;
+          hold = variant % 2;
+          if (variant >= 2) begin
+            page = new_page(0, 100 + index);
+            warm_page(page);
+          end else
+            page = fresh_page(0, 100 + index, hold);
           neighbours[0] = fresh_page(1, 100 + index, 0);
           neighbours[1] = fresh_page(2, 100 + index, 0);
           index++;
@@ -1921,13 +1948,10 @@ module mussel_hpt_tb;
         wait_quiet(3000);
       end
 
-      // A shown answer whose page is invalidated while core_rsp_ready is
-      // low: it stays as it is, inv_ack waits until the core has taken it,
-      // and the answers of the page behind it turn into retry. The shown
-      // answer is a hit, a not-found of a page the change inserts, another
-      // page's hit, for which the acknowledge does not wait, or another
-      // page's completion, which carries no page and so holds the
-      // acknowledge as well.
+      // Shown answer invalidated while core_rsp_ready is low. It stays, and
+      // inv_ack waits until it is taken, while the page's answers behind it
+      // turn into retry. The shown answer is a hit, a not-found, another
+      // page's hit (no wait) or another page's completion (wait).
       for (int round = 0; round < 8; round++) begin
         int kind;
         int shown;
@@ -2003,10 +2027,9 @@ module mussel_hpt_tb;
         wait_quiet(3000);
       end
 
-      // A broadcast while a table move drains, at several points of the
-      // drain and the clear. The move changes only the base, so no
-      // intermediate table can be taken. The broadcast changes the page's
-      // entry in the old table or in the new one.
+      // Broadcast while a table move drains, at several points of the drain
+      // and the clear, for an entry of the old or the new table. Only the
+      // base changes, so no intermediate table can be taken.
       for (int page_number = 0; page_number < 8; page_number++)
         pages_a[page_number] = fresh_page(page_number % 4, 3500 + page_number,
                                           page_number % 3 == 1);
@@ -2016,6 +2039,7 @@ module mussel_hpt_tb;
         void'(place_page(pages_b[page_number], page_number % 3 == 2, 0, 0));
       end
       configuration_now(52'h0_0040_0000_0000, 13);
+      request_gap_percent = 40;
       for (int round = 0; round < 8; round++) begin
         int target;
         target = round % 8;
@@ -2049,8 +2073,13 @@ module mussel_hpt_tb;
             change_page((round % 4 < 2) == (round % 2 == 0) ? pages_a[target] : pages_b[target], 0);
             while (!moved)
               @(posedge core_clk);
-            wait_cycles(150);
+            waited = 0;
+            while (configuration_pending && waited < 1000) begin
+              @(posedge core_clk);
+              waited++;
+            end
             expect_true(!configuration_pending, "the table move was not seen to take effect");
+            wait_cycles(100);
             stop = 1;
           end
         join
@@ -2058,6 +2087,7 @@ module mussel_hpt_tb;
         issue_translate(page_ea[pages_a[target]], tag);
         wait_quiet(3000);
       end
+      request_gap_percent = 0;
     endtask
 
     // -------------------------------------------------------------------------
@@ -2223,6 +2253,8 @@ module mussel_hpt_tb;
       ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL default");
       wait_configuration(100);
       wait_cycles(200);
+      if (lookups_off)
+        expect_true(!configuration_pending, "the default table was not seen to take effect");
       for (int index = 0; index < 8; index++)
         issue_translate(page_ea[default_pages[index]], tag);
       wait_quiet(4000);
@@ -2545,14 +2577,10 @@ module mussel_hpt_tb;
                   "entry unlocked in time not answered with its new translation");
       unlock_armed = 0;
 
-      // Locked first match with an unlocked later match. The first match in
-      // the order primary entries 0 to 7, then secondary entries 0 to 7,
-      // decides, so its group is read again and the answer is retry, or the
-      // first entry's translation once its lock has been released. The
-      // cases are: both in the primary group, twice, so that the second
-      // lookup meets them in the group buffer; locked in the primary and
-      // unlocked in the secondary; released after the second read; both in
-      // the secondary group.
+      // Locked first match with an unlocked later match. The first match
+      // decides, so its group is read again and the answer is retry, or its
+      // own translation once released. Case 0 runs twice, so that the second
+      // lookup meets the entries in the group buffer.
       for (int round = 0; round < 4; round++) begin
         logic [44:0] groups [2];
         int          reads_before [2];
@@ -2763,6 +2791,11 @@ module mussel_hpt_tb;
         void'(place_page(pages_new[index], index % 3 == 2, 0, 0));
       end
       configuration_now(52'h0_0000_0500_0000, 15);
+
+      // Gaps leave group-read cycles free for the fills. Back-to-back misses
+      // keep both line buffers full, and their retries tell the table check
+      // nothing.
+      request_gap_percent = 40;
       stop = 0;
       fork
         begin
@@ -2785,6 +2818,7 @@ module mussel_hpt_tb;
         end
       join
       wait_quiet(3000);
+      request_gap_percent = 0;
 
       // Unaligned base: bits below the table size are ignored
       program_table(52'h0_0000_0800_0000 | 52'h0_0000_0028_0000, 16, CONTROL_LOOKUP, 0);
@@ -2814,6 +2848,7 @@ module mussel_hpt_tb;
     // the prefetch buffer, at each offset from the demand read of page P
     static task automatic run_model();
       int          tag;
+      int          other;
       int          first;
       int          next;
       logic [44:0] first_group;
@@ -2858,6 +2893,34 @@ module mussel_hpt_tb;
       end
       expect_true(prefetches_seen > 0, "no prefetch read seen after a demand miss");
       $display("prefetch reads of the next page seen in %0d of 30 cases", prefetches_seen);
+
+      // Miss, segment op and broadcast in the pipeline together, with the
+      // response buffer filled by hits and then stalled. The dropped probe's
+      // retry and the segment op's answer both need a place.
+      l2_latency_minimum = 1;
+      l2_latency_maximum = 1;
+      for (int round = 0; round < 12; round++) begin
+        int fillers [7];
+        for (int step = 0; step < 7; step++) begin
+          fillers[step] = fresh_page(step % 4, 7000 + 16 * round + step, 0);
+          warm_page(fillers[step]);
+        end
+        first = fresh_page(round % 2, 7400 + round, round % 3 == 1);
+        issue_translate(page_ea[first], tag);
+        issue_segment_tag(31, 36'h0_0BAD_0000 + 36'(round), 0);
+        for (int step = 0; step < round % 4 + 4; step++)
+          issue_translate(page_ea[fillers[step]], other);
+        wait_accepted(tag, 200);
+        hold_until(tag_request_time[tag] + 1 + round % 3);
+        change_page(first, 0);
+        hold_until(tag_request_time[tag] + 6 + round / 3);
+        ready_hold = 1;
+        wait_cycles(60);
+        ready_hold = 0;
+        wait_quiet(3000);
+        issue_translate(page_ea[first], tag);
+        wait_quiet(3000);
+      end
     endtask
 
   endclass
@@ -3114,6 +3177,7 @@ module mussel_hpt_tb;
     presented_data      = 0;
     last_acknowledge_time = -1000;
     response_stall_time   = -1000;
+    broadcast_start       = 0;
     broadcast_late        = 0;
     broadcast_time      = 0;
     configuration_pending   = 0;
