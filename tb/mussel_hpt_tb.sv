@@ -1682,9 +1682,9 @@ module mussel_hpt_tb;
 
     // Hot pages sit one to a set in sets 0 to 39 and stay cached, runs of
     // sequential pages feed the predictor, and cold pages give the misses.
-    // About one demand miss in 30 cycles and 95 L2 reads per 1,000 cycles
+    // About one demand miss in 24 cycles and 85 L2 reads per 1,000 cycles
     // keep half of the eight probe slots busy, so retries come mainly from
-    // the bursts.
+    // broadcasts and the bursts.
     static task automatic random_mix(int cycles, int change_percent_x10, int burst_period);
       int tag;
       for (int step = 0; step < cycles; step++) begin
