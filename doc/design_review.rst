@@ -12,8 +12,11 @@ Each finding below gives the failing case, its severity, the fix now in the
 design (or the reason for none), and the testbench run, model or sign-off run
 that covers it. DR rows come from the first review of the plan, SR rows from a
 second review of the plan, and PR rows from review of the design while the
-specification and RTL were written. Testbench runs are named by their ``test=``
-argument, and the protocol models run under ``make model``.
+specification and RTL were written. The MC row comes from the protocol models,
+and TB rows from testbench runs on the RTL. Testbench runs are named by their
+``test=`` argument, the random run is made with seeds 1 to 3, and the protocol
+models run under ``make model``. A cover marked planned is a run that has not
+been made yet.
 
 
 1 Findings
@@ -39,7 +42,7 @@ The findings and their cover are listed below.
        so both groups share one set and one compare. Tables under 512 KB are
        rejected.
      - ``test=latency`` (secondary-group hit), ``hit_latency_cycles`` of
-       ``test=workload``
+       ``test=workload`` (8)
    * - DR-2
      - With ``core_rsp_ready`` registered, the block learns one cycle late
        whether a response was taken, so it must drop, repeat, or halve the
@@ -47,8 +50,9 @@ The findings and their cover are listed below.
      - high
      - ``core_rsp_ready`` drives only the load enables of the response buffer.
        ``core_req_ready`` comes from a flop with a two-entry skid buffer.
-     - ``test=random`` seeds 1 and 2 (random response stalls under
-       back-to-back hits), ``signoff`` timing of the ``core_rsp_ready`` path
+     - ``test=random`` and ``test=latency`` (random response stalls under
+       back-to-back hits). Sign-off timing of the ``core_rsp_ready`` path is
+       planned
    * - DR-3
      - A miss result wants the response register in the cycle of a later hit.
        Either the hit is late or the miss waits forever in a hit stream and
@@ -56,8 +60,8 @@ The findings and their cover are listed below.
      - high
      - Completion registers, one per probe slot, with a completion leaving in
        a place no hit uses (see SR-6).
-     - ``test=workload``, ``test=random`` seeds 1 and 2,
-       ``protocol/lookup_pipeline.m``
+     - ``test=latency`` (misses in a sustained hit stream), ``test=workload``,
+       ``test=random``, ``protocol/lookup_pipeline.m`` (fault P8)
    * - DR-4
      - A fill of the way that a hit is reading lands between its tag read and
        its second-doubleword read, and the hit returns another group's RPN. A
@@ -73,11 +77,12 @@ The findings and their cover are listed below.
        removed by the broadcast is reused with its ID while the L2 still owes
        beats.
      - high
-     - The broadcast is compared with stages 5 to 8, the response buffer and
-       the completion registers, and matches become retry. A dropped slot
-       stays busy until its fourth beat. ``inv_ack`` follows the marking.
+     - The broadcast is compared with stages 5 to 7, the response buffer and
+       the completion registers, and matches become retry (see TB-5 for the
+       shown response). A dropped slot stays busy until its fourth beat.
+       ``inv_ack`` follows the marking.
      - ``test=races`` (broadcast in each stage and during a probe), both
-       protocol models
+       protocol models (faults M1, M2, P3 and P4)
    * - DR-6
      - Eight reads outstanding with no credits left, and ``core_rst_n``
        pulses. Returning credits overflow the count, or none return, and a new
@@ -85,7 +90,8 @@ The findings and their cover are listed below.
      - high
      - The L2 side of the link is reset with ``core_rst_n``, and the
        invalidation sender is quiet in reset (integration rules).
-     - ``test=reset_core`` (eight reads outstanding, L2 model reset along)
+     - ``test=reset_core`` (eight reads outstanding, L2 model reset along),
+       ``protocol/invalidation_messages.m`` (fault M9)
    * - DR-7
      - ``hresetn`` alone clears the BIST start toggle and the core side starts
        BIST in mid-traffic. ``core_rst_n`` alone clears the table base in the
@@ -105,7 +111,7 @@ The findings and their cover are listed below.
        segment valid bits, tags, prefetch buffer and streams are cleared at
        its end.
      - ``test=bist`` (start under traffic, translations after),
-       ``bist_cycles``, BIST run on the final netlist
+       ``bist_cycles`` (29,811). The BIST run on the final netlist is planned
    * - DR-9
      - Staggered capture edges leave ``scan_enable`` a 2.5 ns window that no
        single input budget can time, and the unreset divider starts in any
@@ -115,8 +121,8 @@ The findings and their cover are listed below.
      - All groups capture on ``group_clk0``, the test pins are static and
        change only with ``test_clk`` stopped, and the divider is held in its
        first state while ``test_mode`` is low.
-     - ``signoff`` timing in shift and capture, scan shift simulation on the
-       final netlist
+     - planned: sign-off timing in shift and capture, scan shift simulation
+       on the final netlist
    * - DR-10
      - The macros alone at full charge give 1.4 W/mm2 at 1.25 times load, and
        one feed point per bump at 50 um scales past 3% static drop.
@@ -124,7 +130,7 @@ The findings and their cover are listed below.
      - All macros charged in full, each bump modelled as the M9 strap segment
        under its pad, grid designed for about 2.5 W/mm2 from the first
        floorplan.
-     - ``signoff`` ir, the project's shift-load IR script
+     - planned: sign-off IR, the project's shift-load IR script
    * - DR-11
      - Each fill takes one tag and first-doubleword write and two
        second-doubleword writes. At one demand miss in ten with two
@@ -133,7 +139,7 @@ The findings and their cover are listed below.
      - Fills use slots left free by prefetch-buffer hits and segment misses,
        and take a bubble only after waiting 16 cycles (see PR-3).
      - ``accepted_per_kcycle`` and ``compared_per_kcycle`` of
-       ``test=workload``
+       ``test=workload`` (1,000 each)
    * - DR-12
      - The bands and macro blocks take 50 + 33.4 + 92.5 + 40 um of a 227 um
        core, leaving about 11 um for all gaps.
@@ -151,7 +157,7 @@ The findings and their cover are listed below.
        doublewords are written at least 2 cycles later, and the new tag and
        first doublewords last.
      - ``test=races`` (lookup of a set in every cycle of its fill),
-       ``protocol/lookup_pipeline.m``
+       ``protocol/lookup_pipeline.m`` (faults P1 and P2)
    * - SR-2
      - After capture the divider rests with groups 2 and 3 high. Raising
        ``scan_enable`` switches those groups to a high clock, and half the
@@ -159,7 +165,8 @@ The findings and their cover are listed below.
      - high
      - Each group clock is a ``test_clk`` pulse through a clock gate enabled
        by the divider state, so all four are low when ``test_clk`` stops low.
-     - scan shift simulation with load, capture and unload in one sequence
+     - planned: scan shift simulation with load, capture and unload in one
+       sequence
    * - SR-3
      - A broadcast removes a demand probe while its read is outstanding. The
        core never gets an answer for that tag, and a new miss in the same slot
@@ -168,16 +175,16 @@ The findings and their cover are listed below.
      - The cancelled slot stays busy until beat 3 of its read and discards the
        beats, and the demand request is answered retry.
      - ``test=races`` (broadcast during an outstanding probe),
-       ``protocol/invalidation_messages.m``
+       ``protocol/invalidation_messages.m`` (faults M1 and M6)
    * - SR-4
      - A hit of page P waits in the response buffer with ``core_rsp_ready``
        low when P's broadcast is acknowledged, and the core takes the old
        translation afterwards. Stages 5 to 7 and the completions have the same
        hole.
      - high
-     - The broadcast is compared with stages 5 to 8, the response buffer and
+     - The broadcast is compared with stages 5 to 7, the response buffer and
        the completion registers before ``inv_ack``, and matches become retry
-       (see PR-7).
+       (see PR-6 and TB-5).
      - ``test=races`` (broadcast against each stage with responses stalled),
        both protocol models
    * - SR-5
@@ -188,7 +195,8 @@ The findings and their cover are listed below.
      - The tag clear and prefetch flush run after each core reset, each
        ``hclk`` reset seen in the core domain, each BIST run and each table
        change, before ``core_req_ready`` rises.
-     - ``test=reset_core``, ``test=table``, ``test=bist``
+     - ``test=reset_core``, ``test=table``, ``test=bist``,
+       ``protocol/invalidation_messages.m`` (faults M3 and M4)
    * - SR-6
      - Each queued completion drops ``core_req_ready`` for one cycle. A
        sustained stream keeps missing, so one completion per 1,000 cycles
@@ -197,7 +205,7 @@ The findings and their cover are listed below.
      - Completions take the places left empty by later misses, a bubble is
        taken only after 32 cycles of waiting, and the predictor advances on
        prefetch-buffer hits (see PR-4).
-     - ``accepted_per_kcycle`` of ``test=workload``
+     - ``accepted_per_kcycle`` of ``test=workload`` (1,000)
    * - PR-1
      - The free-place count of the response buffer is a register, so a place
        returns one cycle after its handshake and serves one op per 8 cycles.
@@ -205,16 +213,16 @@ The findings and their cover are listed below.
      - high
      - The response buffer has 8 places, the response register and 7 skid
        entries.
-     - ``compared_per_kcycle`` of ``test=workload``, ``test=random`` seeds 1
-       and 2
+     - ``compared_per_kcycle`` of ``test=workload`` (1,000), ``test=random``,
+       ``protocol/lookup_pipeline.m`` with 1 and 2 places (fault P5)
    * - PR-2
      - A demand miss meets eight busy probe slots. It cannot wait in the
        pipeline, because no stage stalls after issue.
      - high
-     - It is answered retry at once. The slot flag is registered and reserves
-       a slot for a miss in the next cycle as well.
-     - ``test=races`` (misses with all slots busy), ``test=random`` seeds 1
-       and 2
+     - It is answered retry at once. The slot flag is registered and counts
+       the allocations of its own cycle (see TB-1).
+     - ``test=latency`` (a ninth miss with all slots busy), ``test=races``,
+       ``test=random``
    * - PR-3
      - Filling both prefetch lines of each stream step needs three free
        stage-4 and two free stage-6 slots per line and holds the two line
@@ -222,7 +230,7 @@ The findings and their cover are listed below.
      - high
      - Prefetch lines are not filled. Only their matching entry goes to the
        prefetch buffer, and only demand lines are filled.
-     - ``accepted_per_kcycle`` of ``test=workload``
+     - ``accepted_per_kcycle`` of ``test=workload`` (1,000)
    * - PR-4
      - With launches only on demand misses, a stream fetches P + 1 and P + 2
        and then misses on P + 3, so every third page costs an L2 round trip
@@ -233,49 +241,114 @@ The findings and their cover are listed below.
      - ``accepted_per_kcycle`` and ``COUNT_PREFETCH_HIT`` in
        ``test=workload``
    * - PR-5
-     - A prefetch probe of P ends between the broadcast's intake, which
-       removes P from the prefetch buffer, and the marking cycle. Its write
-       lands afterwards and survives the acknowledge.
-     - high
-     - A window from intake to one cycle after the marking removes matching
-       entries in every cycle and discards matching writes.
-     - ``test=races`` (prefetch completion in each cycle of the window)
-   * - PR-6
      - Two bubbles taken in successive cycles while the request skid buffer
        holds requests delay a hit by two cycles, to 10.
      - high
      - One bubble at a time, and only while the request skid buffer is
        empty.
-     - ``test=latency`` (bubbles of each source under a hit stream)
-   * - PR-7
+     - ``test=latency`` (fill and completion bubbles under a sustained hit
+       stream, every hit checked against 9 cycles)
+   * - PR-6
      - A completion that has reached the response buffer no longer carries
        its page, so a broadcast for its page cannot be matched there.
      - high
-     - Any broadcast turns the completions in the response buffer into
-       retry.
+     - Any broadcast turns the completions in the skid entries into retry,
+       and a shown completion holds ``inv_ack`` until the core takes it.
      - ``test=races`` (broadcast with a completion held by a stall)
-   * - PR-8
+   * - PR-7
      - Software inserts a valid entry into a cached group. The block keeps
        answering not found from the cached copy.
      - medium
      - No hardware fix. Software broadcasts an invalidation of the changed
-       entry's page after any entry change, as the interface states.
-     - ``test=random`` seeds 1 and 2 (entry changes with broadcasts),
-       ``test=model``
-   * - PR-9
+       entry's page after any entry change, additions included, as the
+       interface states.
+     - ``test=random`` (entry changes with broadcasts), ``test=races``
+       (entry inserted into a cached group)
+   * - PR-8
      - A credit, line or broadcast sent in the first cycles after
        ``core_rst_n`` rises meets logic still in reset behind the
        synchronizer and is lost. A lost broadcast is never acknowledged.
      - medium
-     - First transfer at the fourth clock edge after a reset pin rises
-       (integration rule). AHB transfers during the ``hclk`` reset are
-       answered ERROR.
+     - First transfer at the fourth clock edge after ``core_rst_n`` rises
+       (integration rule). AHB transfers in the first cycles after
+       ``hresetn`` get wait states (see TB-6).
      - ``test=reset_core``, ``test=reset_bus``, ``test=reset_both`` (first
        transfer at the earliest permitted cycle)
-   * - PR-10
+   * - PR-9
      - A broadcast arrives during BIST, which owns the tag macros, so the tag
        clear cannot be written and ``inv_ack`` would wait for the run.
      - medium
      - The broadcast is acknowledged without a tag write, since the block
        holds no translation during a run and the clear follows it.
      - ``test=bist`` (broadcast during a run)
+   * - MC-1
+     - Counterexample C1 of ``protocol/invalidation_messages.m`` on the plan. A
+       prefetch read is outstanding when the table changes, and its line
+       arrives between ``inv_valid`` and the set clear. The old translation is
+       written into the prefetch buffer after the removal and outlives
+       ``inv_ack``.
+     - high
+     - From the cycle after ``inv_valid`` until ``inv_ack``, a prefetch write
+       of the page is discarded, and matching entries are removed in every
+       cycle.
+     - ``make model`` (fault M5), ``test=model`` (broadcast of P + 1 at each
+       offset from the demand read of P), ``test=races``
+   * - TB-1
+     - Eight misses back to back. The free-slot flag kept one slot in reserve
+       for a miss in the next cycle, so the eighth slot never served a demand
+       miss and at most seven reads were outstanding. Found by
+       ``test=latency`` and ``test=reset_core``.
+     - high
+     - The flag is high when one slot is left after the allocations of its
+       cycle, so all eight slots serve demand misses. Prefetches still take a
+       slot only with 3 free.
+     - ``test=latency`` (eight misses and a ninth answered retry),
+       ``test=reset_core`` (eight reads outstanding)
+   * - TB-2
+     - Entry in the secondary group, first translate a miss. Its completion
+       left before its fill had written the tag, so the next translate of the
+       page missed again and the expected secondary-group hit took 23 cycles.
+       Found by ``test=latency``.
+     - high
+     - A completion leaves only after its own line's fill has written the
+       tag, waiting for at most two fills.
+     - ``test=latency``, ``hit_latency_cycles`` of ``test=workload`` (8)
+   * - TB-3
+     - A not-found answer from a cached group is in flight when software
+       inserts the entry and broadcasts. The answer was not marked and reached
+       the core after ``inv_ack``. Found by ``test=random`` seed 1 and
+       ``test=races``.
+     - high
+     - Found and not-found translate answers are marked alike.
+       Segment-miss, segment-op and retry answers are never marked.
+     - ``test=races`` (broadcast in each cycle of a not-found answer),
+       ``test=random``
+   * - TB-4
+     - A table move under traffic. Ops in flight when the core domain took the
+       new base and size were hashed or probed with the new values and were
+       answered from the moved table. Found by ``test=table``.
+     - high
+     - The core side keeps an active copy of base and size, which every hash
+       uses. It is loaded only at the start of the clear after the drain.
+     - ``test=table`` (table moved under traffic), ``test=races`` (broadcast
+       during the drain and the clear)
+   * - TB-5
+     - A broadcast matches the response shown with ``core_rsp_ready`` low. The
+       marking rewrote the shown data to retry, which breaks the valid/ready
+       rule that shown data stays unchanged until taken.
+     - high
+     - A shown response never changes. A broadcast that matches it holds
+       ``inv_ack`` until the core takes it, and matching answers behind it
+       become retry. ``inv_ack`` pulses 2 cycles after that handshake.
+     - ``test=races`` (shown answer invalidated while ``core_rsp_ready`` is
+       low), ``test=random``
+   * - TB-6
+     - A legal AHB access in the first cycle after ``hresetn`` rises meets the
+       slave still in its internal reset and is answered ERROR. Found by
+       ``test=reset_bus``.
+     - medium
+     - The transfer gets wait states until the slave is out of reset and then
+       completes normally. ``hreadyout`` is high from the third ``hclk`` edge
+       of a reset.
+     - ``test=reset_bus``, ``test=reset_both`` (access right after the last
+       reset ends)

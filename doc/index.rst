@@ -12,7 +12,7 @@ core, a flat ASAP7 block at 1.0 GHz. Its documents are:
 
 * `Specification <specification.rst>`_, the design with its pipeline,
   memories, hash, invalidation ordering, BIST, clocks, resets, budgets,
-  floorplan, power and test.
+  floorplan, power, test and protocol models.
 * `Interface <interface.rst>`_, the ports, formats, registers and handshakes,
   and the outcome wherever requests can meet on one resource. It is written to
   verify from.

@@ -94,13 +94,20 @@ rules below keep the block and its neighbours in step.
        probe IDs, and the credit counts would disagree
    * - The invalidation sender sends nothing while ``core_rst_n`` is low, and
        takes a core reset as the acknowledge of an outstanding broadcast
+       without waiting for ``inv_ack``
      - a broadcast sent into logic in reset is lost and never acknowledged.
        The reset removes all translations, so it serves as the acknowledge
+   * - The invalidation sender raises ``inv_valid`` only after the table store
+       that it announces is visible to L2 reads
+     - a probe sent after the broadcast must read the new entry, or the old
+       one could be cached again after ``inv_ack``
    * - No credit, line or broadcast before the fourth ``core_clk`` edge after
        ``core_rst_n`` rises
      - the core domain leaves reset up to three edges after the pin rises
-   * - No AHB transfer before the fourth ``hclk`` edge after ``hresetn`` rises
-     - earlier transfers are answered ERROR
+   * - The AHB master keeps ``htrans`` idle while ``hresetn`` is low
+     - a transfer in the first two ``hclk`` cycles after ``hresetn`` rises is
+       extended by wait states and completes normally, but one taken during
+       the reset is not held
    * - The core discards the tags of requests outstanding at a core reset of
        the block
      - requests and responses in flight are lost at a core reset
@@ -109,12 +116,13 @@ rules below keep the block and its neighbours in step.
 -----------------
 
 ``core_req_ready`` stays low after a core reset until the block has fetched its
-configuration from the ``hclk`` domain and cleared its cached groups, within the
-bound given in the specification (section 10.4). The registers come
-up with lookups disabled, so software must write the table base, size and
-``CONTROL``, and then the segments, before translates are answered. A reset of
-the ``hclk`` domain alone also disables lookups until ``CONTROL`` is written
-again.
+configuration from the ``hclk`` domain and cleared its cached groups, within
+the bound given in the specification (section 10.4). The registers come up
+with lookups disabled, and ``core_req_ready`` stays low while lookups are
+disabled, so software must write the table base, size and ``CONTROL`` before
+any request is accepted, and then the segments. A reset of the ``hclk`` domain
+alone also disables lookups, and the block accepts nothing until ``CONTROL`` is
+written again.
 
 
 4 Test
@@ -160,8 +168,9 @@ comes on the first ``test_clk`` edge of step 5.
 BIST runs in functional mode at core speed. Software writes ``BIST_SEED``,
 writes 1 to ``BIST_CONTROL`` and polls ``STATUS`` until bit 2 is set, and reads
 the failing macro mask in ``BIST_RESULT``. The block stops accepting requests
-for the run, about 30,000 core cycles, and afterwards answers segment miss
-until the segments are written again.
+for the run, which took 29,811 core cycles from the start write to done in the
+RTL testbench, and afterwards answers segment miss until the segments are
+written again.
 
 
 5 Power

@@ -101,8 +101,9 @@ ESID is EA[63:28] and the page index is EA[27:p] with p = 12, 16 or 24.
 2.2 Response
 ------------
 
-Every request gets exactly one response with its tag. The response fields and
-the status codes are as follows.
+Every request gets exactly one response with its tag, unless a core reset
+intervenes (section 6.3). The response fields and the status codes are as
+follows.
 
 =======  =========================================================================
 Bits     Field
@@ -166,9 +167,10 @@ Bits     Field
 An entry matches a translate when V = 1, its page size equals the segment's, H
 is 0 in the primary group or 1 in the secondary group, and the AVPN equals
 {VSID, EA[27:23]}. For 16 MB pages AVPN bit 0 (EA[23]) is not compared. If
-several entries of a group pair match, the lowest-numbered match of the
-primary group wins, then the lowest of the secondary. A winning match with
-lock = 1 is never used (section 4).
+several entries of a group pair match, the first match in the order primary
+entries 0 to 7, then secondary entries 0 to 7, decides. If that match has
+lock = 1 it is never used, and its group is read again even when a later entry
+matches unlocked (section 4).
 
 2.5 Invalidation
 ----------------
@@ -204,18 +206,18 @@ Offset  Name                      Access  Reset         Fields
 0x008   ``TABLE_BASE_LOW``        RW      0             31:19 base[31:19], 18:0 read 0
 0x00C   ``TABLE_BASE_HIGH``       RW      0             19:0 base[51:32]
 0x010   ``TABLE_SIZE``            RW      12            5:0 n, log2 of the number of groups, 12 to 33
-0x014   ``STATUS``                RO                    0 configuration in effect, 1 BIST busy, 2 BIST done,
-                                                        3 BIST fail, 4 core domain in reset
+0x014   ``STATUS``                RO                    0 configuration taken by the core domain, 1 BIST busy,
+                                                        2 BIST done, 3 BIST fail, 4 core domain in reset
 0x018   ``BIST_CONTROL``          RW      0             0 start, reads 1 until the run has been reported
 0x01C   ``BIST_SEED``             RW      0             seed of the base word
 0x020   ``BIST_RESULT``           RO      0             11:0 failing macro mask of the last completed run
 0x024   ``COUNTER_SNAPSHOT``      WO                    any write copies all counters to the ``COUNT_*`` registers
 0x028   ``COUNT_ACCEPTED``        RO      0             requests accepted, all ops
-0x02C   ``COUNT_GROUP_HIT``       RO      0             translates answered found from the group buffer
-0x030   ``COUNT_PREFETCH_HIT``    RO      0             translates answered from the prefetch buffer
+0x02C   ``COUNT_GROUP_HIT``       RO      0             group-buffer hits not marked in stages 5 and 6
+0x030   ``COUNT_PREFETCH_HIT``    RO      0             prefetch-buffer hits not marked in stages 5 and 6
 0x034   ``COUNT_SEGMENT_MISS``    RO      0             translates answered segment miss
-0x038   ``COUNT_NOT_FOUND``       RO      0             answers with status not found
-0x03C   ``COUNT_RETRY``           RO      0             answers with status retry
+0x038   ``COUNT_NOT_FOUND``       RO      0             not-found answers taken by the core
+0x03C   ``COUNT_RETRY``           RO      0             retry answers taken by the core
 0x040   ``COUNT_INVALIDATION``    RO      0             broadcasts acknowledged
 0x044   ``COUNT_L2_READ``         RO      0             group reads sent to the L2
 ======  ========================  ======  ============  ==========================================================
@@ -225,19 +227,28 @@ The rules for the registers are:
 * A ``TABLE_SIZE`` write outside 12 to 33 is answered ERROR and the value is
   kept. Base bits below 7 + n are ignored by the hash, and an unaligned base is
   not rejected.
-* ``STATUS`` bit 0 falls on each write to ``CONTROL``, ``TABLE_BASE_*`` or
-  ``TABLE_SIZE`` and rises when a crossing handshake that carried the values
-  written has been acknowledged by the core domain.
+* ``STATUS`` bit 0 falls on each write to ``CONTROL`` or ``TABLE_BASE_*`` and on
+  each accepted ``TABLE_SIZE`` write. It rises when a crossing handshake that
+  carried the values written has been acknowledged by the core domain, which
+  happens when the core domain takes them. A new base or size is then applied
+  behind a drain and the start-up clear (specification, section 10.4), with
+  ``core_req_ready`` low, and translates accepted after ``core_req_ready``
+  rises again use it.
 * A write of 1 to ``BIST_CONTROL`` starts a run only when ``STATUS`` bit 1 is 0,
-  and is otherwise ignored. Bit 1 stays high until the run has been reported.
-  Bit 2 rises when it has been reported, bit 3 with it when the mask is not 0,
-  and both fall at the next accepted start and at ``hresetn``.
+  and is otherwise ignored. Bit 1 stays high until the run has been reported,
+  and ``BIST_CONTROL`` bit 0 reads 0 from then on. ``STATUS`` bit 2 rises when
+  the run has been reported, bit 3 with it when the mask is not 0, and both
+  fall at the next accepted start and at ``hresetn``.
 * The counters count in the core domain, wrap at 32 bits and are cleared by a
   core reset. The ``COUNT_*`` registers hold the last snapshot and are cleared
   by ``hresetn``. A snapshot taken while the block is idle is exact. Under
   traffic it is taken at some cycle between the write and the handshake's
-  acknowledge. When an invalidation turns a translate into retry, which result
-  counter counts it is free.
+  acknowledge.
+* ``COUNT_NOT_FOUND`` and ``COUNT_RETRY`` count answers as the core takes them,
+  so an answer that a broadcast turns into retry counts as a retry.
+  ``COUNT_GROUP_HIT`` and ``COUNT_PREFETCH_HIT`` count in stage 7. A hit marked
+  later, in stage 7 or in the response buffer, is therefore counted both as a
+  hit and as a retry.
 * Reads of unused offsets return 0, and writes to them or to read-only
   registers are ignored, all with OKAY.
 * A write narrower than a word (``hsize`` 0 or 1) changes only its byte lanes.
@@ -250,21 +261,22 @@ The rules for the registers are:
 4 Translation Results
 =====================
 
-A translate is answered by the first rule below that applies.
+The block accepts requests only while ``CONTROL`` bit 0 (lookup enable) is 1,
+so no request, segment ops included, is taken while lookups are disabled. A
+translate is answered by the first rule below that applies.
 
 ====  ====================================================  ===========================================
 Rule  Condition                                             Response
 ====  ====================================================  ===========================================
 1     no valid segment entry matches the ESID               segment miss, from the pipeline
 2     the segment's page size is reserved                   not found, from the pipeline, no probe
-3     ``CONTROL`` bit 0 (lookup enable) is 0                retry, from the pipeline, no probe
-4     the prefetch buffer holds the page                    found with its data, from the pipeline
-5     a cached candidate group holds the winning match,     found, from the pipeline
-      unlocked
-6     both candidate groups are cached and neither          not found, from the pipeline
+3     the prefetch buffer holds the page                    found with its data, from the pipeline
+4     the first match in the cached candidate groups,       found, from the pipeline
+      primary before secondary, is unlocked
+5     both candidate groups are cached and neither          not found, from the pipeline
       matches
-7     the probe engine shows no free slot                   retry, from the pipeline
-8     otherwise (demand miss)                               a completion with found, not found, or retry
+6     all eight probe slots are busy                        retry, from the pipeline
+7     otherwise (demand miss)                               a completion with found, not found, or retry
                                                             after the lock bound
 ====  ====================================================  ===========================================
 
@@ -273,15 +285,20 @@ when a bubble was taken while the request waited (specification, section 2.2).
 A segment op is answered found with data 0 from the pipeline. A demand miss
 reads the primary group when it is not cached or holds the locked match, and
 the secondary group after a primary read without a match, when it is not
-cached or holds the locked match. A locked winning match is read again at most
-3 times per group (specification, section 5). Any translate can also be
-answered retry by an invalidation that meets it (section 6.2).
+cached or holds the locked match. A locked first match is read again at most 3
+times per group (specification, section 5), and the answer is retry if it
+stays locked.
+
+A completion leaves only after its own line has been written into the group
+buffer. A translate of the same page accepted after the completion's handshake
+therefore hits, unless the group has been replaced or invalidated since. Any
+answer that is not yet shown can also be turned into retry by a broadcast of
+its page (section 6.2).
 
 Because the group buffer keeps whole groups, a not-found answer can come from a
-cached copy. Software must broadcast an invalidation after it changes any entry
-of a group, an inserted or newly valid entry included, naming the page of the
-changed entry. Until that broadcast has been acknowledged a translate may be
-answered from the old or the new contents.
+cached copy. Until the broadcast that software sends after a table change
+(section 7) has been acknowledged, a translate may be answered from the old or
+the new contents.
 
 
 5 Handshakes
@@ -294,24 +311,25 @@ A request is transferred in a cycle with ``core_req_valid`` and
 ``core_req_ready`` both high. Once raised, ``core_req_valid`` and
 ``core_req_data`` must stay unchanged until the transfer. ``core_req_ready``
 comes from a flop and can fall in any cycle, and a request accepted in the
-cycle before it falls is still taken.
+cycle before it falls is still taken. It is low while lookups are disabled,
+during a drain, the start-up clear and a BIST run, and for one cycle for each
+bubble.
 
 A response is transferred in a cycle with ``core_rsp_valid`` and
 ``core_rsp_ready`` both high, at up to one per cycle. ``core_rsp_ready`` may
 be low for any number of cycles and nothing is lost or repeated. Once raised,
-``core_rsp_valid`` stays high until the transfer, and ``core_rsp_data`` stays
-unchanged with one exception. A shown response that an invalidation marks
-changes to status retry with data 0 in the cycle after the marking (section
-6.2), so the core must take ``core_rsp_data`` at the transfer.
+``core_rsp_valid`` stays high and ``core_rsp_data`` stays unchanged until the
+transfer. A shown answer is never rewritten, and a broadcast that names it
+waits for it instead (section 5.4).
 
 Responses carry the request tag and can leave out of order. Responses formed in
-the pipeline (rules 1 to 7 of section 4, and segment ops) leave in request
-order among themselves. A completion leaves in the place of a later demand
-miss, or through a bubble that it asks for after a timeout (specification,
-section 2.6), so its position among the other responses is
-free. A hit on both buffers is answered within
-9 cycles of its request handshake while ``core_rsp_ready`` stays high, with the
-exception stated in the specification (section 2.2).
+the pipeline (rules 1 to 6 of section 4, and segment ops) leave in request
+order among themselves. A completion enters the response buffer in the place of
+a later demand miss, in a spare place, or through a bubble that it asks for
+after a timeout (specification, section 2.6), so its position among the other
+responses is free. A hit on both buffers is answered within 9 cycles of its
+request handshake while ``core_rsp_ready`` stays high, with the exception
+stated in the specification (section 2.2).
 
 5.2 L2 Request and Request Credits
 ----------------------------------
@@ -321,8 +339,9 @@ The block holds a count of request credits, 0 after a core reset and at most
 credit beyond 15 is dropped. A read is sent by ``l2_req_valid`` for one cycle
 with its address and ID, only while the count is above 0, and takes one
 credit. A credit returned in the same cycle as a read is counted. Each ID has
-at most one read outstanding, and an ID is used again only after the fourth
-beat of its line has arrived.
+at most one read outstanding. An ID is used again only after the fourth beat
+of its line has arrived and the slot's completion, if any, has entered the
+response buffer.
 
 5.3 L2 Fill and Line Credits
 ----------------------------
@@ -339,11 +358,22 @@ outstanding is an error of the L2.
 5.4 Invalidation and Acknowledge
 --------------------------------
 
-The sender raises ``inv_valid`` for one cycle with ``inv_data``. It sends no
-other broadcast until ``inv_ack`` has pulsed, and nothing while ``core_rst_n``
-is low. ``inv_ack`` pulses once for each broadcast, at most 32 cycles after
-``inv_valid``, whatever ``core_rsp_ready`` does. After the pulse no translation
-of the named page read before the broadcast reaches the core.
+The sender raises ``inv_valid`` for one cycle with ``inv_data``, only after its
+table store is visible to L2 reads. It sends no other broadcast until
+``inv_ack`` has pulsed, and nothing while ``core_rst_n`` is low.
+
+``inv_ack`` pulses once for each broadcast, 2 cycles after the cycle in which
+the block marks the broadcast's page (specification, section 7). When the
+shown response is an answer for that page, or any completion, ``inv_ack`` waits
+until the core has taken it and pulses 2 cycles after that handshake. A
+response handshake in the ``inv_ack`` cycle counts as after the acknowledge.
+``inv_ack`` comes at most 32 cycles after the later of ``inv_valid`` and the
+last cycle with ``core_rsp_ready`` low.
+
+After the pulse no answer for the named page, found or not found, that was
+computed from the table before the broadcast reaches the core. A broadcast not
+yet acknowledged when a core reset starts counts as done, and no ``inv_ack``
+follows for it, so the sender must not wait for ``inv_ack`` across a core reset.
 
 5.5 AHB-Lite
 ------------
@@ -354,10 +384,18 @@ state, except as follows:
 
 * A ``TABLE_SIZE`` write takes one wait state, because its check depends on
   ``hwdata`` in the data phase.
-* A rejected ``TABLE_SIZE`` write ends with the two-cycle ERROR response
-  (``hreadyout`` low with ``hresp`` high, then both high).
-* A transfer taken while the ``hclk`` domain is in reset ends with the ERROR
-  response and changes nothing.
+* A rejected ``TABLE_SIZE`` write takes that wait state and then ends with the
+  two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both
+  high).
+* A ``COUNT_*`` read waits while a snapshot is being copied, which takes about 6
+  ``hclk`` cycles after a ``COUNTER_SNAPSHOT`` write.
+* A transfer whose address phase falls in the two ``hclk`` cycles after
+  ``hresetn`` rises, while the slave is still in its internal reset, gets wait
+  states (about 2) and then completes normally.
+
+A legal transfer is never answered ERROR because of a reset. ``hreadyout`` is
+high from the third ``hclk`` edge of a reset. The master must keep ``htrans``
+idle while ``hresetn`` is low, as AHB-Lite requires.
 
 5.6 First Transfer After a Reset
 --------------------------------
@@ -365,10 +403,13 @@ state, except as follows:
 A domain leaves reset at the second or third rising edge of its clock after its
 reset pin rises. The L2 and the invalidation sender must not send a credit, a
 line or a broadcast before the fourth rising edge of ``core_clk`` after
-``core_rst_n`` rises, and the AHB master should not start a transfer before the
-fourth rising edge of ``hclk`` after ``hresetn`` rises, or it is answered ERROR.
-``core_req_ready`` is low until the start-up clear and the configuration fetch
-have finished (specification, section 10.4), so the core needs no such rule.
+``core_rst_n`` rises. The AHB master may start a transfer in any cycle after
+``hresetn`` rises, and a transfer in the first two cycles is extended as in
+section 5.5. ``core_req_ready`` is low until the start-up clear and the
+configuration fetch have finished (specification, section 10.4), so the core
+needs no such rule. With lookups enabled it rises within 200 core cycles after
+the later reset ends. After an ``hresetn`` lookups are disabled, and it stays
+low until ``CONTROL`` bit 0 is written.
 
 
 6 Ordering Where Requests Meet
@@ -391,19 +432,23 @@ The cases between requests, fills and probes are listed below.
      - Outcome
    * - Two translates of one page, both hits
      - answered in request order with the same data
-   * - Two translates of one page, the first misses
+   * - Two translates of one page, the first misses, the second accepted before
+       the first one's answer has been taken
      - the second hits if the first one's fill has reached step 4 before its group read,
        otherwise it misses and takes a probe slot of its own, since misses are not
        merged. The L2 can see two reads of one group. Both are answered, in either order
+   * - A translate accepted after a demand miss's answer has been taken
+     - hits the group that the miss read, unless the group has been replaced or
+       invalidated since, because the answer leaves only after its fill
    * - A miss while a probe for the same group or page is outstanding
-     - a second probe is allocated (or retry if no slot is free). Both lines are filled,
-       and the later fill rewrites the way that already holds the group
+     - a second probe is allocated (or retry if all eight slots are busy). Both lines are
+       filled, and the later fill rewrites the way that already holds the group
    * - A demand miss and a prefetch of one page
      - both run. The prefetch result goes to the prefetch buffer and the demand result
        to the core
-   * - A demand miss when no slot is shown free
-     - retry at once. The flag is registered and reserves a slot for a miss in the next
-       cycle too, so retry can be given while one slot is still free
+   * - A demand miss with seven slots busy
+     - takes the eighth slot. A miss is answered retry only when all eight are busy,
+       and prefetches are sent only while three slots are left
    * - A hit and a fill of its set
      - the hit returns the old group's entry if it read the tags before fill step 2,
        misses in the victim way between steps 2 and 4, and returns the new group's entry
@@ -416,8 +461,9 @@ The cases between requests, fills and probes are listed below.
    * - A segment op and a translate in flight
      - segment ops take effect in request order. A translate accepted after a segment op
        sees its effect, and one accepted before it does not
-   * - A translate and a locked entry
-     - the group is read again up to 3 times, then retry
+   * - A translate and a locked first match
+     - the group is read again up to 3 times, then retry, even when a later entry of the
+       pair matches unlocked
    * - Two completions waiting
      - each leaves in a later free place, in either order
    * - Two lines from the L2
@@ -427,9 +473,11 @@ The cases between requests, fills and probes are listed below.
 -----------------
 
 A broadcast for page P is marked in cycle T, when its bubble holds stage 4
-(specification, section 7). Translates and completions are touched when their
+(specification, section 7). Answers and completions are touched when their
 page is P, and probes, lines and fills when they hold P or one of P's
-candidate groups. The outcomes are as follows.
+candidate groups. Found and not-found answers are treated alike, and
+segment-op, segment-miss and retry answers are never changed. The outcomes are
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -442,38 +490,48 @@ candidate groups. The outcomes are as follows.
        from the table as read after T
    * - Stage 4 at T
      - holds the bubble, so no translate is there
-   * - A translate in stages 5 to 8 at T
+   * - A translate in stages 5 to 7 at T
+     - retry, data 0. A miss there gets no probe slot
+   * - An answer entering the response buffer at T, or waiting in its skid entries
      - retry, data 0
-   * - The response register and skid entries
-     - retry, data 0, including a response already shown with ``core_rsp_valid`` high
-   * - A completion in the response buffer
+   * - A completion entering the response buffer at T, or waiting in its skid entries
      - retry, data 0, whatever its page, since it no longer carries it
-   * - The completion registers
-     - retry, data 0
+   * - The shown response (``core_rsp_valid`` high), an answer for P or any completion
+     - unchanged. ``inv_ack`` waits until the core has taken it
+   * - The shown response, any other answer
+     - unchanged, and ``inv_ack`` does not wait for it
+   * - A completion for P waiting in the probe engine
+     - retry, data 0. No completion enters the response buffer at T
    * - A demand probe with its read outstanding
      - answered retry at once. The slot stays busy until the fourth beat of that read,
        the beats are discarded and the line is not filled
    * - A demand probe with no read outstanding
-     - freed and answered retry
+     - answered retry, and the slot is freed
    * - A prefetch probe
-     - discarded, an outstanding read as for a demand probe
+     - removed, an outstanding read as for a demand probe, and nothing is written to the
+       prefetch buffer
    * - A line buffer holding a candidate group
-     - not filled, freed, and its line credit given back
-   * - A fill in progress for a candidate group
-     - cancelled, the victim way stays invalid
+     - freed without a fill, and its line credit given back
+   * - A fill in progress for a candidate group, or a line of one offered while the
+       broadcast is in progress
+     - cancelled or refused, the victim way stays invalid, and the line credit is
+       given back
    * - A prefetch-buffer entry or write of P
-     - removed or discarded from intake to one cycle after T
+     - removed or discarded from the cycle after ``inv_valid`` until ``inv_ack``
    * - The candidate set in the group buffer
      - both ways written invalid at T, whatever groups they hold
    * - A broadcast that matches nothing
      - the candidate set is still cleared, and ``inv_ack`` pulses
-   * - A broadcast during a BIST run or the start-up clear
+   * - A broadcast during a BIST run
      - acknowledged without a tag write, since the block holds no translation then
+   * - A broadcast during the start-up clear
+     - its set is cleared in its bubble cycle, and the clear goes on
    * - A broadcast and a table change
-     - hashed with the table in effect when it is registered. The clear after the change
-       removes all cached groups either way
+     - the drain before the new table waits for the broadcast. A broadcast taken during
+       the clear is hashed with the new table, and the clear removes all cached groups
+       either way
    * - A broadcast outstanding at a core reset
-     - taken as acknowledged, and no ``inv_ack`` follows
+     - counts as done, and no ``inv_ack`` follows
 
 6.3 Configuration, BIST and Resets
 ----------------------------------
@@ -488,15 +546,21 @@ below.
    * - Case
      - Outcome
    * - A table base or size change under traffic
-     - translates in flight when the core domain takes the new values are answered from
-       the old table or with retry. The block then holds ``core_req_ready`` low, drains
-       and runs the start-up clear. Translates accepted after ``core_req_ready`` rises
-       use the new table only
+     - ``core_req_ready`` falls when the core domain takes the new values. Every
+       translate, probe, completion and fill in flight finishes under the old table, so
+       their answers come from the old table. The block then runs the start-up clear
+       with the new table, and translates accepted after ``core_req_ready`` rises use
+       the new table only
    * - Base low and high written separately
      - each write may take effect alone, so the table can move twice
-   * - A lookup or prefetch enable change
-     - takes effect when the core domain takes it, with no drain. Translates in flight
-       see the old or the new value
+   * - A write of an unchanged base or size
+     - no drain
+   * - Lookups disabled under traffic
+     - ``core_req_ready`` falls when the core domain takes the value. Requests accepted
+       before are answered as usual
+   * - Prefetch disabled under traffic
+     - the streams and waiting launches are cleared. Prefetch probes already sent
+       finish, and the prefetch buffer keeps its entries
    * - BIST start under traffic
      - ``core_req_ready`` falls, the requests accepted before are answered, and BIST
        starts when the block is empty. After the run the segment valid bits, tags,
@@ -505,8 +569,8 @@ below.
    * - BIST start while a run is busy
      - ignored
    * - A table change during a BIST run
-     - taken when it arrives. The clear at the end of the run removes all groups cached
-       under the old table
+     - taken by the core domain when it arrives and applied with the clear at the end of
+       the run
    * - A core reset in mid-transfer
      - requests and responses in flight are lost without a response. ``core_req_ready``
        and ``core_rsp_valid`` are low from the fourth rising edge after ``core_rst_n``
@@ -515,10 +579,11 @@ below.
        normally. A BIST run is aborted
    * - An ``hresetn`` alone in mid-transfer
      - the AHB transfer is abandoned and the registers return to their reset values.
-       Core requests in flight are answered from the old configuration or with retry.
-       The block then drains, runs the start-up clear and takes the reset configuration,
-       so translates are answered retry until lookups are enabled again. A BIST run in
-       progress is aborted, and the segment valid bits are then cleared too
+       ``core_req_ready`` falls, and core requests in flight are answered under the
+       configuration they were accepted with. The block then drains, takes the reset
+       configuration with the start-up clear, and keeps ``core_req_ready`` low until
+       lookups are enabled again. The segments are kept. A BIST run in progress is
+       aborted, and the segment valid bits are then cleared too
    * - Both resets together
      - all state is cleared, and the block starts as after power-up
    * - A reset in any cycle of a crossing handshake
@@ -531,14 +596,21 @@ below.
 7 Software Rules
 ================
 
-Software that drives the block must follow the rules below.
+Software and the invalidation sender must follow the rules below.
 
-* After changing any entry of a group, broadcast an invalidation of the changed
-  entry's page (section 4).
+* Broadcast an invalidation of the changed entry's page after adding an entry
+  to a group, as well as after changing or removing one, because cached groups
+  answer not found for a page that is absent.
+* Raise ``inv_valid`` only after the table store is visible to L2 reads, so that
+  a read sent after the broadcast finds the new entry.
+* Do not wait for ``inv_ack`` across a core reset. A broadcast outstanding at
+  the reset counts as done.
 * Change the table with lookups disabled. Write ``CONTROL`` bit 0 low, then the
   base and size, wait until ``STATUS`` bit 0 reads 1, and enable lookups again.
-  Translates are answered retry in between.
+  ``core_req_ready`` is low in between, and it rises once the block has applied
+  the new table.
 * Write the segments again after a core reset or a BIST run, since both clear
-  the segment valid bits.
+  the segment valid bits. Segment ops, like translates, are accepted only while
+  lookups are enabled.
 * A lock bit held for longer than four L2 reads of its group turns the
   translates of its page into retry.

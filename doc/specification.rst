@@ -14,12 +14,13 @@ groups from the L2, and prefetches the translations of the next pages of each
 sequential stream. The die carries one block per core, 24 in all.
 
 The block is one flat level in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). It holds
-12 SRAM macros and is planned at about 50,000 standard cells. The cell count is
-an estimate until the first synthesis sets the stream count.
+12 SRAM macros and was planned at about 50,000 standard cells. The trial
+synthesis gives 57,691 cells with ``STREAMS`` = 8 (section 1).
 
 Figures in this document that rest on the typical-only timing and power views
 of the ASAP7 fakeram macros are marked as estimates. Figures not yet measured
-(cell count, placed area, timing, power) are targets.
+(placed area, timing, power, IR drop) are targets. The testbench figures of
+sections 2.8 and 8.3 are measured on the RTL.
 
 
 1 Function and Data Flow
@@ -39,9 +40,10 @@ A lookup that finds neither candidate group cached, or finds only a locked
 match, is handed to the probe engine. Its eight slots read groups from the L2
 as four 256-bit beats and compare each beat as it arrives. The result returns
 to the core as a completion, and a demand line is written into the group buffer
-as a fill. Each demand miss also starts a stream in the sequential-page
+as a fill. A demand miss also starts a stream in the sequential-page
 predictor, which probes the next two pages and keeps their translations in the
-16-entry prefetch buffer.
+16-entry prefetch buffer. Hits in the prefetch buffer keep the stream two pages
+ahead.
 
 A global invalidation broadcast removes a page from everything that can hold
 it, and is acknowledged only afterwards. Table base and size, enables, event
@@ -55,8 +57,8 @@ instance names.
 ==================  ========================  ===============================================
 Unit                Instance                  Contents
 ==================  ========================  ===============================================
-Core port           ``u_core_port``           request port flops and skid buffer, response
-                                              buffer, west edge
+Core port           ``u_core_port``           request port flops and skid buffer, 8-place
+                                              response buffer, west edge
 Lookup control      ``u_lookup_pipeline``     stage valid bits, issue, bubbles, free-slot
                                               arbitration, fill sequencing, start-up clear
 Segment buffer      ``u_segment_buffer``      32 ESID tags in flops, two 32x46 VSID macros
@@ -69,15 +71,29 @@ Invalidation        ``u_invalidation_unit``   broadcast intake, ordering, acknow
 Probe engine        ``u_probe_engine``        8 probe slots, L2 port flops, credits, beat
                                               compare, lock retry, 2 line buffers,
                                               completion registers
-Predictor           ``u_stream_predictor``    ``STREAMS`` streams and their launches
+Predictor           ``u_stream_predictor``    ``STREAMS`` streams, 4-entry launch queue
 Registers           ``u_ahb_registers``       AHB-Lite slave, crossings, event counters
 Memory BIST         ``u_memory_bist``         March C- controller for all 12 macros
 Clocks and resets   ``u_clock_reset``         test clock divider, group clock gates, clock
                                               muxes, reset synchronizers
 ==================  ========================  ===============================================
 
-``STREAMS`` is the sizing parameter. It is planned at 16 and may be set from 8
-to 24 after the trial synthesis, to the value that comes nearest 50,000 cells.
+``STREAMS`` is the sizing parameter, accepted from 8 to 24. It was planned at
+16 and is set to 8 in ``rtl/mussel_hpt.v``, because the trial synthesis
+(Yosys cell count with the macros, before scan replacement) gives the counts
+below and 8 comes nearest 50,000 cells.
+
+=========  =======  ======
+STREAMS    Cells    Flops
+=========  =======  ======
+16         61,895   13,643
+8          57,691   12,915
+=========  =======  ======
+
+Each stream costs about 525 cells. Most of the remaining excess lies in flops,
+namely the two 1,024-bit line buffers, the prefetch buffer with its 68-bit keys
+and the 8-place response buffer. The sign-off limit on the cell count is
+100,000, twice the planned figure.
 
 
 2 Lookup Pipeline
@@ -106,10 +122,10 @@ Cycle  Stage            Work
                         addressed by the set
 5      Compare          both tags against both candidate groups, 16 entry
                         compares, match bits registered
-6      Select           winning entry chosen, its second-doubleword macro
-                        addressed
-7      Response data    second doubleword into the response register at the west
-                        edge
+6      Select           first match chosen, outcome decided, its
+                        second-doubleword macro addressed
+7      Response data    answer into the response buffer at the west edge, a miss
+                        handed to the probe engine
 8      Respond          ``core_rsp_valid`` high, response handshake
 =====  ===============  ==========================================================
 
@@ -136,28 +152,38 @@ the stall have all been returned.
 2.3 Flow Control
 ----------------
 
-``core_req_ready`` is driven from a flop. A two-entry skid buffer behind the
-request port flops takes the request in the port flop and the one accepted in
-the cycle before ``core_req_ready`` falls. After an op leaves the skid buffer
-it never stalls, so no macro read is lost and no stage waits between a macro
-read and the register that takes its data.
+``core_req_ready`` is driven from a flop. The request pins go straight into
+port flops, and a two-entry skid buffer behind them takes the request in the
+port flops and the one accepted in the cycle before ``core_req_ready`` falls.
+``core_req_ready`` is raised only while the skid buffer can take both without
+an issue. It stays low while ``CONTROL`` bit 0 (lookup enable) is 0, during a
+drain, the start-up clear and a BIST run, and for one cycle for each bubble
+(section 2.7). After an op leaves the skid buffer it never stalls, so no macro
+read is lost and no stage waits between a macro read and the register that
+takes its data.
 
-An op is issued into stage 1 only with a place reserved for it in the response
-buffer, and it keeps that place until its response handshake in cycle 8. The
-free-place count is a register, so a place returned by a handshake is seen by
-the issue logic one cycle later. A place therefore serves one op every 8 cycles
-(issue in cycle 1, handshake in cycle 8, reuse from cycle 9), and one response
-per cycle needs 8 places:
+An op is issued into stage 1 only with a place reserved for it in the
+response buffer. The free-place count is a register, so a place comes back to
+the issue logic in the cycle after its response has left the response
+register. A hit issued in cycle 1 leaves in cycle 8 at the earliest, and its
+place can be used again from cycle 9. At one op per cycle eight ops therefore
+hold places at once, and the response buffer has 8 places:
 
 * the response register, which drives ``core_rsp_valid`` and ``core_rsp_data``
   from flops, and
 * 7 skid entries behind it.
 
-When ``core_rsp_ready`` falls, the ops in flight already hold places, so
-nothing is lost or repeated. With the two skid entries first planned (3 places)
-sustained hits would flow at 3 per 8 cycles. ``core_rsp_ready`` reaches only
-the load enables of the response register and the skid pointers, through a
+When ``core_rsp_ready`` falls, every op in flight already holds a place, so
+nothing is lost or repeated. With the two skid entries first planned (3
+places) sustained hits would flow at only 3 per 8 cycles. An arriving response
+is written into its place whatever ``core_rsp_ready`` does. ``core_rsp_ready``
+only selects between two next states of the response register and the
+pointers, both computed from flops, and reaches those load enables through a
 buffer tree of about 130 ps and no other logic.
+
+A response shown with ``core_rsp_valid`` high never changes until the core
+takes it. A broadcast that names the shown response holds ``inv_ack`` instead
+(section 7.3).
 
 2.4 Free Cycles
 ---------------
@@ -167,21 +193,22 @@ cycle when the op in stage 3 needs no group read, and stage 6 only when the op
 in stage 5 needs no second-doubleword read. Such cycles are called free. The
 table below gives the use of both stages by each kind of op.
 
-====================================================  ========  ========
-Op in the pipeline                                    Stage 4   Stage 6
-====================================================  ========  ========
-Translate, group-buffer hit                           read      read
-Translate, group-buffer miss or locked match          read      free
-Translate, prefetch-buffer hit                        free      free
-Translate, segment miss or reserved page size         free      free
-Translate with lookup disabled                        free      free
-Segment op                                            free      free
-Bubble                                                free      free
-====================================================  ========  ========
+====================================================  ==========  ========
+Op in the pipeline                                    Stage 4     Stage 6
+====================================================  ==========  ========
+Translate, group-buffer hit                           read        read
+Translate, group-buffer miss or locked match          read        free
+Translate, prefetch-buffer hit                        free        free
+Translate, segment miss or reserved page size         free        free
+Segment op                                            free        free
+Fill or completion bubble                             free        free
+Invalidation bubble                                   tag clear   free
+====================================================  ==========  ========
 
 An op that needs no read leaves its macros idle, and no logic uses their read
 data in the next cycle, because the project's macro models, like the kit's,
-give unknown read data after a cycle without a read.
+give unknown read data after a cycle without a read. During a BIST run no
+stage-4 cycle is free, since BIST owns the macros.
 
 2.5 Group-Buffer Fill
 ---------------------
@@ -209,13 +236,18 @@ before step 3a can write. Between steps 2 and 4 the victim way is invalid and
 can only miss. A lookup that reads the new tag after step 4 finds the new second
 doublewords already written. Writing the tag and first doublewords first would
 let a lookup pair the new tag with old second doublewords, and writing the
-second doublewords first would pair the old tag with new data.
+second doublewords first would pair the old tag with new data. The 2-cycle
+distance of step 3a already follows from the stage-6 rule, because a lookup
+that read the old tag keeps stage 6 busy when its data is due. It is kept as
+margin.
 
 The victim rule keeps a group in at most one way, because the second of two
 fills of one group finds the first one's tag in step 1. A fill step that has
 waited 16 cycles for a free slot asks for one bubble. A fill whose group is a
-candidate group of an invalidation taken while it is in progress is cancelled,
-its victim way stays invalid, and ``fill_done`` is still given.
+candidate group of a broadcast marked while it runs is cancelled, and its
+victim way stays invalid. A line of a candidate group offered while a
+broadcast is in progress is refused in the same way. Both still give
+``fill_done``, and the line buffer and its line credit are returned.
 
 Prefetch lines are not filled. Only the matching entry of a prefetch line is
 written to the prefetch buffer. A fill needs three free stage-4 and two free
@@ -225,27 +257,51 @@ free slots and force bubbles in the prefetch window.
 2.6 Misses and Completions
 --------------------------
 
-The compare in stage 5 decides each translate that reached the group buffer.
-An unlocked match in a cached candidate group is a hit. If both candidate
+The select stage decides each translate that reached the group buffer. The
+first matching entry in the order primary entries 0 to 7, then secondary
+entries 0 to 7, decides. An unlocked first match is a hit. If both candidate
 groups are cached and neither holds a match, the translate is answered not
-found at once. Otherwise it is a demand miss and asks for a probe slot, with
-``need_primary`` set when the primary group is not cached or holds the locked
-match, and ``need_secondary`` likewise for the secondary group. The probe engine
-reports a free slot through a registered flag (``miss_slot_free``), and a miss
-that finds the flag low is answered retry at once.
+found from the pipeline. Otherwise it is a demand miss. A locked first match
+is a miss even when a later entry matches unlocked, and its group is read
+again. The miss carries ``need_primary`` when the primary group is not cached
+or holds the locked match, and ``need_secondary`` likewise for the secondary
+group.
+
+The miss is handed to the probe engine in cycle 7. The probe engine shows a
+free slot through a registered flag (``miss_slot_free``), which is high when at
+least one slot is left after the allocations of the cycle before. All
+eight slots serve demand misses, and a miss is answered retry from the
+pipeline only when all eight are busy. A miss that a broadcast marks in
+stages 5 to 7 gets no slot and is answered retry by the pipeline. A miss that
+has been handed to a slot is answered only by that slot.
 
 A demand miss produces no response in the pipeline. Its place in the response
-buffer is handed to a waiting completion, if there is one, or returned. The completion queue holds one completion register per probe slot. A
-completion that has waited 32 cycles asks for one bubble, which carries a place
-for it. A completion does not take a place from a hit, so no hit waits behind
-one.
+buffer passes to a waiting completion in the same cycle, or goes back to the
+issue logic. A completion can also enter in a cycle with no op in stage 7 when
+a spare place is free. The probe engine keeps a completion register in each
+slot and offers one completion at a time, and a slot with its L2 ID stays busy
+until its completion has entered the response buffer.
+
+A completion leaves only after its own line's fill has written the tag (step
+4), so a translate accepted after the answer hits the group, unless the group
+has been replaced or invalidated since. The completion waits for at most two
+fills, the one running when it appears and the one offered behind it. A
+completion that has waited 32 cycles asks for one bubble, which carries a
+place for it. A completion never takes a place from a hit, so no hit waits
+behind one.
 
 2.7 Bubbles
 -----------
 
-A bubble is an empty op issued into stage 1 in place of a request. It frees one
-stage-4 and one stage-6 slot and costs one accept cycle. The sources are listed
-below in order of priority.
+A bubble is an empty op issued into stage 1 in place of a request. It frees
+one stage-4 and one stage-6 slot, except that the stage-4 cycle of an
+invalidation bubble is the tag clear. When a source asks for a bubble,
+``core_req_ready`` falls for one cycle, and the bubble is issued two cycles
+later into the gap that this leaves at the head of the request path. If the
+skid buffer still holds requests after a response stall, they are issued
+first with ``core_req_ready`` held low, and the bubble follows once the skid
+buffer is empty. One bubble is taken at a time. The source is chosen when the
+bubble issues, in the order of priority below.
 
 ================  ===============================================  ===============================
 Source            Asked for when                                   Used for
@@ -255,35 +311,60 @@ Fill              a fill step has waited 16 cycles                 that fill ste
 Completion        a completion has waited 32 cycles                that completion's place
 ================  ===============================================  ===============================
 
-One bubble is taken at a time, and only while the request skid buffer is empty
-(section 2.2). The start-up clear, a BIST run and the drain before either hold
-``core_req_ready`` low instead, and use no bubbles.
+Fill and completion bubbles are also taken during a drain. During the start-up
+clear and a BIST run ``core_req_ready`` is held low, and only invalidation
+bubbles are taken.
 
 2.8 Throughput
 --------------
 
 Without bubbles the block accepts one request and compares one group per
-cycle. The workload run measures this in two windows with a request offered in
-every cycle and ``core_rsp_ready`` high. In the hit window every request hits
-both buffers, so no fill or completion arises. In the prefetch window the
-predictor advances on prefetch-buffer hits (section 6), so a sequential stream
-is answered from the prefetch buffer and does not miss again. Its prefetch
-lines need no fill, and the rare demand miss passes its place to its
-completion. The 16- and 32-cycle timeouts are longer than the spacing of
-misses in that window, so no bubble is needed and 1,000 requests can be
-accepted per 1,000 cycles. The figures, their goals and the run that gives
-them are listed below.
+cycle. The workload run (``test=workload``) measures this in two windows, each
+with a request offered in every cycle and ``core_rsp_ready`` high. Both use a
+table at base 0x00A5_C000_0000 with n = 16 and segments of 4 KB pages
+(segment 0 has VSID 0x1_2345_6789_ABCD).
 
-=========================  =============  ===========================================  =========
-Figure                     Window         Meaning                                      Goal
-=========================  =============  ===========================================  =========
-``accepted_per_kcycle``    prefetch       requests accepted per 1,000 cycles           1,000
-``compared_per_kcycle``    hit            group-buffer compares per 1,000 cycles       1,000
-``hit_latency_cycles``     whole run      longest handshake-to-handshake latency of    9 at most
-                                          a hit on both buffers
-``bist_cycles``            BIST run       core cycles from BIST start to done          under
-                                                                                       50,000
-=========================  =============  ===========================================  =========
+In the hit window lookups are enabled and prefetch is disabled. The 64 pages
+of segment 0 with page indices 2,368 to 2,431 have their entries in the
+primary group, and each page's groups fall in a set of their own. Each page
+is translated once to cache its group and once more in a timed pass. A
+translate is then offered in every cycle, cycling over the 64 pages. The
+window runs from a ``COUNTER_SNAPSHOT`` write 1,000 cycles into that stream to
+a second one 8,000 cycles later, and its length is taken between the data
+phases of the two writes (8,020 cycles). ``compared_per_kcycle`` is 1,000
+times the change of ``COUNT_GROUP_HIT`` divided by the window length, rounded.
+
+In the prefetch window prefetch is also enabled, and the testbench L2 answers
+each read after a random 8 to 24 cycles with its beats back to back. Four
+streams run, one in each of segments 0 to 3, on pages 8,192 + 512s + j of
+segment s, with their entries in the primary group. The streams are started
+one at a time, each by a demand miss on its page j = 0, the answer and a wait
+of 150 cycles. Request k then goes to stream k mod 4 at page j = 1 +
+floor(k / 32), so each page is translated 8 times and a new line is needed
+every 8 cycles. The window is the 8,000 cycles from 1,000 cycles after the
+first of these requests, and ``accepted_per_kcycle`` is the number of request
+handshakes in it per 1,000 cycles, rounded.
+
+The prefetch window needs no bubble. The predictor advances on prefetch-buffer
+hits (section 6), so a sequential stream is answered from the prefetch buffer
+and does not miss again. Its prefetch lines need no fill, and the rare demand
+miss passes its place to its completion. The 16- and 32-cycle timeouts are
+longer than the spacing of misses in that window.
+
+The figures, their goals and the values measured by the testbench on the RTL
+are listed below. ``hit_latency_cycles`` is taken over the timed pass and the
+hit window.
+
+=========================  =============  ==========================================  =========  ========
+Figure                     Window         Meaning                                     Goal       Measured
+=========================  =============  ==========================================  =========  ========
+``accepted_per_kcycle``    prefetch       requests accepted per 1,000 cycles          1,000      1,000
+``compared_per_kcycle``    hit            group-buffer compares per 1,000 cycles      1,000      1,000
+``hit_latency_cycles``     timed pass     longest handshake-to-handshake latency of   9 at most  8
+                           and hit        a hit on both buffers
+``bist_cycles``            BIST run       core cycles from the start write to done    under      29,811
+                                          (section 8.3)                               50,000
+=========================  =============  ==========================================  =========  ========
 
 Power and static IR drop use the activity of the prefetch window.
 
@@ -349,11 +430,11 @@ kit does. The testbench and sign-off use them.
 4 Hash and Group Addressing
 ===========================
 
-The page index PI is EA[27:p], zero-extended to 39 bits, where p is 12, 16 or 24
+The page index PI is EA[27:p], zero-extended to 33 bits, where p is 12, 16 or 24
 for 4 KB, 64 KB and 16 MB pages. With n = ``TABLE_SIZE`` (log2 of the number of
 groups) the block forms:
 
-* primary hash = VSID[38:0] XOR PI, secondary hash = NOT primary hash,
+* primary hash = VSID[32:0] XOR PI, secondary hash = NOT primary hash,
 * group index gi = hash[n-1:0],
 * group address = {TABLE_BASE[51:7+n], gi} followed by 7 zero bits, and
   ``l2_req_addr`` = group address bits 51:7,
@@ -361,7 +442,13 @@ groups) the block forms:
 * tag word = {valid, gi[32:6]}, and gi[5:0] = set XOR gi[11:6] on the way back.
 
 The base is aligned to the table size, so the group address is an OR and needs
-no adder. Base bits below 7 + n are ignored.
+no adder. Base bits below 7 + n are ignored. Only VSID bits 32:0 can reach a
+group index of at most 33 bits.
+
+Every hash in the block (lookup, broadcast, predictor and probe engine) uses
+the active copy of base and size held in the core domain. The copy takes a new
+value only at the start of the clear that follows a drain (section 10.4), so an
+op in flight never sees two tables.
 
 The set fold keeps a page's two candidate groups in one set. The secondary
 index is the complement of the primary, and NOT a XOR NOT b = a XOR b, so both
@@ -377,18 +464,20 @@ comparing its primary index with both members of the other pair.
 5 Lock-Bit Retry Bound
 ======================
 
-A matching entry whose lock bit is set is never used. A probe that finds the
-winning match locked reads the same group again, at most ``LOCK_RETRIES`` = 3
-times after the first read. If the match is still locked after the third
-re-read, a demand probe is answered retry and a prefetch probe writes nothing.
+A matching entry whose lock bit is set is never used. In a probe, as in the
+group buffer, the first matching entry of the group decides, locked or not. A
+probe that finds that match locked reads the same group again, at most
+``LOCK_RETRIES`` = 3 times after the first read. If the match is still locked
+after the third re-read, a demand probe is answered retry and a prefetch probe
+writes nothing.
 A re-read that finds no match at all goes on to the secondary group when that
 group is needed. The count starts again for the secondary group, so one probe
 makes at most 2 x (1 + 3) = 8 group reads.
 
 The bound keeps a lock held by software from stalling the block. The pipeline
 does not wait on a lock, because the retries run in the probe slot. A slot is
-held for at most 8 L2 round trips, and a demand miss that finds no free slot is
-answered retry instead of waiting. A demand line is filled when its read
+held for at most 8 L2 round trips, and a demand miss that finds all eight slots
+busy is answered retry instead of waiting. A demand line is filled when its read
 ends, locked entries included, so a later lookup that meets the locked entry in
 the group buffer treats it as a miss and probes again.
 
@@ -396,29 +485,52 @@ the group buffer treats it as a miss and probes again.
 6 Prefetch Buffer and Predictor
 ===============================
 
+6.1 Prefetch Buffer
+-------------------
+
 The prefetch buffer holds 16 translations in flops, each with its VSID, page
 size, page index and the 62 returned bits of the second doubleword. It is
 compared in stage 3 with the VSID, page size and page index of the request, and
 a hit takes its data from the entry and skips both macro reads. It is written by
-the probe engine when a prefetch probe finds an unlocked match. Which entry a
-write replaces is free.
+the probe engine, with no hold cycle, when a prefetch probe finds an unlocked
+match. A write replaces the entry that already holds its page, else the lowest
+free entry, else the entry under a round-robin pointer. A write that finds a
+broadcast of its page in progress is discarded (section 7.1).
 
-The predictor holds ``STREAMS`` streams. It launches prefetches as follows:
+6.2 Predictor
+-------------
 
-* A demand miss on page P (segment hit, group-buffer miss) claims a stream,
-  the least recently used one, and launches P + 1 and P + 2.
-* A prefetch-buffer hit on page P of a stream launches P + 2 if it has not been
-  launched yet, so the stream stays two pages ahead and does not miss again.
-* No page is launched twice, and pages beyond the end of the segment (page
-  index wrap) are not launched.
-* A launch allocates a probe slot only while at least 3 slots are free, so
-  prefetches do not take the last slots from demand misses. Launches wait in
-  their stream until then.
+The predictor holds ``STREAMS`` = 8 streams. Each stream holds a VSID, a page
+size and the exact range of pages that it has launched, from its first to its
+last page. A trigger on page P comes from cycle 7 and is either a demand miss
+handed to a probe slot or a prefetch-buffer hit that no broadcast has marked.
+A stream covers the trigger when it has the same VSID and page size and its
+last page L lies from P to P + 4 for a demand miss, or from P to P + 2 for a
+prefetch-buffer hit. The launch rules are:
+
+* The candidates are P + 1 and P + 2. A candidate beyond the end of the
+  segment (65,536, 4,096 or 16 pages) is not launched.
+* A candidate inside the range of any stream of the same VSID and page size is
+  not launched, so no page is launched twice while its stream lives.
+* A covering stream launches only pages beyond its last page and then moves
+  its last page forward. A prefetch-buffer hit on P therefore launches P + 2,
+  and also P + 1 when the last launch was P.
+* A prefetch-buffer hit that no stream covers launches nothing.
+* A demand miss that no stream covers claims an empty stream, else the least
+  recently used one, and launches from it the candidates that the rules above
+  allow. A demand miss that launches nothing claims no stream.
+* Launches wait in a 4-entry launch queue. A launch that finds the queue full
+  is dropped and still counts as launched.
+* The probe engine takes the head of the queue only while at least 3 slots are
+  free, so prefetches never take the last slots from demand misses.
 * A prefetch probe reads the primary group first and the secondary group after
   a primary miss, as a demand probe does.
 
-``CONTROL`` bit 1 enables launches. Streams and waiting launches are cleared
-by a flush (``flush``) in each start-up clear. Which stream is claimed and when
+Because the age ranks are updated one cycle late, the stream touched in the
+previous cycle is passed over when the least recently used one is chosen.
+Pages of the reserved page size never trigger. ``CONTROL`` bit 1 enables the
+predictor, and clearing it empties the streams and the launch queue, as the
+flush (``flush``) in each start-up clear does. Which stream is claimed and when
 a launch is sent are visible only as L2 reads and prefetch-buffer hits, and
 translations do not depend on them.
 
@@ -426,56 +538,104 @@ translations do not depend on them.
 7 Invalidation Ordering
 =======================
 
-A broadcast names one virtual page (VSID, page size and page index bits
-EA[27:p]). Its candidate groups are hashed with the table in effect. The
-invalidation unit then:
+7.1 Sequence
+------------
 
-1. registers and hashes the broadcast and opens a window in which matching
-   prefetch-buffer entries are removed in every cycle and matching
-   prefetch-buffer writes are discarded,
-2. asks for a bubble at accept,
-3. in the cycle T in which the bubble holds stage 4, writes both tags of the
-   candidate set invalid and marks everything listed below,
-4. closes the window one cycle after T and pulses ``inv_ack`` in cycle T + 1.
+A broadcast names one virtual page P (VSID, page size and page index bits
+EA[27:p]). The invalidation unit registers it in its port flops, hashes it
+with the active table to P's candidate pair and set, and holds the result. The
+block then handles it in the order below, where T is the cycle in which the
+broadcast's bubble holds stage 4.
 
-Ops in stages 1 to 3 at T follow the bubble and see the cleared set and
-prefetch buffer. A translation can go stale only through page P, while a probe,
-line or fill of P's candidate groups can carry a stale copy of P's entry, so
-the places are compared as follows.
+1. From the cycle after ``inv_valid`` until ``inv_ack``, a prefetch-buffer
+   write of P is discarded, and the entries of P are removed at the end of
+   every cycle.
+2. The unit asks for a bubble at accept, which has the highest priority
+   (section 2.7).
+3. In cycle T both tags of the candidate set are written invalid, whatever
+   groups they hold, and the places in section 7.2 are marked.
+4. ``inv_ack`` pulses 2 cycles after T, or later when the shown response is
+   held (section 7.3).
+
+Ops in stages 1 to 3 at T follow the bubble and see the cleared set and the
+cleared prefetch buffer. The window of step 1 is needed because a prefetch
+read can be outstanding when the table changes. Its line can arrive between
+``inv_valid`` and T and would otherwise write the old translation into the
+prefetch buffer after the removal, where it would outlive ``inv_ack``.
+
+7.2 Marked Places
+-----------------
+
+A translation can go stale only through page P, while a probe, line or fill
+of P's candidate groups can carry a stale copy of P's entry. Marks apply in
+cycle T to the place where an op or a completion is, or is entering, and the
+places are compared as follows.
 
 ====================================  =============  =================================================
 Place                                 Compared by    Action on a match
 ====================================  =============  =================================================
-Prefetch buffer                       page           entry removed, in every cycle of the window
-Prefetch-buffer write                 page           discarded, in every cycle of the window
+Prefetch buffer and its writes        page           removed or discarded, in every cycle of the
+                                                     window
 Group buffer, candidate set           none           both tags written invalid
-Stages 5 to 8                         page           translate answered retry with data 0
-Response register and skid entries    page           answered retry with data 0
-Completion in the response buffer     none           answered retry with data 0, since it no longer
-                                                     carries its page
-Completion registers                  page           answered retry with data 0
-Demand probe slot                     page, pair     answered retry, an outstanding read is dropped
-Prefetch probe slot                   page, pair     discarded, an outstanding read is dropped
-Line buffer                           pair           not filled, freed
-Fill in progress                      pair           cancelled, victim way left invalid
+Stages 5 to 7                         page           answer becomes retry with data 0, and a miss
+                                                     gets no probe slot
+Response entering the buffer at T     page           answer becomes retry with data 0
+Response skid entries                 page           answer becomes retry with data 0
+Completion entering or in the skid    none           becomes retry with data 0, since it no longer
+entries                                              carries its page
+Shown answer                          page           unchanged, and ``inv_ack`` waits until the core
+                                                     takes it
+Shown completion                      none           unchanged, and ``inv_ack`` waits until the core
+                                                     takes it
+Completion offered by the probe       page           becomes retry with data 0
+engine
+Completion registers of the slots     page           become retry with data 0
+Demand probe slot                     page, pair     answered retry at once, an outstanding read is
+                                                     dropped
+Prefetch probe slot                   page, pair     removed, an outstanding read is dropped
+Line buffer holding a line            pair           freed without a fill
+Fill in progress, or a line offered   pair           cancelled or refused, victim way left invalid,
+for one                                              ``fill_done`` given
 ====================================  =============  =================================================
 
 "Page" compares the VSID, page size and the page index bits above p. "Pair"
 compares the candidate pair, which needs only the slot's primary index against
-both of the broadcast's (section 4).
+both of the broadcast's (section 4). Found and not-found translate answers are
+marked alike, because both come from the table. Segment-op, segment-miss and
+retry answers are never marked. No completion is handed to the response buffer
+in cycle T.
 
-A slot whose read is dropped stays busy until the fourth beat of that read has
-arrived and been discarded, so its ID is not reused while the L2 still owes
-beats. The retry answer of a cancelled demand probe is queued at T and does not
-wait for those beats. A slot marked before its read was sent is freed at once.
+A probe's result is decided after beat 3 of its line. A slot marked with its
+read outstanding stays busy until beat 3 of that read has arrived and been
+discarded, so its ID is not reused while the L2 still owes beats. A marked
+demand slot is given its retry answer exactly once, at T, and the answer does
+not wait for those beats. A marked prefetch slot writes nothing. A slot marked
+before its read was sent is freed once its answer, if any, has entered the
+response buffer.
 
-After ``inv_ack`` no translation of the page that was read before the
-broadcast can reach the core. Translations of the page read from the L2 after
-T are allowed, since the sender has finished its table change before the
-broadcast. During a BIST run and during the start-up clear the block holds no
-translation, and a broadcast is then acknowledged without a tag write. The
-bound on the time from ``inv_valid`` to ``inv_ack`` is given with the port
-rules in the interface document (section 5.4).
+7.3 Acknowledge
+---------------
+
+``inv_ack`` pulses 2 cycles after T. When the shown response is a marked kind
+of answer for P, or any completion, it is held, since a shown response never
+changes (section 2.3). ``inv_ack`` then pulses 2 cycles after the core has
+taken it. A response handshake in the ``inv_ack`` cycle counts as after the
+acknowledge.
+
+After ``inv_ack`` the core receives no answer for P, found or not found, that
+was computed from the table before the broadcast. Answers of P read from the L2
+after T are allowed, since the sender's table store is visible to L2 reads
+before ``inv_valid`` (interface, section 5.4). A group is never cached in two
+ways, and the set clear writes both ways invalid, so no cached copy of P's
+groups survives it.
+
+A broadcast is taken in any mode. The drain before a table move, a BIST run or
+the start-up clear waits for a broadcast in progress, and a broadcast taken
+during the clear is hashed with the new table. During the start-up clear the
+bubble clears its set in its own cycle and the clear resumes in the next one.
+During a BIST run the block holds no translation, and the broadcast is
+acknowledged without a tag write. A broadcast that has not been acknowledged
+when a core reset starts counts as done (section 10.2).
 
 
 8 Memory BIST
@@ -486,8 +646,9 @@ rules in the interface document (section 5.4).
 
 The BIST controller runs March C- at core speed on all macros of one kind in
 parallel, kinds one after another (32x46, 64x28, 64x256, 256x64). One
-operation is issued per cycle, and each wrapper compares its own read data with
-the expected word in the next cycle and keeps a sticky fail flag. The March
+operation is issued per cycle. Each wrapper compares its own read data with the
+expected word in 16-bit slices over the two cycles after the read, because the
+read data arrives late in the cycle, and keeps a sticky fail flag. The March
 elements are:
 
 * any order (w0),
@@ -533,10 +694,13 @@ Kind                 N     Words  Pairs (m + 1)   Cycles
 Total                                             29,760
 ===================  ====  =====  ==============  =================
 
-The limit is under 50,000 cycles, so 20,240 cycles are left for the controller's
-start, kind changes and done handshake, which take a few cycles each. Running
-each vector as a separate background, instead of as one half of a pair, would
-double the count to 59,520 and miss the limit.
+The limit is under 50,000 cycles. Running each vector as a separate
+background, instead of as one half of a pair, would double the count to 59,520
+and miss the limit. The testbench (``test=bist``) measures 29,811 core cycles on
+the RTL from the data phase of the start write to the ``STATUS`` read that shows
+done, so the figure adds the start and done crossings and the polling of
+``STATUS`` to the March count. The run on the final netlist has not been made
+yet.
 
 8.4 Start, Ownership and End
 ----------------------------
@@ -544,10 +708,11 @@ double the count to 59,520 and miss the limit.
 A start is written in ``BIST_CONTROL`` and crosses to the core domain as a
 four-phase level handshake. The pipeline grants it only after a drain.
 ``core_req_ready`` is held low, and the grant waits until the request skid
-buffer, the pipeline, the response buffer, the completion registers, the probe
-slots, the line buffers and the fill sequence are empty and no broadcast is in
-progress. BIST then owns all 12 macros through the wrappers' BIST ports. The
-cycle count runs from the grant to done.
+buffer, the pipeline, the probe slots and their completions, the line buffers,
+the predictor's launches and the fill sequence are empty and no broadcast is
+in progress. Answers already in the response buffer can still wait there for
+the core, since BIST does not touch it. BIST then owns all 12 macros through
+the wrappers' BIST ports until done.
 
 At done the pipeline runs the start-up clear (section 10.4) and also clears the
 32 segment valid bits, because the VSID macros hold test patterns. Translates
@@ -556,8 +721,14 @@ again. A reset of either domain during a run aborts it (section 10.2).
 
 The fail flags form the 12-bit mask of ``BIST_RESULT``. Bits 0 and 1 are
 ``u_vsid_0`` and ``u_vsid_1``, bits 2 and 3 ``u_tag_0`` and ``u_tag_1``, bits 4 to
-7 ``u_first_0_0``, ``u_first_0_1``, ``u_first_1_0`` and ``u_first_1_1``, and bits 8
-to 11 ``u_second_0`` to ``u_second_3``. A run passes when the mask is 0.
+7 ``u_first_0_0``, ``u_first_0_1``, ``u_first_1_0`` and ``u_first_1_1`` (way 0
+half 0, way 0 half 1, way 1 half 0, way 1 half 1), and bits 8 to 11
+``u_second_0`` to ``u_second_3``. A run passes when the mask is 0.
+``BIST_CONTROL`` bit 0 reads 0 once the run has been reported.
+
+The project's macro models take ``+fakeram_stuck_bit=N``, which holds read bit N
+(modulo the word width) at 1, so that a failing run can be shown. None of the
+testbench runs of the sign-off configuration uses it.
 
 
 9 Clocks and Modes
@@ -605,18 +776,23 @@ other registers so that each group holds 25 +- 2% of the unit's flops. The
 macros take group 0. Neighbouring flops therefore run on different group clocks
 in shift.
 
-Three levels of clock muxes select the clocks. The test mux of group g
+Two levels of clock muxes select the clocks. The test mux of group g
 (``u_test_mux_g``) gives ``group_clk g`` when ``scan_enable`` is high and
 ``group_clk0`` when it is low. The domain muxes (``u_core_mux_g``,
 ``u_bus_mux_g``) give the test mux output when ``test_mode`` is high and
-``core_clk`` or ``hclk`` when it is low.
+``core_clk`` or ``hclk`` when it is low. The kit has no clock mux, so each
+``clock_mux`` is an AO22x2 cell (``u_mux``) with an INVx1 on its select
+(``u_select_inverter``). It is free of glitches only because its select
+changes while both of its clocks are stopped low.
 
 9.3 Modes
 ---------
 
 The four modes are set by case analysis on ``test_mode`` and ``scan_enable``,
 which are static in each mode. They change only while ``test_clk`` is stopped
-low, when all group clocks are low, so a mux switch can make no edge.
+low, when all group clocks are low, and ``test_mode`` changes only while
+``core_clk`` and ``hclk`` are stopped low as well, so a mux switch can make no
+edge.
 
 ==========  =============  ===============  ===========================================
 Mode        ``test_mode``  ``scan_enable``  Clocks
@@ -647,13 +823,22 @@ Configuration (lookup and prefetch enables, table base and size) is held in
 ``hclk`` flops and sent by a continuously repeating four-phase request and
 acknowledge, synchronized by two flops at each end. The core side captures the
 held words when it sees the request, and the ``hclk`` side changes them only
-between handshakes. A capture that carries a new base or size pulses
-``config_changed``, which starts a drain and the start-up clear. The counter
-snapshot and the BIST start and done cross as four-phase level handshakes in
-the same way. Each reset is synchronized into the other domain
+between handshakes. A capture that carries a changed base or size, or the
+first capture after a reset, pulses ``config_changed``, which starts a drain and
+the start-up clear (section 10.4). A change of the enables alone takes effect
+when it is captured, with no drain. ``STATUS`` bit 0 rises when the handshake
+that carried the written values has been acknowledged, which happens at the
+capture and therefore before the drain and clear that follow it.
+
+The counter snapshot and the BIST start and done cross as four-phase level
+handshakes in the same way. Each reset is synchronized into the other domain
 (``u_core_reset_to_bus_sync``, ``u_bus_reset_to_core_sync``), and either reset
-clears both ends of each crossing. After a reset each receiver waits to see
-the request low before it takes one, so a reset of one side alone can neither
+clears both ends of each crossing. After a reset the configuration and snapshot
+receivers answer a request that is still high, which is safe because the held
+words stay unchanged until the acknowledge has been seen low. The BIST receiver
+instead waits to see its request low, so a request left from before the reset
+never starts a run, and it acknowledges such a request as abandoned so that the
+sender is not left waiting. A reset of one side alone can therefore neither
 fire a transfer nor leave one half done.
 
 10.2 Reset of One Domain
@@ -668,27 +853,31 @@ its pin falls until the second or third rising edge after it rises.
 A reset of the core domain alone clears the pipeline, both skid buffers and the
 response buffer, the probe slots, credits, line buffers and completions, the
 prefetch buffer, the streams, the segment valid bits and the event counters.
-Requests and responses in flight are lost, and an outstanding broadcast counts
-as acknowledged, since no translation survives. A BIST run is aborted. The
-``hclk`` side keeps its registers, clears its ends of the crossings, and shows
-the core reset in ``STATUS`` bit 4. A snapshot or BIST start in progress is
-dropped. After the reset the core side fetches the configuration again and runs
-the start-up clear before ``core_req_ready`` rises.
+Requests and responses in flight are lost without a response. A broadcast not
+yet acknowledged counts as done, since no translation survives, and no
+``inv_ack`` follows for it. A BIST run is aborted. The ``hclk`` side keeps its
+registers, clears its ends of the crossings, and shows the core reset in
+``STATUS`` bit 4. A snapshot or BIST start in progress is dropped. After the
+reset the core side fetches the configuration again and runs the start-up
+clear before ``core_req_ready`` rises.
 
-A reset of the ``hclk`` domain alone returns the registers to their reset values,
-so lookups are disabled, and clears both ends of the crossings. The core domain
-keeps its state and answers the requests in flight, each from the old
-configuration or with retry. It then holds ``core_req_ready`` low, drains, runs
-the start-up clear and fetches the new (reset) configuration. A BIST run is aborted, and the clear then includes the
-segment valid bits as at the end of a run.
+A reset of the ``hclk`` domain alone returns the registers to their reset
+values, so lookups are disabled, and clears both ends of the crossings. The
+core domain sees the bus reset and lowers ``core_req_ready``. The ops in flight
+finish under the active configuration and are answered as usual. The block then
+drains and takes the reset configuration, which it applies with the start-up
+clear as after a table move. Because lookups are disabled, ``core_req_ready``
+stays low until ``CONTROL`` bit 0 is written again. The segments are kept. A
+BIST run in progress is aborted, and the clear then also drops the segment
+valid bits, as at the end of a run.
 
 10.3 Minimum Reset Lengths
 --------------------------
 
 Each reset must stay low until both ends of each crossing have been cleared,
 with both clocks running. The longest chain for each reset is the
-synchronizer into the other domain or its own domain, plus the edge that clears the
-flops behind it, counted from the pin's fall.
+synchronizer into the other domain or its own domain, plus the edge that clears
+the flops behind it, counted from the pin's fall.
 
 ==============  ============================================  ================  ================  ======
 Reset           Chain                                         Worst case        Minimum           Margin
@@ -701,12 +890,21 @@ Reset           Chain                                         Worst case        
 ==============  ============================================  ================  ================  ======
 
 Four edges allow two for the synchronizer, one lost to metastability and one to
-clear. Both minimums are twice the longest chain. A shorter core reset could
-be missed by the ``hclk`` synchronizer, leaving the ``hclk`` side of a
-handshake waiting for an acknowledge that the core side no longer gives.
+clear. The crossings need at least 2 cycles of each clock, and both minimums
+are twice the longest chain, to keep margin. A shorter core reset could be
+missed by the ``hclk`` synchronizer, leaving the ``hclk`` side of a handshake
+waiting for an acknowledge that the core side no longer gives.
 
-10.4 Start-Up Clear
--------------------
+10.4 Table Move and Start-Up Clear
+----------------------------------
+
+A new base or size is applied only after a drain. ``core_req_ready`` falls, and
+every op, probe, completion and fill in flight finishes under the old table,
+so their answers come from the old table. The drain is complete when the
+request skid buffer, the pipeline, the probe engine and the fill sequence are
+empty and no broadcast is in progress. Answers already in the response buffer
+come from the old table and can still wait there for the core. The active copy
+of base and size is then loaded at the start of the start-up clear.
 
 The start-up clear writes all 128 group tags invalid, both tag macros in each
 of 64 cycles, and empties the prefetch buffer and the streams. It runs after
@@ -714,8 +912,8 @@ each core reset, after an ``hclk`` reset seen in the core domain, at the end
 of each BIST run, and after a drain whenever the table base or size has
 changed, so a stale cached group cannot answer after a reset or a table move.
 ``core_req_ready`` stays low until the clear has finished and a full
-configuration has been received. It rises within 200 core cycles after the
-later reset ends, with both clocks running.
+configuration has been received. After a reset it rises within 200 core cycles
+after the later reset ends, with both clocks running and lookups enabled.
 
 
 11 Timing Budgets
@@ -886,21 +1084,139 @@ The BIST run of section 8 must pass on the final netlist in under 50,000
 cycles. A scan shift simulation through all chains on the final netlist, with
 load, capture and unload in one sequence, and a four-state reset simulation in
 which no control output is unknown after reset, complete the test targets.
+These runs on the final netlist are planned and have not been made yet.
 
 
 15 Protocol Models
 ==================
 
-The invalidation ordering is model-checked in Murphi at the smallest size at
-which requests collide. ``protocol/invalidation_messages.m`` models the messages
-between the core, the cached groups, the prefetch buffer, the probe slots, the
-L2 link and the response buffer, with two pages that contend for one set, and
-treats a message that a state does not expect as an error. Each copy of a
+15.1 Models and Results
+-----------------------
+
+The invalidation ordering was model-checked in Murphi before its RTL was
+written, at the smallest size at which requests collide. Both models check
+ownership, data, order and deadlock, and ``make model`` runs them with rumur
+outside CI (C compiled with -O2 -mcx16, 4 threads, each run cut off after
+300 s).
+
+``protocol/invalidation_messages.m`` models the messages between the core, the
+cached groups, the prefetch buffer, the probe slots, the L2 link and the
+response buffer, and treats a message that a state does not expect as an
+error. Two pages share the one modelled set with disjoint candidate pairs, so
+four groups contend for two ways. It has two request tags, two probe slots,
+one line buffer, one prefetch entry, one response entry, one credit of each
+kind, one broadcast at a time and one core reset per run. Every copy of a
 translation carries its age against the table, and a copy older than an
-acknowledged broadcast, a core reset or a table move must never reach the core.
-``protocol/lookup_pipeline.m`` models the lookup pipeline cycle by cycle with
-its tables, and only the stalls and bypasses stated in section 2. Both check
-ownership, data, order and deadlock, and ``make model`` runs them outside CI.
-What each model leaves out is stated in its header (cycle timing, the lock bit,
-segment ops and BIST are left to the pipeline model or the testbench), and each
-counterexample found becomes a testbench case.
+acknowledged broadcast, a core reset or a table move in effect must never
+reach the core. It also checks one answer per request, no stale group or
+prefetch entry while running, no probe ID reused while beats of its old read
+can come, the credit counts on both sides, and the order of beats.
+
+``protocol/lookup_pipeline.m`` models the pipeline cycle by cycle, with its
+tables and only the stalls and bypasses of section 2. One rule firing is one
+cycle. One set of two ways holds three groups of two pages, and each way and
+each half of its second doublewords keeps the version of the fill that wrote
+it, so a lookup that pairs a tag with another fill's data is seen. It checks
+that each response belongs to an outstanding tag and its page, that no stale
+translation passes ``inv_ack``, that no response is lost at a full response
+buffer, that no group is cached in two ways and that the response buffer stays
+within its reservation. It runs with 2 response places and again with 1, where
+the two tags outnumber the places.
+
+The results on the design are listed below.
+
+=============================  ================  ==========  ==========  ========
+Model                          Response places   States      Time (s)    Result
+=============================  ================  ==========  ==========  ========
+``invalidation_messages.m``    1                 24,382,408  163 to 176  no error
+``lookup_pipeline.m``          2                 11,028,100  134 to 141  no error
+``lookup_pipeline.m``          1                 7,908,170   86 to 95    no error
+=============================  ================  ==========  ==========  ========
+
+15.2 What the Models Leave Out
+------------------------------
+
+The models are cut down so that each run stays under five minutes. The
+message model has 2 beats per line instead of 4, which still leaves a dropped
+slot with beats to come, and only one page changes in the table. It leaves the
+cycle timing, the lock bit and its retry bound, segment ops, the reserved page
+size, the AHB-Lite crossing and BIST to the pipeline model or the testbench.
+
+The pipeline model has 2 response places instead of 8, so it checks flow
+control but not throughput. Its fill bubble comes after 1 cycle instead of 16
+and its completion bubble after 2 instead of 32. Way 0 is the victim instead
+of the LRU way, stages 0 to 2 are folded into accept, and the request skid
+buffer is left out. The lock bit, secondary reads after a primary miss, the
+reserved page size, core reset and table moves are left to the message model
+and the testbench.
+
+Liveness is approximated in both models by a drain mode, in which every
+request must be answered once the core stops offering work and holds
+``core_rsp_ready`` high, and in the pipeline model by bounds of 8 cycles on the
+fill and completion waits. Rumur's own liveness check did not finish at this
+size. The message model answers a marked demand probe with its read
+outstanding after its last beat, while the RTL answers it at once and keeps
+the slot busy until beat 3. Both give exactly one retry answer.
+
+15.3 Findings
+-------------
+
+The message model found one fault in the plan (C1). A prefetch read is
+outstanding when the table changes, and its line arrives between ``inv_valid``
+and the set clear. The old translation is then written into the prefetch
+buffer after the removal and outlives ``inv_ack``. The fix is the window of
+section 7.1, in which a prefetch write of the page is discarded from the cycle
+after ``inv_valid`` until ``inv_ack``. The pipeline model's completion
+starvation bound fired while the core stalled (C2), which was not a fault of
+the design. The bound now counts only cycles with a free response place.
+
+The rules that the models settled are stated in sections 2.3 to 2.7, 7 and
+10.4. Among them, a miss in stage 5 in the clear cycle is answered retry by
+the pipeline, a slot keeps its ID until its completion has left, and the
+2-cycle distance of fill step 3a follows from the stage-6 rule. Both
+counterexamples are testbench cases (``test=model``).
+
+15.4 Deliberate Faults
+----------------------
+
+Each model has a switch ``FAULT`` that selects one deliberate design fault. It
+is 0 for the design, and ``make -C protocol fault MODEL=m FAULT=n`` runs one
+fault, which must end in a counterexample. The faults of the message model are
+listed below.
+
+=====  ==============================================================  ===============================
+Fault  Design fault                                                    Seen as
+=====  ==============================================================  ===============================
+M1     a probe slot marked by a broadcast is freed at once             ownership (probe ID reused)
+M2     the response buffer is not marked before ``inv_ack``            stale translation at the core
+M3     the group tags are not cleared after a core reset               stale group cached
+M4     the group tags are not cleared after a table move               stale group cached
+M5     a prefetch write is not compared with the broadcast (C1)        stale prefetch entry
+M6     a dropped demand probe gets no retry answer                     deadlock
+M7     a marked miss is answered by the pipeline and by its probe      two answers for one request
+M8     a cancelled fill never gives ``fill_done``                      deadlock
+M9     the L2 side is not reset with the core domain                   line credit overflow
+=====  ==============================================================  ===============================
+
+The faults of the pipeline model are listed below.
+
+=====  ==============================================================  ===============================
+Fault  Design fault                                                    Seen as
+=====  ==============================================================  ===============================
+P1     the tag and first doublewords are written before step 3         tag and data of different fills
+P2     the second doublewords are written before step 2                tag and data of different fills
+P3     ``inv_ack`` rises before the response buffer is marked          stale translation past
+                                                                       ``inv_ack``
+P4     the set clear does not mark stage 5                             stale translation past
+                                                                       ``inv_ack``
+P5     a request is accepted on the free places alone, without the     response lost (with 1 place
+       ops in the pipeline                                             only)
+P6     a completion stays in its register after it leaves              response for a tag not
+                                                                       outstanding
+P7     a cancelled fill never gives ``fill_done``                      deadlock
+P8     a waiting completion never asks for a bubble                    completion starved
+P9     step 3a does not keep its 2-cycle distance from step 2          no error
+=====  ==============================================================  ===============================
+
+P9 passes because the stage-6 rule already keeps the distance, and the gap is
+kept as margin (section 2.5).

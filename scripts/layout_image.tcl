@@ -1,0 +1,30 @@
+# ==============================================================================
+# layout_image.tcl : PNG picture of a saved database
+# ==============================================================================
+
+# Run as: openroad -no_init scripts/layout_image.tcl under xvfb-run, with
+# IMAGE_DB and IMAGE_PNG in the environment. The picture is taken inside
+# gui::show, since a script given to openroad -gui runs before the view exists.
+if {![info exists ::image_inside_gui]} {
+    read_db $::env(IMAGE_DB)
+    set ::image_inside_gui 1
+    gui::show "source [info script]" false
+    exit
+}
+
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+
+# Cells, macros and pins; the grid would hide them
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# About 0.25 um a pixel across the die
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)
