@@ -66,7 +66,7 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=bist_defect +fakeram_stuck_bit=213",
       "+test=races",
       "+test=reset_core",
       "+test=reset_bus",

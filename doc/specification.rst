@@ -494,7 +494,10 @@ compared in stage 3 with the VSID, page size and page index of the request, and
 a hit takes its data from the entry and skips both macro reads. It is written by
 the probe engine, with no hold cycle, when a prefetch probe finds an unlocked
 match. A write replaces the entry that already holds its page, else the lowest
-free entry, else the entry under a round-robin pointer. A write that finds a
+free entry, else the entry under a round-robin pointer. The pointer starts at
+entry 0 after a core reset and moves on by one only when a write replaces the
+entry under it. A flush empties the entries and leaves the pointer where it is.
+A write that finds a
 broadcast of its page in progress is discarded (section 7.1).
 
 6.2 Predictor

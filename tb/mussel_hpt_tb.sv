@@ -219,6 +219,14 @@ module mussel_hpt_tb;
   logic [63:0] unlock_first;
   logic [63:0] unlock_second;
 
+  // Release hooks of the locked misses that run in every probe slot at once
+  bit          release_armed       [8];
+  logic [44:0] release_group       [8];
+  int          release_after_reads [8];
+  int          release_entry       [8];
+  logic [63:0] release_first       [8];
+  logic [63:0] release_second      [8];
+
   // ===========================================================================
   // Invalidation sender
   // ===========================================================================
@@ -583,6 +591,13 @@ module mussel_hpt_tb;
           void'(write_entry(unlock_group, unlock_entry, unlock_first, unlock_second, cycle + 1));
           unlock_armed = 0;
         end
+        for (int hook = 0; hook < 8; hook++)
+          if (release_armed[hook] && l2_req_addr == release_group[hook]
+              && l2_reads_of_group[l2_req_addr] >= release_after_reads[hook]) begin
+            void'(write_entry(release_group[hook], release_entry[hook], release_first[hook],
+                              release_second[hook], cycle + 1));
+            release_armed[hook] = 0;
+          end
       end
 
       // Line credits from the block
@@ -858,10 +873,14 @@ module mussel_hpt_tb;
     // is known as soon as the bench has chosen its own valid or ready.
     static task automatic core_step();
       next_l2_req_credit = 0;
+
+      // Junk on the fill pins while l2_fill_valid is low
       next_l2_fill_valid = 0;
-      next_l2_fill_id    = l2_fill_id;
-      next_l2_fill_beat  = l2_fill_beat;
-      next_l2_fill_data  = l2_fill_data;
+      next_l2_fill_id    = 3'(random_word());
+      next_l2_fill_beat  = 2'(random_word());
+      for (int word = 0; word < 8; word++)
+        next_l2_fill_data[32 * word +: 32] = random_word();
+
       next_inv_valid     = 0;
       next_inv_data      = inv_data;
 
@@ -1526,7 +1545,8 @@ module mussel_hpt_tb;
       $display("FIGURE hit_latency_cycles %0d", maximum_hit_latency);
     endtask
 
-    static task automatic bist_once(logic [31:0] seed_word, bit leave_requested, output longint cycles);
+    static task automatic bist_once(logic [31:0] seed_word, bit leave_requested, logic [11:0] failing,
+                                    output longint cycles);
       logic [31:0] status;
       longint      start;
       bit          busy_seen;
@@ -1554,13 +1574,14 @@ module mussel_hpt_tb;
       end while (status[2] !== 1'b1 && reads < 40000);
       cycles = cycle - start;
       expect_true(status[2] === 1'b1, "BIST never reported done");
-      expect_true(status[3] === 1'b0, "BIST reported a failure");
+      expect_true(status[3] === (failing != 0), $sformatf("STATUS fail bit %b, expected %b",
+                                                          status[3], failing != 0));
       expect_true(busy_seen, "STATUS never showed BIST busy");
       if (!busy_seen) begin
         segment_clear();
         kill_all_pending(cycle);
       end
-      ahb_expect(REGISTER_BIST_RESULT, 0, "BIST result");
+      ahb_expect(REGISTER_BIST_RESULT, {20'd0, failing}, "BIST result");
       ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL once the run was reported");
       if (!leave_requested)
         ahb_write(REGISTER_BIST_CONTROL, 0);
@@ -1585,7 +1606,7 @@ module mussel_hpt_tb;
       wait_quiet(5000);
 
       // Idle start gives the figure
-      bist_once(32'h5A5A_0F0F, 0, cycles);
+      bist_once(32'h5A5A_0F0F, 0, 0, cycles);
       $display("FIGURE bist_cycles %0d", cycles);
       wait_quiet(2000);
 
@@ -1619,7 +1640,7 @@ module mussel_hpt_tb;
         end
         begin
           wait_cycles(300);
-          bist_once(32'hC3C3_9696, 0, cycles);
+          bist_once(32'hC3C3_9696, 0, 0, cycles);
           $display("BIST under traffic: %0d cycles from start to done", cycles);
           stop = 1;
         end
@@ -1634,6 +1655,17 @@ module mussel_hpt_tb;
       for (int index = 0; index < 64; index++)
         issue_translate(page_ea[pages[index]], tag);
       wait_quiet(5000);
+    endtask
+
+    // Every macro instance reads one data bit stuck at 1, so every wrapper
+    // must flag its macro. No translate is sent, because the stuck bit
+    // corrupts the tags and entries.
+    static task automatic run_bist_defect();
+      longint cycles;
+      start_run(52'h0_0012_3400_0000, 14, CONTROL_LOOKUP);
+      wait_cycles(200);
+      bist_once(32'h0F0F_A5A5, 0, 12'hFFF, cycles);
+      $display("BIST with a stuck read bit: %0d cycles from start to done", cycles);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2286,7 +2318,7 @@ module mussel_hpt_tb;
 
       // A completed BIST run whose start stays requested: the reset clears
       // the request, and no run may start from that
-      bist_once(32'h0000_FFFF, 1, cycles);
+      bist_once(32'h0000_FFFF, 1, 0, cycles);
       rewrite_segments();
       wait_quiet(2000);
 
@@ -2673,6 +2705,10 @@ module mussel_hpt_tb;
         tag_expect_status[tag] = STATUS_FOUND;
       end
       wait_quiet(3000);
+
+      locks_in_every_slot();
+      fill_during_broadcast();
+      segment_entries();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2838,6 +2874,9 @@ module mussel_hpt_tb;
         issue_translate(page_ea[page], tag);
       end
       wait_quiet(3000);
+
+      register_readback();
+      counter_snapshots();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2921,6 +2960,587 @@ module mussel_hpt_tb;
         issue_translate(page_ea[first], tag);
         wait_quiet(3000);
       end
+
+      prefetch_replacement();
+      stream_cases();
+    endtask
+
+
+    // -------------------------------------------------------------------------
+    // Directed cases: restart, counters and registers
+    // -------------------------------------------------------------------------
+
+    // Both resets and a new table, with no segment left
+    static task automatic restart(logic [51:0] base, int size, int control);
+      wait_quiet(5000);
+      wait_cycles(200);
+      start_run(base, size, control);
+      segment_clear();
+      segment_total = 0;
+    endtask
+
+    static task automatic read_counters(output logic [31:0] values [8]);
+      for (int index = 0; index < 8; index++)
+        ahb_read(REGISTER_COUNT_ACCEPTED + 12'(4 * index), values[index]);
+    endtask
+
+    static task automatic prefetch_hits(output logic [31:0] value);
+      ahb_write(REGISTER_COUNTER_SNAPSHOT, 32'd1);
+      wait_cycles(40);
+      ahb_read(REGISTER_COUNT_PREFETCH, value);
+    endtask
+
+    // The read registers hold zero until the first snapshot and then hold
+    // their copy, whatever traffic follows
+    static task automatic counter_snapshots();
+      logic [31:0] values [8];
+      logic [31:0] again [8];
+      int          expected [8];
+      logic [31:0] zero [8];
+      int          none [8];
+      int          pages [6];
+      int          tag;
+      int          accepted_start;
+      int          l2_start;
+
+      restart(52'h0_0000_0600_0000, 15, CONTROL_LOOKUP);
+      accepted_start = accepted_count;
+      l2_start       = l2_read_count;
+      zero = '{0, 0, 0, 0, 0, 0, 0, 0};
+      none = '{0, 0, 0, 0, 0, 0, 0, 0};
+      read_counters(values);
+      for (int index = 0; index < 8; index++)
+        expect_true(values[index] == 0,
+                    $sformatf("counter %0d reads %h after reset, before any snapshot", index,
+                              values[index]));
+
+      standard_segments();
+      for (int index = 0; index < 6; index++)
+        pages[index] = page_for_set(index % 4, 6'(10 + index), 900 + 64 * index, index % 2);
+      for (int index = 0; index < 6; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      wait_quiet(3000);
+      for (int index = 0; index < 6; index++) begin
+        issue_translate(page_ea[pages[index]], tag);
+        tag_expect_hit[tag] = 1;
+      end
+      issue_translate({36'h0_0BAD_0003, 28'h123_4567}, tag);
+      wait_quiet(3000);
+      snapshot(values);
+      expected = '{accepted_count - accepted_start, 6, 0, 1, 0, 0, 0, l2_read_count - l2_start};
+      counter_check(zero, values, expected, "first snapshot after reset");
+
+      // Traffic between two reads without a snapshot
+      for (int index = 0; index < 6; index++)
+        issue_translate(page_ea[pages[index]], tag);
+      issue_translate({36'h0_0BAD_0004, 28'h765_4321}, tag);
+      wait_quiet(3000);
+      wait_cycles(100);
+      read_counters(again);
+      for (int index = 0; index < 8; index++)
+        expect_true(again[index] == values[index],
+                    $sformatf("counter %0d changed from %h to %h with no snapshot", index,
+                              values[index], again[index]));
+      snapshot(again);
+      expected = '{7, 6, 0, 1, 0, 0, 0, 0};
+      counter_check(values, again, expected, "snapshot after traffic");
+
+      // A core reset alone clears the counters, while the read registers
+      // keep the last snapshot until the next one
+      core_reset_pulse(CORE_RESET_CYCLES);
+      segment_clear();
+      wait_configuration(100);
+      wait_cycles(300);
+      read_counters(values);
+      for (int index = 0; index < 8; index++)
+        expect_true(values[index] == again[index],
+                    $sformatf("counter %0d changed from %h to %h at a core reset with no snapshot",
+                              index, again[index], values[index]));
+      snapshot(values);
+      counter_check(zero, values, none, "snapshot after a core reset");
+    endtask
+
+    // Each read-write register keeps its own value. The seed goes first, so
+    // that a write decoded into it by another address shows.
+    static task automatic register_readback();
+      ahb_write(REGISTER_BIST_SEED, 32'h5EED_0193);
+      ahb_write(REGISTER_BIST_CONTROL, 32'd0);
+      ahb_write(REGISTER_COUNTER_SNAPSHOT, 32'hFFFF_FFFF);
+      ahb_write(REGISTER_ID, 32'h0BAD_0BAD);
+      ahb_write(REGISTER_STATUS, 32'hFFFF_FFFF);
+      ahb_write(REGISTER_BIST_RESULT, 32'h0000_0FFF);
+      ahb_write(REGISTER_COUNT_L2_READ, 32'h0000_1234);
+      program_table(52'h0_ABCD_E5A0_0000, 21, CONTROL_PREFETCH | CONTROL_LOOKUP, 0);
+      ahb_write(REGISTER_CONTROL, CONTROL_PREFETCH);
+      wait_configuration(100);
+      ahb_expect(REGISTER_BIST_SEED, 32'h5EED_0193, "BIST_SEED after writes to the other registers");
+      ahb_expect(REGISTER_CONTROL, CONTROL_PREFETCH, "CONTROL read-back");
+      ahb_expect(REGISTER_TABLE_BASE_LOW, 32'hE5A0_0000, "TABLE_BASE_LOW read-back");
+      ahb_expect(REGISTER_TABLE_BASE_HIGH, 32'h0000_ABCD, "TABLE_BASE_HIGH read-back");
+      ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE read-back");
+      ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL read-back");
+      ahb_expect(REGISTER_ID, IDENTIFIER, "ID after the writes");
+      ahb_expect(REGISTER_BIST_RESULT, 0, "BIST_RESULT after a write");
+      ahb_write(REGISTER_BIST_SEED, 32'hA11C_E5ED);
+      ahb_expect(REGISTER_BIST_SEED, 32'hA11C_E5ED, "BIST_SEED rewritten");
+      ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE after a seed write");
+      ahb_expect(REGISTER_CONTROL, CONTROL_PREFETCH, "CONTROL after a seed write");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: prefetch buffer replacement
+    // -------------------------------------------------------------------------
+
+    // Expected contents: the entry holding the page, else the lowest free
+    // entry, else the entry under the pointer, which then moves on
+    static int prefetch_model_page  [16];
+    static bit prefetch_model_valid [16];
+    static int prefetch_model_pointer;
+
+    static function automatic void prefetch_model_write(int page);
+      for (int entry = 0; entry < 16; entry++)
+        if (prefetch_model_valid[entry] && prefetch_model_page[entry] == page)
+          return;
+      for (int entry = 0; entry < 16; entry++)
+        if (!prefetch_model_valid[entry]) begin
+          prefetch_model_valid[entry] = 1;
+          prefetch_model_page[entry]  = page;
+          return;
+        end
+      prefetch_model_page[prefetch_model_pointer] = page;
+      prefetch_model_pointer = (prefetch_model_pointer + 1) % 16;
+    endfunction
+
+    static function automatic bit prefetch_model_holds(int page);
+      for (int entry = 0; entry < 16; entry++)
+        if (prefetch_model_valid[entry] && prefetch_model_page[entry] == page)
+          return 1;
+      return 0;
+    endfunction
+
+    // A demand miss on the page, and the prefetch writes of the next two
+    // pages that are present
+    static task automatic prefetch_after_miss(int page, int next [2]);
+      int tag;
+      issue_translate(page_ea[page], tag);
+      wait_quiet(3000);
+      wait_cycles(120);
+      for (int step = 0; step < 2; step++)
+        if (next[step] >= 0)
+          prefetch_model_write(next[step]);
+    endtask
+
+    // With the predictor off, each page answers from the prefetch buffer
+    // exactly when the model holds it. A page that was replaced is read
+    // again from the L2.
+    static task automatic prefetch_check(int pages [$], string what);
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+      int          tag;
+      ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP);
+      wait_configuration(100);
+      foreach (pages[index]) begin
+        int reads;
+        bit held;
+        held  = prefetch_model_holds(pages[index]);
+        reads = group_reads(page_candidate(pages[index], 0));
+        prefetch_hits(hits_before);
+        issue_translate(page_ea[pages[index]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+        tag_expect_hit[tag]    = held;
+        wait_quiet(3000);
+        prefetch_hits(hits_after);
+        expect_true((hits_after - hits_before == 1) == held && (group_reads(page_candidate(pages[index], 0)) == reads) == held,
+                    $sformatf("%s: page %h %s the prefetch buffer (%0d prefetch hits, %0d reads)",
+                              what, page_ea[pages[index]],
+                              held ? "should still be in" : "should have left",
+                              hits_after - hits_before, group_reads(page_candidate(pages[index], 0)) - reads));
+      end
+      ahb_write(REGISTER_CONTROL, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      wait_configuration(100);
+    endtask
+
+    static task automatic prefetch_replacement();
+      int demand [10];
+      int next [2];
+      int written [$];
+
+      restart(52'h0_0000_0D00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      define_segment(0, 36'h0_0000_0011, 50'h2_5A5A_1234_0000, SIZE_4K);
+      segment_total = 1;
+      l2_latency_minimum = 6;
+      l2_latency_maximum = 6;
+      for (int entry = 0; entry < 16; entry++)
+        prefetch_model_valid[entry] = 0;
+      prefetch_model_pointer = 0;
+
+      // Seventeen writes, then an overwrite of a page held in the full
+      // buffer, then two more writes through the pointer
+      for (int round = 0; round < 10; round++) begin
+        demand[round] = fresh_page(0, 10000 + 16 * round, 0);
+        next[0] = fresh_page(0, 10001 + 16 * round, 0);
+        next[1] = round == 8 ? -1 : fresh_page(0, 10002 + 16 * round, 0);
+        written.push_back(next[0]);
+        if (next[1] >= 0)
+          written.push_back(next[1]);
+        if (round == 9) begin
+          next[0] = written[1];
+          next[1] = -1;
+          prefetch_after_miss(written[0], next);
+          next[0] = written[written.size() - 2];
+          next[1] = written[written.size() - 1];
+        end
+        prefetch_after_miss(demand[round], next);
+      end
+      written.delete(0);
+      prefetch_check(written, "full buffer");
+
+      // A table move empties the buffer and keeps the pointer
+      program_table(52'h0_0000_0E00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH, 1);
+      wait_cycles(200);
+      for (int entry = 0; entry < 16; entry++)
+        prefetch_model_valid[entry] = 0;
+      written.delete();
+      for (int round = 0; round < 9; round++) begin
+        demand[round] = fresh_page(0, 20000 + 16 * round, 0);
+        next[0] = fresh_page(0, 20001 + 16 * round, 0);
+        next[1] = round == 8 ? -1 : fresh_page(0, 20002 + 16 * round, 0);
+        written.push_back(next[0]);
+        if (next[1] >= 0)
+          written.push_back(next[1]);
+        prefetch_after_miss(demand[round], next);
+      end
+      prefetch_check(written, "after a flush");
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: streams
+    // -------------------------------------------------------------------------
+
+    // Eight streams at once, in 4 KB and 64 KB segments, with page indices
+    // below and above 2048. After each stream's demand miss every further
+    // page must hit the prefetch buffer. A visit takes two pages of a
+    // stream, so its two prefetch writes replace the two entries it has just
+    // used. The rotation changes which stream is claimed last.
+    static task automatic stream_set(logic [51:0] base, int size, int rotation, int visits);
+      int          starts [8];
+      int          segments [8];
+      int          pages [8][16];
+      int          tag;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+
+      restart(base, size, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      define_segment(0, 36'h0_0000_0021, 50'h1_2345_6789_A000, SIZE_4K);
+      define_segment(1, 36'h0_0000_0022, 50'h2_0F0F_1234_5800, SIZE_4K);
+      define_segment(2, 36'h0_0000_0023, 50'h3_AAAA_5555_0400, SIZE_64K);
+      define_segment(3, 36'h0_0000_0024, 50'h0_7777_0000_0C00, SIZE_64K);
+      segment_total = 4;
+      starts   = '{100, 2040, 3000, 1000, 2045, 2044, 500, 3500};
+      segments = '{0, 0, 0, 1, 1, 2, 2, 3};
+      // One latency keeps the lines, and so the prefetch writes, in launch
+      // order
+      l2_latency_minimum  = 8;
+      l2_latency_maximum  = 8;
+      l2_beat_gap_percent = 25;
+      for (int stream = 0; stream < 8; stream++)
+        for (int step = 0; step < 2 * visits + 3; step++)
+          pages[stream][step] = fresh_page(segments[stream], starts[stream] + step, 0);
+      for (int order = 0; order < 8; order++) begin
+        int stream;
+        stream = (order + rotation) % 8;
+        issue_translate(page_ea[pages[stream][0]], tag);
+        wait_quiet(3000);
+        wait_cycles(80);
+      end
+      prefetch_hits(hits_before);
+      for (int visit = 0; visit < visits; visit++)
+        for (int order = 0; order < 8; order++)
+          for (int step = 1; step <= 2; step++) begin
+            int stream;
+            stream = (order + rotation) % 8;
+            issue_translate(page_ea[pages[stream][2 * visit + step]], tag);
+            tag_expect_hit[tag] = 1;
+            wait_quiet(3000);
+            wait_cycles(60);
+          end
+      prefetch_hits(hits_after);
+      expect_true(hits_after - hits_before == 16 * visits,
+                  $sformatf("eight streams, table size %0d: %0d prefetch hits, expected %0d", size,
+                            hits_after - hits_before, 16 * visits));
+      l2_beat_gap_percent = 0;
+    endtask
+
+    // A prefetch probe whose primary group is a candidate group of a
+    // broadcast for another page is discarded, so it never reads its
+    // secondary group. With 4,096 groups, page P + 4096 shares P's pair.
+    // The VSID makes hash bits 12 to 32 all ones, so a group that keeps any
+    // hash bit above the table size no longer matches the broadcast's.
+    static task automatic prefetch_discard_by_group();
+      int          demand;
+      int          target;
+      int          mate;
+      int          tag;
+      int          reads;
+      logic [44:0] primary;
+      longint      seen;
+
+      define_segment(4, 36'h0_0000_0025, 50'h0_0001_FFFF_E000, SIZE_4K);
+      segment_total = 5;
+      l2_latency_minimum = 40;
+      l2_latency_maximum = 40;
+      for (int round = 0; round < 4; round++) begin
+        demand  = fresh_page(4, 5000 + 64 * round, 0);
+        target  = fresh_page(4, 5001 + 64 * round, 1);
+        mate    = new_page(4, 5001 + 64 * round + 4096);
+        primary = page_candidate(target, 0);
+        reads   = group_reads(page_candidate(target, 1));
+        seen    = l2_last_read_time.exists(primary) ? l2_last_read_time[primary] : -1;
+        issue_translate(page_ea[demand], tag);
+        for (int waited = 0; waited < 400; waited++) begin
+          if (l2_last_read_time.exists(primary) && l2_last_read_time[primary] != seen)
+            break;
+          @(posedge core_clk);
+        end
+        expect_true(l2_last_read_time.exists(primary) && l2_last_read_time[primary] != seen,
+                    $sformatf("no prefetch read for page %h after the demand miss of the page before",
+                              page_ea[target]));
+        change_page(mate, 0);
+        wait_quiet(3000);
+        wait_cycles(200);
+        expect_true(group_reads(page_candidate(target, 1)) == reads,
+                    $sformatf("prefetch of page %h went on to its secondary group after a broadcast for a page of its pair",
+                              page_ea[target]));
+        issue_translate(page_ea[target], tag);
+        wait_quiet(3000);
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
+    // A prefetch-buffer hit on P with L = P + 2, where P + 1 ends an
+    // eight-page block, still covers the trigger and makes its stream the
+    // most recent. The next claim must then replace another stream, so the
+    // stream keeps launching. The stream claimed last holds page indices
+    // below 2048. The other streams have only their first two pages in the
+    // table, so the prefetch buffer never fills.
+    static task automatic stream_ages();
+      int pages [8][6];
+      int far;
+      int tag;
+
+      restart(52'h0_0000_0D00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      define_segment(0, 36'h0_0000_0031, 50'h1_0203_0405_0000, SIZE_4K);
+      segment_total = 1;
+      l2_latency_minimum = 8;
+      l2_latency_maximum = 8;
+      for (int stream = 0; stream < 8; stream++)
+        for (int step = 0; step < 6; step++)
+          pages[stream][step] = (stream == 7 || step < 2) ? fresh_page(0, 101 + 64 * stream + step, 0)
+                                                          : new_page(0, 101 + 64 * stream + step);
+      far = fresh_page(0, 1500, 0);
+      void'(fresh_page(0, 1501, 0));
+      void'(fresh_page(0, 1502, 0));
+
+      for (int stream = 0; stream < 8; stream++) begin
+        issue_translate(page_ea[pages[stream][0]], tag);
+        wait_quiet(3000);
+        wait_cycles(80);
+      end
+      for (int order = 0; order < 9; order++) begin
+        issue_translate(page_ea[pages[(order + 7) % 8][1]], tag);
+        tag_expect_hit[tag] = 1;
+        wait_quiet(3000);
+        wait_cycles(80);
+      end
+      issue_translate(page_ea[far], tag);
+      wait_quiet(3000);
+      wait_cycles(80);
+      issue_translate(page_ea[pages[7][2]], tag);
+      tag_expect_hit[tag] = 1;
+      wait_quiet(3000);
+      wait_cycles(80);
+      issue_translate(page_ea[pages[7][4]], tag);
+      tag_expect_hit[tag] = 1;
+      wait_quiet(3000);
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
+    static task automatic stream_cases();
+      stream_set(52'h0_0000_0D00_0000, 16, 0, 6);
+      stream_set(52'h0_0080_0000_0000, 32, 3, 4);
+      stream_set(52'h0_1000_0000_0000, 33, 5, 4);
+      stream_set(52'h0_0000_0008_0000, 12, 7, 4);
+      prefetch_discard_by_group();
+      stream_ages();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: segments, locks and fills
+    // -------------------------------------------------------------------------
+
+    // Every entry with its own VSID, then entries sharing an ESID, where the
+    // lowest valid index decides
+    static task automatic segment_entries();
+      int tag;
+      int page;
+      int groups [4][3];
+      int sizes [4];
+
+      segment_total = 32;
+      for (int index = 0; index < 32; index++)
+        define_segment(index, 36'h0_0000_0300 + 36'(index),
+                       50'h0_5A5A_0000_0000 + (50'(index) << 24) + 50'(index * 273),
+                       index % 5 == 4 ? SIZE_64K : SIZE_4K);
+      wait_quiet(3000);
+      for (int index = 0; index < 32; index++) begin
+        page = fresh_page(index, 700 + 13 * index, index % 3 == 1);
+        issue_translate(page_ea[page], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+        if (index % 4 == 3)
+          wait_quiet(3000);
+      end
+      wait_quiet(3000);
+
+      groups = '{'{2, 19, -1}, '{17, 18, -1}, '{16, 31, -1}, '{20, 25, 30}};
+      sizes  = '{2, 2, 2, 3};
+      for (int group = 0; group < 4; group++) begin
+        int pages [3];
+        for (int member = 0; member < sizes[group]; member++) begin
+          int index;
+          index = groups[group][member];
+          define_segment(index, 36'h0_0000_0400 + 36'(group), stimulus_vsid[index],
+                         stimulus_size[groups[group][0]]);
+        end
+        wait_quiet(3000);
+        for (int member = 0; member < sizes[group]; member++)
+          pages[member] = fresh_page(groups[group][member], 1500 + 16 * group, member % 2);
+        for (int member = 0; member < sizes[group]; member++) begin
+          issue_translate(page_ea[pages[0]], tag);
+          tag_expect_status[tag] = STATUS_FOUND;
+          wait_quiet(3000);
+          expect_true(tag_answered[tag] && tag_data[tag] == table_word[{page_group[pages[member]],
+                                                               3'(page_entry[pages[member]]), 1'b1}][61:0],
+                      $sformatf("ESID %h held by entries from %0d: answer not from entry %0d",
+                                stimulus_esid[groups[group][0]], groups[group][0],
+                                groups[group][member]));
+          issue_segment_tag(groups[group][member], stimulus_esid[groups[group][member]], 0);
+        end
+        issue_translate(page_ea[pages[0]], tag);
+        tag_expect_status[tag] = STATUS_SEGMENT_MISS;
+        wait_quiet(3000);
+      end
+    endtask
+
+    // Eight locked misses at once, one in every probe slot, released after
+    // different numbers of reads (5 means never, so the answer is retry)
+    static task automatic locks_in_every_slot();
+      int pages [8];
+      int tags [8];
+      int reads [8];
+      int release_reads [8];
+      int pattern [8];
+
+      pattern = '{2, 3, 4, 5, 5, 2, 3, 4};
+      for (int round = 0; round < 2; round++) begin
+        wait_cycles(200);
+        l2_pause            = 1;
+        l2_beat_gap_percent = 30;
+        for (int step = 0; step < 8; step++) begin
+          int slot_release;
+          slot_release = pattern[(step + 3 * round) % 8];
+          pages[step] = new_page(step % 4, page_in_set(step % 4, 6'(8 + 8 * round + step),
+                                                       40000 + 512 * round + 64 * step));
+          void'(place_page(pages[step], step % 2, 1, 0));
+          reads[step]   = group_reads(page_group[pages[step]]);
+          release_reads[step] = slot_release;
+          if (slot_release < 5) begin
+            release_group[step]       = page_group[pages[step]];
+            release_entry[step]       = page_entry[pages[step]];
+            release_first[step]       = page_first(pages[step], step % 2, 0);
+            release_second[step]      = random_double();
+            release_after_reads[step] = reads[step] + slot_release;
+            release_armed[step]       = 1;
+          end
+          issue_translate(page_ea[pages[step]], tags[step]);
+          tag_expect_status[tags[step]] = slot_release < 5 ? STATUS_FOUND : STATUS_RETRY;
+        end
+        wait_cycles(40);
+        l2_pause = 0;
+        wait_quiet(3000);
+        for (int step = 0; step < 8; step++) begin
+          int expected;
+          expected = release_reads[step] < 5 ? release_reads[step] : 4;
+          expect_true(group_reads(page_group[pages[step]]) - reads[step] == expected,
+                      $sformatf("locked miss %0d released after %0d reads: group read %0d times, expected %0d",
+                                step, release_reads[step], group_reads(page_group[pages[step]]) - reads[step],
+                                expected));
+          if (release_reads[step] < 5)
+            expect_true(tag_data[tags[step]] == release_second[step][61:0],
+                        $sformatf("locked miss %0d not answered with its released translation", step));
+          release_armed[step] = 0;
+        end
+      end
+
+      // Eight absent pages at once: each slot reads both groups and answers
+      // not found
+      wait_cycles(200);
+      l2_pause = 1;
+      for (int step = 0; step < 8; step++) begin
+        pages[step] = new_page(step % 4, page_in_set(step % 4, 6'(24 + step), 42000 + 64 * step));
+        reads[step] = group_reads(page_candidate(pages[step], 0)) + group_reads(page_candidate(pages[step], 1));
+        issue_translate(page_ea[pages[step]], tags[step]);
+        tag_expect_status[tags[step]] = STATUS_NOT_FOUND;
+      end
+      wait_cycles(40);
+      l2_pause = 0;
+      wait_quiet(3000);
+      for (int step = 0; step < 8; step++)
+        expect_true(group_reads(page_candidate(pages[step], 0)) + group_reads(page_candidate(pages[step], 1))
+                    - reads[step] == 2,
+                    $sformatf("absent page %0d: %0d group reads, expected 2", step,
+                              group_reads(page_candidate(pages[step], 0))
+                              + group_reads(page_candidate(pages[step], 1)) - reads[step]));
+      l2_beat_gap_percent = 0;
+    endtask
+
+    // A line for a group that no broadcast names is filled even when it
+    // arrives while a broadcast is being handled, so the page then hits
+    static task automatic fill_during_broadcast();
+      int          page;
+      int          other;
+      int          tag;
+      int          reads;
+      logic [44:0] group;
+      longint      seen;
+
+      l2_latency_minimum = 8;
+      l2_latency_maximum = 8;
+      for (int offset = 0; offset < 20; offset++) begin
+        page  = page_for_set(offset % 4, 6'(offset % 16), 50000 + 128 * offset, offset % 3 == 2);
+        other = page_for_set((offset + 1) % 4, 6'(32 + offset % 16), 56000 + 128 * offset, 0);
+        group = page_candidate(page, 0);
+        seen  = l2_last_read_time.exists(group) ? l2_last_read_time[group] : -1;
+        issue_translate(page_ea[page], tag);
+        while (!(l2_last_read_time.exists(group) && l2_last_read_time[group] != seen)
+               && !tag_answered[tag])
+          @(posedge core_clk);
+        hold_until(l2_last_read_time[group] + offset);
+        change_page(other, 0);
+        wait_quiet(3000);
+        reads = group_reads(page_group[page]);
+        issue_translate(page_ea[page], tag);
+        tag_expect_hit[tag] = 1;
+        wait_quiet(3000);
+        expect_true(group_reads(page_group[page]) == reads,
+                    $sformatf("page %h read again after its line arrived %0d cycles after its read, during a broadcast for another page",
+                              page_ea[page], offset));
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
     endtask
 
   endclass
@@ -3153,6 +3773,8 @@ module mussel_hpt_tb;
     l2_beat_gap_percent = 0;
     l2_out_of_order     = 0;
     unlock_armed        = 0;
+    for (int hook = 0; hook < 8; hook++)
+      release_armed[hook] = 0;
     page_total          = 0;
     segment_total       = 0;
     maximum_hit_latency = 0;
@@ -3229,17 +3851,18 @@ module mussel_hpt_tb;
     random_state = (initial_seed == 0) ? 64'd1 : initial_seed;
 
     case (test_name)
-      "workload":   bench::run_workload();
-      "bist":       bench::run_bist();
-      "random":     bench::run_random();
-      "races":      bench::run_races();
-      "reset_core": bench::run_reset_core();
-      "reset_bus":  bench::run_reset_bus();
-      "reset_both": bench::run_reset_both();
-      "latency":    bench::run_latency();
-      "table":      bench::run_table();
-      "model":      bench::run_model();
-      default:      bench::fail($sformatf("unknown test %s", test_name));
+      "workload":    bench::run_workload();
+      "bist":        bench::run_bist();
+      "bist_defect": bench::run_bist_defect();
+      "random":      bench::run_random();
+      "races":       bench::run_races();
+      "reset_core":  bench::run_reset_core();
+      "reset_bus":   bench::run_reset_bus();
+      "reset_both":  bench::run_reset_both();
+      "latency":     bench::run_latency();
+      "table":       bench::run_table();
+      "model":       bench::run_model();
+      default:       bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_quiet(20000);
     bench::wait_cycles(64);
@@ -3254,9 +3877,10 @@ module mussel_hpt_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
-      "bist":      limit = 400000;
-      "reset_bus": limit = 700000;
-      default:     limit = 300000;
+      "bist":        limit = 400000;
+      "bist_defect": limit = 100000;
+      "reset_bus":   limit = 700000;
+      default:       limit = 300000;
     endcase
     #(real'(limit) * core_period);
     bench::fail($sformatf("watchdog: run not finished after %0d core cycles", limit));
