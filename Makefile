@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/mussel_hpt.toml
 
-.PHONY: all ci ci-bench ci-flow bench mutants coverage model signoff clean
+.PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model signoff clean \
+	check-clock-groups check-four-state
 
 all: signoff
 
@@ -25,6 +26,14 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
 
+# Own simulations: group clocks through load, capture and unload, and no
+# unknown control output after each reset
+check-clock-groups:
+	bash scripts/run_clock_groups.sh
+
+check-four-state:
+	bash scripts/run_four_state.sh
+
 # Protocol models run outside CI
 model:
 	$(MAKE) -C protocol
@@ -35,10 +44,12 @@ model:
 
 # The bench and the flow through placement run side by side.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-bench ci-flow
+	$(MAKE) -j3 --output-sync=target ci-bench ci-flow ci-checks
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/ci/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/ci/bench
+
+ci-checks: check-clock-groups check-four-state
 
 ci-flow:
 	$(MAKE) place
