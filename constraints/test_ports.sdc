@@ -103,14 +103,4 @@ foreach port [all_outputs] {
         set_output_delay {*}$group_side($group) -min 0    -add_delay $port
         set add -add_delay
     }
-    if {[llength $groups] < 2} continue
-    set driven [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
-    foreach launch $groups {
-        foreach capture $groups {
-            if {$launch == $capture} continue
-            # The tester strobes this output once per shift cycle for each
-            # group that drives it, on that group's own edge.
-            set_false_path -from [get_clocks group_clk$launch] -through $driven -to [get_clocks group_clk$capture]
-        }
-    }
 }

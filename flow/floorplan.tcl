@@ -70,8 +70,10 @@ source flow/pin_place.tcl
 # ------------------------------------------------------------------------------
 
 # Rows stop 2 um short of every macro, which leaves room for the hold buffers
-# of the fakeram inputs outside the halo.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# of the fakeram inputs outside the halo. Row pieces under 6 um, as in the
+# channel between the second-doubleword columns, are dropped, because no M5
+# strap lands on their rails.
+cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 6
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------

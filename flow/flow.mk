@@ -79,7 +79,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_HASHES)/floorplan.sha256
 # ------------------------------------------------------------------------------
 
 place_inputs = $(FLOW_BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
-	flow/pin_place.tcl flow/scan_stitch.tcl $(wildcard constraints/*.sdc)
+	flow/pin_place.tcl flow/scan_stitch.tcl flow/scan_groups.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: place
 place: $(FLOW_BUILD)/3_place.odb

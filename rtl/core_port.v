@@ -254,46 +254,53 @@ module core_port (
     // Response register
     // ------------------------------------------------------------------------------
 
-    // core_rsp_ready only selects between two next states computed from
-    // flops, one for a taken response and one for a held response.
+    // The response register loads whenever the core takes its word or it is
+    // empty, and holds otherwise. An empty register means an empty skid, so
+    // the next word never depends on core_rsp_ready, which reaches only the
+    // enables of two clock gates. This keeps the 650 ps input budget clear of
+    // a 140-bit select.
     wire             taken_valid;
     wire [WIDTH-1:0] taken_word;
-    wire             held_valid;
-    wire [WIDTH-1:0] held_word;
+    wire             output_load;
+    wire             output_data_clock;
+    wire             output_side_clock;
 
     // Each entry compares its own key, so the head needs only the select
     assign head_marked = fifo_marked[read_pointer];
 
     assign taken_valid = ~fifo_empty | incoming_valid;
     assign taken_word = fifo_empty ? incoming_marked : head_marked;
-    assign held_valid = output_valid | incoming_valid;
-    assign held_word = output_valid ? output_word : incoming_marked;
+    assign output_load = core_rsp_ready | ~output_valid | reset;
 
-    always @(posedge clock[0]) begin
+    clock_gate u_output_data_gate (
+        .clock       (clock[0]),
+        .enable      (output_load),
+        .test_enable (test_enable),
+        .gated_clock (output_data_clock)
+    );
+
+    clock_gate u_output_side_gate (
+        .clock       (clock[3]),
+        .enable      (output_load),
+        .test_enable (test_enable),
+        .gated_clock (output_side_clock)
+    );
+
+    always @(posedge output_data_clock) begin
         if (reset) begin
             output_valid <= 1'b0;
-        end else if (core_rsp_ready) begin
-            output_valid <= taken_valid;
         end else begin
-            output_valid <= held_valid;
+            output_valid <= taken_valid;
         end
     end
 
-    always @(posedge clock[0]) begin
-        if (core_rsp_ready) begin
-            output_data <= taken_word[71:0];
-        end else begin
-            output_data <= held_word[71:0];
-        end
+    always @(posedge output_data_clock) begin
+        output_data <= taken_word[71:0];
     end
 
     // The page key only serves the marking and is kept on another group clock
-    always @(posedge clock[3]) begin
-        if (core_rsp_ready) begin
-            output_side <= taken_word[WIDTH-1:KEY_BIT];
-        end else begin
-            output_side <= held_word[WIDTH-1:KEY_BIT];
-        end
+    always @(posedge output_side_clock) begin
+        output_side <= taken_word[WIDTH-1:KEY_BIT];
     end
 
     assign core_rsp_valid = output_valid;

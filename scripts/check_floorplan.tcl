@@ -322,10 +322,12 @@ set placement_lines [tool_report check_placement {check_placement -verbose}]
 show_lines check_placement $placement_lines
 check [expr {[llength $placement_lines] == 0}] "check_placement clean ([llength $placement_lines] lines)"
 
+# A clean grid gives exactly one line, the connectivity notice
 foreach supply {VDD VSS} {
     set grid_lines [tool_report check_power_grid "check_power_grid -net $supply"]
+    set clean [list "\[INFO PSM-0040\] All shapes on net $supply are connected."]
     show_lines check_power_grid $grid_lines
-    check [expr {[llength $grid_lines] == 0}] "check_power_grid $supply: every instance connected ([llength $grid_lines] lines)"
+    check [expr {$grid_lines eq $clean}] "check_power_grid $supply: every shape and instance connected"
 }
 
 # ------------------------------------------------------------------------------

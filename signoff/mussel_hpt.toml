@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/results/6_final.odb"
 gds   = "build/flow/results/6_final.gds"
 
@@ -60,3 +60,16 @@ hold   = { test_mode = 0, scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops and chains are stitched by the flow after synthesis. test_mode and scan_enable are static and low in the functional modes."
+
+# ------------------------------------------------------------------------------
+# Scan ports in the functional modes
+# ------------------------------------------------------------------------------
+
+# scan_in and scan_out are timed in func and bist only so that no port is left
+# unconstrained. They carry no functional data, so half a core period is
+# given to each side.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
