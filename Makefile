@@ -47,7 +47,7 @@ ci:
 	$(MAKE) -j3 --output-sync=target ci-bench ci-flow ci-checks
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/ci/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 ci-checks: check-clock-groups check-four-state
 
