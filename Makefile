@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 CONFIG      := signoff/mussel_hpt.toml
 
 .PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model signoff clean \
-	check-clock-groups check-four-state
+	check-clock-groups check-four-state image
 
 all: signoff
 
@@ -33,6 +33,13 @@ check-clock-groups:
 
 check-four-state:
 	bash scripts/run_four_state.sh
+
+# Layout picture of the placed database, as committed under runs/images
+image: $(FLOW_BUILD)/3_place.odb
+	@mkdir -p build/image
+	IMAGE_DB=$(FLOW_BUILD)/3_place.odb IMAGE_PNG=$(CURDIR)/build/image/place.png \
+		xvfb-run -a openroad -no_init scripts/layout_image.tcl
+	/usr/bin/convert build/image/place.png -resize 70% -colors 32 PNG8:runs/images/place.png
 
 # Protocol models run outside CI
 model:

@@ -54,7 +54,8 @@ synth: $(FLOW_BUILD)/results/1_2_yosys.v
 
 $(FLOW_BUILD)/results/1_2_yosys.v: $(FLOW_HASHES)/synth.sha256
 	rm -f $(FLOW_BUILD)/results/1_*
-	$(ORFS) do-yosys-canonicalize do-yosys
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
 	@grep -A3 "Chip area" $(FLOW_BUILD)/reports/synth_stat.txt | head -4
 
 # ------------------------------------------------------------------------------

@@ -25,6 +25,6 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# About 0.25 um a pixel across the die
+# About 1,000 pixels across the die, so that cells are drawn
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)

@@ -1,0 +1,24 @@
+..
+   =============================================================================
+   index.rst : table of the implementation runs
+   =============================================================================
+
+Implementation Runs
+===================
+
+Each run that decided something has a record beside this file. Slack is setup
+at the slow corner in func mode, from the flow's own report, with ideal clocks
+until a clock tree is built. Hold, overflow and DRC are given once the stages
+that measure them have run.
+
+====  ===================  ================  ========  ========  ====  ========  ===  ===================
+Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow  DRC  Area um2 (macros in)
+====  ===================  ================  ========  ========  ====  ========  ===  ===================
+001   synthesis            61,895 / 57,691   n/a       n/a       n/a   n/a       n/a  18,346 / 17,715
+002   global placement     57,220            -78.9     -17.28    n/a   n/a       n/a  17,671
+003   global placement     56,263            0.0       0.00      n/a   n/a       n/a  19,076 placed
+====  ===================  ================  ========  ========  ====  ========  ===  ===================
+
+Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
+(first placements and the ``core_rsp_ready`` path), ``003_response_enable.rst``
+(the response register enable and the placed result).

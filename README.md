@@ -40,11 +40,11 @@ lock,design,bench` on the RTL.
 | Mutants caught, all modules | 85% of 30 | 29 of 30 | signoff mutants |
 | Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 99.0% and 98.5% | signoff coverage |
-| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,220 after synthesis | runs/001, runs/002 |
-| Outline | 1.6:1 at 54% | 238.5 x 149.0 um, 53.9% | runs/003 |
+| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 56,263 after synthesis | runs/001, runs/003 |
+| Outline | 1.6:1 at 54% | 238.5 x 149.0 um, 53.7% | runs/003 |
 | Scan chains | balanced within 2%, at most 27% a group | within 0.12%, 25.3% largest | runs/003 |
 | SLVT share | 35% of cells at most | 14.4% after synthesis | runs/002 |
-| Placed setup, func, slow corner | about 5% of 1 ns | see runs/003 | runs/003 |
+| Placed setup, func, slow corner | within about 5% of 1 ns | WNS 0 ps, worst core_clk slack +16.8 ps (ideal clocks) | runs/003 |
 | Hold, IR drop, DRC, LVS, shift and capture timing | specification limits | not run | |
 
 ## Build and test
