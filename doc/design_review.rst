@@ -13,8 +13,9 @@ design (or the reason for none), and the testbench run, model or sign-off run
 that covers it. DR rows come from the first review of the plan, SR rows from a
 second review of the plan, and PR rows from review of the design while the
 specification and RTL were written. The MC row comes from the protocol models,
-and TB rows from testbench runs on the RTL. Testbench runs are named by their
-``test=`` argument, the random run is made with seeds 1 to 3, and the protocol
+and TB rows from testbench runs on the RTL. IM rows come from implementation
+runs. Testbench runs are named by their
+``test=`` argument, the random run is made with seeds 1 and 2, and the protocol
 models run under ``make model``. A cover marked planned is a run that has not
 been made yet.
 
@@ -352,3 +353,15 @@ The findings and their cover are listed below.
        of a reset.
      - ``test=reset_bus``, ``test=reset_both`` (access right after the last
        reset ends)
+   * - IM-1
+     - Trial placement, slow corner, func. ``core_rsp_ready`` selected
+       between two next states of all 142 bits of the response register, and
+       its buffer tree and the per-bit mux missed setup by 78.9 ps on 538
+       endpoints within the 650 ps input budget.
+     - high
+     - The response register loads through two clock gates enabled when the
+       core takes its word or the register is empty. The next word never
+       depends on ``core_rsp_ready``, which reaches only the gate enables and
+       a few pointer flops.
+     - Trial placement (runs 002 and 003, WNS 0 ps), every bench run; sign-off
+       timing after the clock tree planned

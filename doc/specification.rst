@@ -730,8 +730,10 @@ half 0, way 0 half 1, way 1 half 0, way 1 half 1), and bits 8 to 11
 ``BIST_CONTROL`` bit 0 reads 0 once the run has been reported.
 
 The project's macro models take ``+fakeram_stuck_bit=N``, which holds read bit N
-(modulo the word width) at 1, so that a failing run can be shown. None of the
-testbench runs of the sign-off configuration uses it.
+(modulo the word width) at 1, so that a failing run can be shown. The bench
+run ``test=bist_defect`` sets bit 213, which falls in slice 13 of the 256-bit
+words and in slice 1 of the 64-, 46- and 28-bit words, and expects a mask of
+0xFFF with the fail bit set in ``STATUS``.
 
 
 9 Clocks and Modes

@@ -1,0 +1,184 @@
+# ==============================================================================
+# cts.tcl : clock trees, timing repair at both corners
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set macros   {fakeram_32x46 fakeram7_64x28 fakeram7_64x256 fakeram_256x64}
+
+# ------------------------------------------------------------------------------
+# Liberty at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+
+foreach {corner process} {slow SS fast FF} {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    }
+    # The fakeram views have one typical corner, derated in the SDC
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Placed design
+# ------------------------------------------------------------------------------
+
+read_db $build/3_place.odb
+read_sdc constraints/flow.sdc
+
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform's clock wire figure is an average over M1 to M7. The trees
+# run on M5 and above, so M5 is the better estimate.
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder puts the SRAMs on a macro tree of their own, which clocks
+# them well before their flops. Their pins are taken off here and hung on the
+# register tree once it is built.
+set macro_pins {}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set pin [$instance findITerm clk]
+    lappend macro_pins [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Each group tree below its clock mux is built on its own and the four are
+# balanced at the mux inputs. The default non-default rule on the root nets
+# stops later repair with ODB-0445, so none is applied.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+# Leaf nets of the tree below a net: nets that drive no further tree buffer
+proc tree_leaves {net} {
+    set below {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match clk* [$load getName]] || ![string match BUF* [[$load getMaster] getName]]} continue
+        set output [[$load findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend below $output }
+    }
+    if {![llength $below]} { return [list $net] }
+    set leaves {}
+    foreach output $below { lappend leaves {*}[tree_leaves $output] }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+foreach entry $macro_pins {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest NULL
+    set best 1e18
+    foreach leaf [tree_leaves $root] {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} { set best $distance; set nearest $leaf }
+    }
+    $pin connect $nearest
+    puts [format "cts: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] \
+        [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets on the built tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+file mkdir $build/reports
+report_cts -out_file $build/reports/4_cts_tree.txt
+foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner > $build/reports/4_cts_skew_$corner.txt
+    report_clock_latency -scenes $corner >> $build/reports/4_cts_skew_$corner.txt
+}
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+
+repair_design
+
+# The flat sign-off reads hold a few picoseconds worse than the flow, so
+# hold is repaired with 20 ps to spare and setup with 10.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 20 -verbose
+
+detailed_placement
+check_placement -verbose
+
+write_db $build/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+proc corner_slack {corner} {
+    set scene [sta::find_scene $corner]
+    return [format "%-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
+        [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+        [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+}
+
+estimate_parasitics -placement
+set summary $build/reports/4_cts_slack.txt
+set report [open $summary w]
+foreach corner {slow fast} { puts $report [corner_slack $corner] }
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/4_cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/4_cts_hold.txt
+foreach corner {slow fast} {
+    report_clock_skew -setup -scenes $corner >> $summary
+    report_clock_skew -hold -scenes $corner >> $summary
+    report_clock_latency -scenes $corner >> $summary
+}
+report_design_area >> $summary
+puts [exec cat $summary]

@@ -28,24 +28,24 @@ trial's.
 ## Targets and results
 
 The table gives each target of the specification against what was measured, with
-the run that measured it. Bench figures are from `signoff run --only
-lock,design,bench` on the RTL.
+the run and commit that measured it. Bench figures are from `signoff run --only
+lock,design,bench` on the RTL; flow figures are the flow's own reports.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | bench test=workload |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | bench test=workload |
-| Hit latency, both buffers | 9 cycles at most | 8 | bench test=workload |
-| BIST, all 12 macros | under 50,000 cycles | 29,817 | bench test=bist |
-| Mutants caught, all modules | 85% of 30 | 29 of 30 | signoff mutants |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants |
-| Line and branch coverage | 90% | 99.0% and 98.5% | signoff coverage |
-| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 56,263 after synthesis | runs/001, runs/003 |
-| Outline | 1.6:1 at 54% | 238.5 x 149.0 um, 53.7% | runs/003 |
-| Scan chains | balanced within 2%, at most 27% a group | within 0.12%, 25.3% largest | runs/003 |
-| SLVT share | 35% of cells at most | 14.4% after synthesis | runs/002 |
-| Placed setup, func, slow corner | within about 5% of 1 ns | WNS 0 ps, worst core_clk slack +16.8 ps (ideal clocks) | runs/003 |
-| Hold, IR drop, DRC, LVS, shift and capture timing | specification limits | not run | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | bench test=workload | 3387548 |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | bench test=workload | 3387548 |
+| Hit latency, both buffers | 9 cycles at most | 8 | bench test=workload | 3387548 |
+| BIST, all 12 macros | under 50,000 cycles | 29,817 | bench test=bist | 3387548 |
+| Mutants caught, all modules | 85% of 30 | 29 of 30 | signoff mutants | 81ff2c8 |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants | 81ff2c8 |
+| Line and branch coverage | 90% | 99.0% and 98.5% | signoff coverage | 3387548 |
+| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 56,263 after synthesis | runs/001, runs/003 | 3387548 |
+| Outline | 1.6:1 at 54% | 238.5 x 149.0 um, 53.7% | runs/003 | 3387548 |
+| Scan chains | balanced within 2%, at most 27% a group | within 0.12%, 25.3% largest | runs/003 | 3387548 |
+| SLVT share | 35% of cells at most | 15.2% after synthesis (8,536 of 56,251 cells) | synthesis of run 003 | 3387548 |
+| Placed setup, func, slow corner | within about 5% of 1 ns | WNS 0 ps, worst core_clk slack +16.8 ps (ideal clocks) | runs/003 | 3387548 |
+| Hold, IR drop, DRC, LVS, shift and capture timing | specification limits | not run | | |
 
 ## Build and test
 
