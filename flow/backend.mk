@@ -44,44 +44,46 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/route.sha256
 
 finish_inputs = $(FLOW_BUILD)/5_route.odb flow/finish.tcl $(wildcard constraints/*.sdc)
 
-FINAL_FILES = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v \
-	$(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef
-
 .PHONY: finish
 finish: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_HASHES)/finish.sha256: | $(FLOW_BUILD)/5_route.odb
 
-# The GDS is streamed by the platform's KLayout script from the final DEF,
-# with the kit's cell layouts merged in as instances.
-GDS_LAYER_TECH = $(FLOW_BUILD)/objects/klayout.lyt
-
-$(GDS_LAYER_TECH): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-	@mkdir -p $(@D)
-	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/klayout_tech.lef
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-		--stack-up $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		--output $@ \
-		--lef-files $(@D)/klayout_tech.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
-		--def-dir $(abspath $(FLOW_BUILD))
-
+# finish.tcl also writes 6_final.def, 6_final.v and 6_final.spef
 $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish.sha256
 	@mkdir -p $(FLOW_LOGS)
 	$(call BACKEND_STAGE,finish)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(GDS_LAYER_TECH)
-	klayout -zz -rd design_name=mussel_hpt \
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS   = $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS    = $(foreach flavour,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+MACRO_LEFS  = $(foreach name,fakeram_32x46 fakeram7_64x28 fakeram7_64x256 fakeram_256x64,$(ASAP7_DIR)/lef/$(name).lef)
+LAYOUT_TECH = $(FLOW_BUILD)/objects/mussel_hpt.lyt
+
+# KLayout resolves the technology's LEF paths from the folder of the DEF
+# that it reads, and drops the signal vias without an error when they are
+# wrong, so the paths are written relative to the build folder.
+$(LAYOUT_TECH): $(ASAP7_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $< \
+		--output $@ \
+		--lef-files $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(FLOW_BUILD)
+
+# The cells are merged from the kit's GDS and stay instances. The fakeram
+# macros have no layout in the kit and stay empty cells.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(LAYOUT_TECH)
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz \
+		-rd design_name=mussel_hpt \
 		-rd in_def=$(FLOW_BUILD)/6_final.def \
-		-rd in_files="$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
-			$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
-			$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
-			$(foreach name,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/gds/$(name).gds)" \
+		-rd in_files="$(CELL_GDS)" \
 		-rd seal_file="" \
 		-rd out_file=$@ \
-		-rd tech_file=$(GDS_LAYER_TECH) \
-		-rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.layermap \
+		-rd tech_file=$(LAYOUT_TECH) \
+		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/6_gds.log

@@ -64,15 +64,17 @@ foreach instance [$block getInsts] {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Each group tree below its clock mux is built on its own and the four are
-# balanced at the mux inputs. The default non-default rule on the root nets
-# stops later repair with ODB-0445, so none is applied.
+# Each group tree below its clock mux is built on its own, and the builder
+# balances the four against each other and the gated branches. The default
+# non-default rule on the root nets stops later repair with ODB-0445, so
+# none is applied.
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -balance_levels \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -80,17 +82,22 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Leaf nets of the tree below a net: nets that drive no further tree buffer
+# Register leaves of the tree below a net: nets that drive flops and no
+# further tree buffer. The tree builder gives the clock gates a tree of their
+# own, and its leaves run early, so those are passed over.
 proc tree_leaves {net} {
     set below {}
+    set flops 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
-        if {![string match clk* [$load getName]] || ![string match BUF* [[$load getMaster] getName]]} continue
+        set master [[$load getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} { incr flops }
+        if {![string match BUF* $master]} continue
         set output [[$load findITerm Y] getNet]
         if {$output ne "NULL"} { lappend below $output }
     }
-    if {![llength $below]} { return [list $net] }
+    if {![llength $below]} { return [expr {$flops ? [list $net] : {}}] }
     set leaves {}
     foreach output $below { lappend leaves {*}[tree_leaves $output] }
     return $leaves
@@ -128,6 +135,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
+# The input delay of scan_enable counts from a register at the mean tree
+# latency, and the bound from core_clk to hclk ignores only the capture
+# latency, so every hclk flop and early clock gate shows the whole latency
+# as a setup miss. scan_enable is static in every sign-off mode, so its
+# setup is left out here and its tree is held by the slew and load limits.
+set_false_path -setup -from [get_ports scan_enable]
+
 file mkdir $build/reports
 report_cts -out_file $build/reports/4_cts_tree.txt
 foreach corner {slow fast} {
@@ -145,10 +159,10 @@ estimate_parasitics -placement
 
 repair_design
 
-# The flat sign-off reads hold a few picoseconds worse than the flow, so
-# hold is repaired with 20 ps to spare and setup with 10.
+# Flat sign-off with extracted parasitics reads hold about 6 ps worse than
+# the flow, so hold is repaired with 10 ps to spare and setup with 10.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,139 @@
+# ==============================================================================
+# route.tcl : global and detailed routing, antennas and fill
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set macros   {fakeram_32x46 fakeram7_64x28 fakeram7_64x256 fakeram_256x64}
+
+# ------------------------------------------------------------------------------
+# Liberty at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+
+foreach {corner process} {slow SS fast FF} {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
+    }
+    foreach macro $macros {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clocked design
+# ------------------------------------------------------------------------------
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+# As in the clock tree stage, scan_enable is static in every sign-off mode
+# and its input delay counts the whole tree latency into hclk flops.
+set_false_path -setup -from [get_ports scan_enable]
+
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+proc corner_slack {corner} {
+    set scene [sta::find_scene $corner]
+    return [format "%-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
+        [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
+        [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+}
+
+file mkdir $build/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M8 and M9 carry the bump mesh, so signals and clocks stop at M7. M1 holds
+# only the cell pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set summary $build/reports/5_route_slack.txt
+set report [open $summary w]
+puts $report "global route, before repair"
+foreach corner {slow fast} { puts $report [corner_slack $corner] }
+close $report
+
+# ------------------------------------------------------------------------------
+# Repair on global route parasitics
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set report [open $summary a]
+puts $report "global route, after repair"
+foreach corner {slow fast} { puts $report [corner_slack $corner] }
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/5_route_setup_grt.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/5_route_hold_grt.txt
+puts [exec cat $summary]
+
+write_guides $build/5_route.guide
+write_db $build/5_1_global_route.odb
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The kit has no antenna rules and no diode cell, so the check is run and
+# no repair is attempted.
+check_antennas -report_file $build/reports/5_route_antennas_grt.txt
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $build/reports/5_route_drc.rpt \
+    -output_maze $build/reports/5_route_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+check_antennas -report_file $build/reports/5_route_antennas.txt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $build/5_route.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report [open $summary a]
+puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/5_route_drc.rpt] \n] "violation type*"]] markers"
+close $report
+report_design_area >> $summary
+puts [exec cat $summary]

@@ -57,7 +57,7 @@ It runs, side by side, `signoff run signoff/mussel_hpt.toml --only
 lock,design,bench,coverage,mutants`, the project's own group-clock and
 four-state reset simulations, and the flow through global placement followed
 by the floorplan and scan target check, its negative test and `signoff run
---early` on the placed database. On this machine it takes about 30 minutes.
+--early` on the placed database. On this machine it takes about 25 minutes (23 in the last clean-clone run), most of it synthesis and placement.
 
 Other targets:
 
