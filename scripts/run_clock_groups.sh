@@ -13,7 +13,7 @@ mkdir -p "$out"
 # Tools and sources
 # ------------------------------------------------------------------------------
 
-for tool in iverilog vvp timeout; do
+for tool in iverilog vvp timeout patch; do
     command -v "$tool" > /dev/null || { echo "run_clock_groups: $tool not found"; exit 1; }
 done
 
@@ -31,7 +31,9 @@ kit=(
 )
 wrappers=(rtl/clock_gate.v rtl/clock_mux.v rtl/synchronizer.v)
 
-for file in tests/clock_groups_tb.v rtl/clock_reset.v tests/faults/clock_reset.v "${wrappers[@]}" "${kit[@]}"; do
+fault_patch=tests/faults/clock_reset_ungated.patch
+
+for file in tests/clock_groups_tb.v rtl/clock_reset.v "$fault_patch" "${wrappers[@]}" "${kit[@]}"; do
     [ -f "$file" ] || { echo "run_clock_groups: missing $file"; exit 1; }
 done
 
@@ -69,9 +71,16 @@ esac
 # Deliberate fault
 # ------------------------------------------------------------------------------
 
-# Only a clean compile followed by a failed check counts as seen
+# The fault is the plan's first form of the group clocks, applied to a copy.
+# Only a clean compile followed by a failed check counts as seen.
+rm -rf "$out/fault_rtl"
+mkdir -p "$out/fault_rtl/rtl"
+cp rtl/clock_reset.v "$out/fault_rtl/rtl/"
+patch --quiet -p1 -d "$out/fault_rtl" < "$fault_patch" \
+    || { echo "run_clock_groups: $fault_patch no longer applies to rtl/clock_reset.v"; exit 1; }
+
 fault_result=0
-simulate fault tests/faults/clock_reset.v || fault_result=$?
+simulate fault "$out/fault_rtl/rtl/clock_reset.v" || fault_result=$?
 case $fault_result in
     1) echo "fault: failed as required ($(grep "^clock_groups_tb:" "$out/fault.log"))"; grep "errors so far" "$out/fault.log" ;;
     0) echo "fault: PASSED, so the check cannot see the fault"; status=1 ;;
