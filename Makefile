@@ -12,6 +12,7 @@ CONFIG      := signoff/mussel_hpt.toml
 all: signoff
 
 include flow/flow.mk
+include flow/backend.mk
 
 # ------------------------------------------------------------------------------
 # Function

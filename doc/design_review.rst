@@ -365,3 +365,13 @@ The findings and their cover are listed below.
        a few pointer flops.
      - Trial placement (runs 002 and 003, WNS 0 ps), every bench run; sign-off
        timing after the clock tree planned
+   * - IM-2
+     - First clock-tree runs. The clock gate of the response register (IM-1)
+       is reached about 136 ps before its flops, and its enable setup and the
+       OR of the enable do not fit the 650 ps budget of ``core_rsp_ready``
+       (-186 ps after repair).
+     - high
+     - Open. The response register needs a data-side load enable from flops
+       placed against the pin, or its clock gate in the same leaf as its
+       flops.
+     - Clock-tree runs (run 004); sign-off timing planned

@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing and final targets of mussel_hpt
 # ==============================================================================
 
-# Included after flow/flow.mk, whose content hashes and stage command it uses
+# Included after flow/flow.mk, whose build folders and content hashes it uses
 
 BACKEND_THREADS ?= $(FLOW_THREADS)
 

@@ -43,29 +43,12 @@ set_wire_rc -clock -layer M5
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-set block [ord::get_db_block]
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins off the tree
-# ------------------------------------------------------------------------------
-
-# The tree builder puts the SRAMs on a macro tree of their own, which clocks
-# them well before their flops. Their pins are taken off here and hung on the
-# register tree once it is built.
-set macro_pins {}
-foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} continue
-    set pin [$instance findITerm clk]
-    lappend macro_pins [list $pin [$pin getNet]]
-    $pin disconnect
-}
-
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
 # Each group tree below its clock mux is built on its own, and the builder
-# balances the four against each other and the gated branches. The default
+# balances the four against each other, the gated branches and the SRAMs. The default
 # non-default rule on the root nets stops later repair with ODB-0445, so
 # none is applied.
 repair_clock_inverters
@@ -77,55 +60,6 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -repair_clock_nets \
     -apply_ndr none
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ------------------------------------------------------------------------------
-
-# Register leaves of the tree below a net: nets that drive flops and no
-# further tree buffer. The tree builder gives the clock gates a tree of their
-# own, and its leaves run early, so those are passed over.
-proc tree_leaves {net} {
-    set below {}
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} { incr flops }
-        if {![string match BUF* $master]} continue
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend below $output }
-    }
-    if {![llength $below]} { return [expr {$flops ? [list $net] : {}}] }
-    set leaves {}
-    foreach output $below { lappend leaves {*}[tree_leaves $output] }
-    return $leaves
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
-foreach entry $macro_pins {
-    lassign $entry pin root
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set nearest NULL
-    set best 1e18
-    foreach leaf [tree_leaves $root] {
-        set driver [net_driver $leaf]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} { set best $distance; set nearest $leaf }
-    }
-    $pin connect $nearest
-    puts [format "cts: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] \
-        [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
-}
 
 # ------------------------------------------------------------------------------
 # Port budgets on the built tree
@@ -176,8 +110,10 @@ write_db $build/4_cts.odb
 proc corner_slack {corner} {
     set scene [sta::find_scene $corner]
     return [format "%-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
-        [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
-        [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 
 estimate_parasitics -placement

@@ -44,8 +44,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 proc corner_slack {corner} {
     set scene [sta::find_scene $corner]
     return [format "%-5s setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" $corner \
-        [sta::worst_slack_scene $scene max] [sta::total_negative_slack_scene_cmd $scene max] \
-        [sta::worst_slack_scene $scene min] [sta::total_negative_slack_scene_cmd $scene min]]
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 
 file mkdir $build/reports

@@ -15,12 +15,12 @@ taken after the first bench faults were fixed. The runs were made under
 
 The counts below are Yosys's ``stat`` totals, macros included.
 
-=========  =======  =====  ==========  ==========================
-STREAMS    Cells    Flops  Clock gates Chip area (um2, 12 macros)
-=========  =======  =====  ==========  ==========================
-16         61,895   13,643 131         18,346
-8          57,691   12,915 115         17,715
-=========  =======  =====  ==========  ==========================
+=======  ======  ======  ===========  ==========================
+STREAMS  Cells   Flops   Clock gates  Chip area (um2, 12 macros)
+=======  ======  ======  ===========  ==========================
+16       61,895  13,643  131          18,346
+8        57,691  12,915  115          17,715
+=======  ======  ======  ===========  ==========================
 
 Each stream costs about 525 cells. Neither value reaches the planned 50,000
 cells, and 8 comes nearest, so ``STREAMS`` is set to 8 in ``rtl/mussel_hpt.v``.

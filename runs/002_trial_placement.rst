@@ -15,22 +15,15 @@ and clock gates in, 5% derates and 30 ps setup uncertainty.
 
 The trials are listed below.
 
-======  ======  ===================  ==========  ==================  ============================
-Trial   Cells   Area um2 (macros in) WNS ps      Utilization          Outcome
-======  ======  ===================  ==========  ==================  ============================
-S2      61,215  18,328               (stopped)   54.6%                detailed placement hung on a
-                                                                      50% partial blockage in the
-                                                                      compare channel
-S3      57,391  17,798               (stopped)   n/a                  chains stitched before pin
-                                                                      placement left scan_out
-                                                                      unplaced
-P2      61,895  18,346               -0.03       54.6%                every floorplan check passes
-P3      57,220  17,671               -58.9       54.0%                unconnected followpin stubs
-                                                                      between the second-doubleword
-                                                                      columns
-P4      57,220  17,671               -78.9       53.9%                every floorplan check passes,
-                                                                      538 failing endpoints
-======  ======  ===================  ==========  ==================  ============================
+=====  ======  ====================  =======  ===========  =============================================
+Trial  Cells   Area um2 (macros in)  WNS ps   Utilization  Outcome
+=====  ======  ====================  =======  ===========  =============================================
+S2     61,215  18,328                stopped  54.6%        detailed placement hung on a partial blockage
+S3     57,391  17,798                stopped  n/a          chains stitched before pin placement
+P2     61,895  18,346                -0.03    54.6%        every floorplan check passes
+P3     57,220  17,671                -58.9    54.0%        unconnected followpin stubs
+P4     57,220  17,671                -78.9    53.9%        every check passes, 538 failing endpoints
+=====  ======  ====================  =======  ===========  =============================================
 
 Causes and fixes
 ----------------

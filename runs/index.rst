@@ -17,8 +17,10 @@ Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow 
 001   synthesis            61,895 / 57,691   n/a       n/a       n/a   n/a       n/a  18,346 / 17,715
 002   global placement     57,220            -78.9     -17.28    n/a   n/a       n/a  17,671
 003   global placement     56,263            0.0       0.00      n/a   n/a       n/a  19,076 placed
+004   clock tree (failed)  56,263            -186.0    -0.23     -91   n/a       n/a  +3.4% buffers
 ====  ===================  ================  ========  ========  ====  ========  ===  ===================
 
 Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
 (first placements and the ``core_rsp_ready`` path), ``003_response_enable.rst``
-(the response register enable and the placed result).
+(the response register enable and the placed result), ``004_clock_tree_trials.rst``
+(six clock-tree runs, none converged).

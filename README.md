@@ -19,9 +19,11 @@ the VSID macros in the west band. The power grid is hidden.
 ## Status
 
 The block is **not signed off**. The RTL, the bench, the protocol models and the
-flow through global placement are complete at full size. Clock tree synthesis,
-routing, the hand-off views and the whole `signoff` run have not been made yet,
-so every layout, timing and deck check stands open in `signoff/pending`. The RTL
+flow through global placement are complete at full size. Six clock-tree runs
+did not converge (runs/004): the clock gate of the response register misses
+the `core_rsp_ready` budget by 186 ps once the tree exists, and hold repair
+stalls. Routing, the hand-off views and the whole `signoff` run have not been
+made, so every layout, timing and deck check stands open in `signoff/pending`. The RTL
 is not frozen, and the outline in `doc/specification.rst` is still the placed
 trial's.
 
@@ -45,6 +47,7 @@ lock,design,bench` on the RTL; flow figures are the flow's own reports.
 | Scan chains | balanced within 2%, at most 27% a group | within 0.12%, 25.3% largest | runs/003 | 3387548 |
 | SLVT share | 35% of cells at most | 15.2% after synthesis (8,536 of 56,251 cells) | synthesis of run 003 | 3387548 |
 | Placed setup, func, slow corner | within about 5% of 1 ns | WNS 0 ps, worst core_clk slack +16.8 ps (ideal clocks) | runs/003 | 3387548 |
+| Setup after the clock tree, func, slow corner | met | WNS -186 ps, 8 endpoints, not converged | runs/004 | placement of 3387548, flow/cts.tcl of the commit that adds runs/004 |
 | Hold, IR drop, DRC, LVS, shift and capture timing | specification limits | not run | | |
 
 ## Build and test
