@@ -985,7 +985,9 @@ is 9,345 um2 of macros plus about 8,000 um2 of cells (50,000 cells at about
 The eight large macros take 9,033 um2, 28% of that core. The outline is fixed
 at RTL freeze from the placed cell area of the trial placement by the same
 arithmetic, and it then joins the specification's limits. Until then 227 x
-142 um is an estimate.
+142 um is an estimate. The trial placement of run 003 sizes the core from
+the synthesized cells with their scan flops (56,263 cells) and the macros,
+which gives 238.5 x 149.0 um (35,549 um2) at 53.7%. The RTL is not yet frozen.
 
 12.2 Regions
 ------------
