@@ -78,11 +78,12 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_HASHES)/detail_route.sha256
 # Repair on extracted parasitics, routing again, and fill
 # ------------------------------------------------------------------------------
 
-# The parasitics are extracted in a session of their own, then eco.tcl
-# repairs, routes again and writes 5_route.odb
-eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/eco.tcl flow/corners.tcl \
-	flow/supply_blockage.tcl \
-	$(FLOW_SDC)
+# The parasitics are extracted in a session of their own, hold_recovery.tcl
+# lists the chain-hop delay cells that shift mode can spare, then eco.tcl
+# removes them, repairs, routes again and writes 5_route.odb
+eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recovery.tcl flow/eco.tcl \
+	flow/eco_clock.tcl flow/corners.tcl flow/supply_blockage.tcl \
+	constraints/shift.sdc constraints/test_ports.sdc $(FLOW_SDC)
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/5_route.odb
@@ -92,6 +93,7 @@ $(FLOW_HASHES)/eco.sha256: | $(FLOW_BUILD)/5_2_detail_route.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco.sha256
 	@mkdir -p $(FLOW_LOGS)
 	$(call BACKEND_STAGE,extract,$(BACKEND_THREADS))
+	$(call BACKEND_STAGE,hold_recovery,$(BACKEND_THREADS))
 	$(call BACKEND_STAGE,eco,$(DRT_THREADS))
 
 # ------------------------------------------------------------------------------

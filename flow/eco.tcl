@@ -26,6 +26,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build/5_2_detail_route.spef
 }
 read_sdc constraints/flow.sdc
+# Sign-off's func and bist modes hold scan_enable at 0, where SI is not
+# selected. Hold on the chain hops is a shift-mode matter, judged by
+# hold_recovery.tcl, so this session does not repair it on the functional
+# clocks again.
+set_case_analysis 0 [get_ports scan_enable]
 
 set summary $build/reports/5_3_eco.txt
 proc eco_report {title mode} {
@@ -57,15 +62,146 @@ source flow/supply_blockage.tcl
 add_supply_blockage
 global_route -start_incremental
 
+# Delay cells on chain hops that shift-mode hold can spare, listed by
+# hold_recovery.tcl in a session of its own with the shift constraints
+set recovered {}
+set downsized 0
+foreach line [split [exec cat $build/5_2_hold_recovery.txt] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name pin action
+    if {$action eq "remove"} {
+        lappend recovered $name
+    } else {
+        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $action]
+        incr downsized
+    }
+}
+# remove_buffers stops with GRT-0703 on a routed net under incremental
+# global routing, so each cell is taken out here: the wires of its two
+# nets are destroyed, so that the global router routes them again, and
+# its loads move to its input net.
+proc remove_delay_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "hold recovery: no instance $name"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach net [list $in_net $out_net] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    if {![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
+        odb::dbNet_destroy $out_net
+    }
+}
+foreach name $recovered {
+    remove_delay_cell $name
+}
+set recovery_summary "delay cells on chain hops: [llength $recovered] removed, $downsized made smaller"
+puts $recovery_summary
+
+# Port registers off the mean and clock pins with high slew move to other
+# leaf nets of their subtree (eco_clock.tcl). A moved net loses its
+# extracted parasitics and is timed without wire until the final
+# extraction; about one leaf net in fifty changes.
+source flow/eco_clock.tcl
+set clock_summary [eco_clock_moves $build/reports/5_3_eco_clock.txt]
+puts $clock_summary
+
 # Slew and load first, 10% inside the library limits, since the routed
 # wires are now known. Setup is then repaired by sizing only, and hold last,
 # with the setup guard of the earlier stages. In the other order the setup
 # pass sized delay cells down and undid hold repairs. Nets that the repairs
 # make have no extracted parasitics and are timed without wire (EST-0027).
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design leaves a two-pin net alone where the smallest driver of its
+# footprint drives a long wire: in run 009 six pins ended 7 to 31 ps over
+# 320 ps at SS on 40 to 110 um nets from OAI21x1 and INVx1 drivers, which
+# have no larger size. A buffer halfway along each such net splits the
+# wire.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -scenes slow -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set slew_nets [dict create]
+foreach pin [slew_violators] {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net ne ""} {
+        dict set slew_nets [get_full_name $net] 1
+    }
+}
+set slew_buffers 0
+foreach name [dict keys $slew_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set far ""
+    set far_distance -1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found lx ly
+        set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far [list $lx $ly]
+        }
+    }
+    if {$far eq ""} {
+        continue
+    }
+    set x [ord::dbu_to_microns [expr {($dx + [lindex $far 0]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + [lindex $far 1]) / 2}]]
+    insert_buffer -net $name -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name eco_slew_$slew_buffers
+    puts [format "eco: buffer eco_slew_%d on %s at (%.1f, %.1f) um, %.1f um from the driver" \
+        $slew_buffers $name $x $y [ord::dbu_to_microns $far_distance]]
+    incr slew_buffers
+}
+puts "eco: $slew_buffers slew buffers"
 repair_timing -setup -setup_margin 5 -repair_tns 20 -skip_buffering -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -setup_margin 40 -verbose
+# In run 009 the setup guard of 40 ps left 50 core request port registers
+# 8 ps short of hold at FF: the parasitics are extracted here, so a guard
+# of 15 ps serves.
+repair_timing -hold -hold_margin 5 -setup_margin 15 -verbose
 
 # Only new and resized cells may move in legalisation
 set block [ord::get_db_block]
@@ -125,6 +261,9 @@ foreach corner {slow fast} {
 eco_report "after repair and routing" a
 set report [open $summary a]
 puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] \n] "violation type*"]] markers"
+puts $report $recovery_summary
+puts $report $clock_summary
+puts $report "slew buffers on long two-pin nets: $slew_buffers"
 close $report
 report_design_area >> $summary
 puts [exec cat $summary]
