@@ -226,6 +226,25 @@ check_placement -verbose
 # and checked again in a full run of iterations.
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
+# With the old wires kept, run 010's first attempt stopped in the first
+# iteration on a pin of an unchanged flop (DRT-1231, no access point on
+# the SE pin of u_prefetch_buffer.prefetch_entry[12].data[1]), beside the
+# delay cells that were removed or made smaller. Every signal and clock
+# wire is taken out, and the router routes the whole design again on the
+# global routes, as the detailed-routing stage does.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets taken out before detailed routing"
+
 detailed_route \
     -output_drc $build/reports/5_3_eco_drc.rpt \
     -verbose 1
