@@ -457,3 +457,43 @@ The findings and their cover are listed below.
        workload figure from the sign-off report.
      - ``make check-ir`` and its negative in ``make check-layout-negative`` (a
        VCD with no toggles must fail); run 009
+   * - CL-7
+     - Delay cells on chain hops. Run 009 had 10,989 delay cells (9.72% of
+       the cell area against under 8%), 6,891 of them on Q-to-SI hops. The
+       tree and routing stages time the hops on the functional clocks, since
+       ``flow.sdc`` leaves ``scan_enable`` free, and repair them with a 10 ps
+       margin; sign-off times a hop only in shift, where on run 009's routed
+       database most hops had 30 to 60 ps of hold slack at FF.
+     - high
+     - ``flow/hold_recovery.tcl`` reads the routed design in shift mode
+       (``scan_enable`` free) and lists, hop by hop, the delay cells that its
+       hold slack at FF and SS can spare with 8 ps left, and those that can
+       be made smaller; the repair stage takes them out or downsizes them and
+       holds ``scan_enable`` at 0 as sign-off's func mode does. The cause in
+       the earlier stages (functional repair of the hops) stays: see the
+       open items of run 010.
+     - Run 010 (``make check-layout``, sign-off ``slack`` in shift at SS and
+       FF)
+   * - CL-8
+     - Port registers and clock pins after routing. Run 009 still had
+       port-register skew of 79.5 ps (sign-off allows 50), clock-pin slew of
+       73.0 ps at the typical corner (60) at 7 pins, and 50 core request port
+       registers short of hold at FF, where the repair refused delay cells
+       under a 40 ps setup guard.
+     - high
+     - ``flow/eco_clock.tcl``, on the extracted parasitics before any repair:
+       port registers more than 25 ps from their clock's mean move to a leaf
+       net of their own subtree near the mean; clock pins over 62 ps at SS
+       move to a nearer leaf net, or their leaf driver is sized up and far
+       registers get a buffer of their own. Hold repair after routing uses a
+       15 ps setup guard.
+     - Run 010; sign-off ``clocks`` and ``slack`` (hold at FF)
+   * - CL-9
+     - Slew on long two-pin nets. After the repair stage of run 009, six pins
+       stayed 7 to 31 ps over 320 ps at SS on 40 to 110 um nets from
+       OAI21x1 and INVx1 drivers, which have no larger size, and
+       ``repair_design`` left them.
+     - medium
+     - The repair stage puts a buffer halfway along every net still over the
+       limit after ``repair_design``.
+     - Run 010; sign-off ``electrical``

@@ -24,6 +24,7 @@ Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow 
 007   GDS, whole sign-off  56,863            -92.9     -9.94     -39   0         0    33,194 with fill
 008   GDS, whole sign-off  56,863            -197.5    -24.94    -27   0         0    33,194 with fill
 009   GDS, whole sign-off  57,026            -43.5     -1.08     -8    0         0    33,194 with fill
+010   GDS, whole sign-off  57,026            -38.9     -1.22     -2    0         0    33,194 with fill
 ====  ===================  ================  ========  ========  ====  ========  ===  ===================
 
 Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
@@ -37,4 +38,6 @@ global route, hold repair outside incremental routing, five clock-tree trials),
 test-mode constraints; the shift-mode hold stage and its setup loss), ``009_closure_pass.rst``
 (registered ``hrdata``, the fixed outline, clock sinks and port registers, the M4 blockage, the
 repair stage after routing, and the whole sign-off runs before and after it),
-``009_test_modes.rst`` (hold across group offsets, shift IR against the workload, group share).
+``009_test_modes.rst`` (hold across group offsets, shift IR against the workload, group share),
+``010_recovery_pass.rst`` (spare chain-hop delay cells taken out after routing, clock-pin moves,
+buffers on long nets, whole sign-off run), ``010_test_modes.rst`` (the test-mode analyses on run 010).

@@ -11,7 +11,7 @@ clocks and a March C- memory BIST.
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed database of run 009 (`build/flow/6_final.odb`,
+The picture shows the routed database of run 010 (`build/flow/6_final.odb`,
 drawn by `scripts/layout_image.tcl` as `make image-final` does) with the signal
 and clock wires and without the power grid: the second-doubleword macros in a
 2x2 block beside the west band, the first-doubleword macros around the compare
@@ -20,20 +20,22 @@ west band.
 
 ## Status
 
-The block is **not signed off**. Run 009, the first closure pass, took a
-changed RTL (every AHB read now takes one wait state and `hrdata` comes from
-flops in shift group 0) through the whole flow with a new repair stage after
-routing. Its whole `signoff run` passes 24 checks. Setup in shift, with
-`hrdata`, now passes (+920 ps), and so do routing (no miss; the M4 blockage
-beside the grid via pads), DRC, LVS, exceptions, ir (1.26%) and the outline
-goal. Open, each in `signoff/pending` with its figure: func and bist setup
--43.5 ps at SS (127 endpoints, was -195.4 ps), func hold -7.8 ps at FF (50,
-was -27.1 ps), shift and capture hold -54.2 and -64.4 ps at SS on D paths
-from bus-domain flops into core-domain synchronizers and held words, clock
-port skew 79.5 ps and clock-pin slew 73.0 ps at 7 pins, data-pin slew at 6
-pins, and the hold-buffer share of the own layout check (9.72%). The routing
-row failed only because it was stale. runs/009 gives the record; the
-shift-mode stage has since been changed again and has not yet run.
+The block is **not signed off**. Run 010 reran the flow from the clock-tree
+stage of run 009 with a changed shift-mode stage and a repair stage after
+routing that takes out the chain-hop delay cells that shift mode can spare,
+moves port registers and high-slew clock pins, and buffers long two-pin nets.
+Its whole `signoff run` passes 25 checks, routing, DRC, LVS, exceptions, ir
+(1.30%) and the outline goal among them. Data-pin slew is now met at every
+pin; `electrical` failed only on its stale pending row, which is now removed.
+The hold-buffer share of the own layout check is met (6.38%, was 9.72%), and
+every own check and netlist simulation passes. Open, each in
+`signoff/pending` with its figure: func and bist setup -38.9 ps at SS (165
+endpoints; was -43.5), func hold -2.3 ps at FF (15; was -7.8), shift hold
+-9.1 ps at FF (79; met at SS, was -54.2), capture hold -61.3 ps at SS on the
+held words of the bus-to-core crossings (43; was -64.4), port-register skew
+62.8 ps (6 of 661; was 79.5) and clock-pin slew 74.5 ps at the typical
+corner at 24 pins (was 73.0 at 7). runs/010 gives the record and the cause
+of each open item.
 
 The RTL is frozen. The outline is a 1.6:1 core of 238.518 x 149.040 um,
 derived in section 12.1 of `doc/specification.rst` from the placed area of
@@ -49,32 +51,32 @@ needed.
 
 The table gives each target of the specification against what was measured,
 with the run and commit that measured it. Bench figures are from the whole
-`signoff run` of run 009 on the RTL, layout figures from the project's own
-checks and that run on the final database of run 009, and the netlist
-simulations from the final netlist of run 009. "runs/009" in the commit column
-means the commit that adds runs/009_closure_pass.rst.
+`signoff run` of run 010 on the RTL, layout figures from the project's own
+checks and that run on the final database of run 010, and the netlist
+simulations from the final netlist of run 010. "runs/010" in the commit column
+means the commit that adds runs/010_recovery_pass.rst.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 009 | runs/009 |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 009 | runs/009 |
-| Hit latency, both buffers | 9 cycles at most | 8 | signoff bench test=workload, run 009 | runs/009 |
-| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL), 29,792 (final netlist) | signoff bench test=bist and check-netlist-bist, run 009 | runs/009 |
-| Mutants caught, all modules | 85% of 30 | 29 of 30 (96.7%) | signoff mutants, run 009 | runs/009 |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, run 009 | runs/009 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | signoff coverage, run 009 | runs/009 |
-| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,026 after synthesis | run 009 | runs/009 |
-| Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 53.0% after synthesis, 59.3% routed | signoff goals and check-layout, run 009 | runs/009 |
-| Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 829 flops, each group within 2%, 25.5% largest group, no chain ending on a synchronizer first stage | check-layout, run 009 | runs/009 |
-| SLVT share | 35% of cells at most | 8.7% (6,389 of 73,519 cells without taps, fill and decap) | check-layout, run 009 | runs/009 |
-| Hold-buffer area | under 8% of cell area | not met: 9.72% (11,070 delay cells, 1,129.4 of 11,617.8 um2), 6.64% in run 008 | check-layout, run 009 | runs/009 |
-| Static IR, signoff | 2.4% per rail | 1.26% (8.79 mV), the workload with the bench's activity | signoff ir, run 009 | runs/009 |
-| Static IR, 1.25 x larger load | 3% per rail | the workload is larger: 9.98 mV VDD and 10.99 mV VSS at 1.25 times sign-off's figure (7.98 and 8.79 mV); shift load 1.92 and 2.20 mV at 1.25 times, with the activity of an alternating shift through all 16 chains of the final netlist; limit 18.9 mV | signoff ir and check-ir, run 009 | runs/009 |
-| Setup and hold, all modes, SS and FF | met with extracted parasitics | not met (signoff): func and bist setup -43.5 ps at SS (127 endpoints), hold -7.8 ps at FF (50); shift setup +919.9 ps (hrdata met); shift hold -54.2 ps and capture hold -64.4 ps at SS on D paths into core-domain synchronizers and held words | signoff, run 009 | runs/009 |
-| Clocks | slew 60 ps at TT, port skew 50 ps | not met: port skew 79.5 ps at SS (10 of 661), clock-pin slew 73.0 ps at 7 of 12,976 pins | signoff clocks, run 009 | runs/009 |
-| DRC, LVS, routing | no class beyond a stock block's | pass (signoff): no routing miss, no DRC marker beyond the classes stock blocks break, LVS traced to the cells' pins (no ASAP7 device deck) | signoff, run 009 | runs/009 |
-| Scan shift, every chain, final netlist | every bit | pass: 12,974 flops, 13,698 bits compared, longest chain 829 | check-netlist-scan, run 009 | runs/009 |
-| Four-state reset, final netlist | no control output unknown | pass: 1,643 checks, 7 control outputs, 4 resets | check-netlist-four-state, run 009 | runs/009 |
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 010 | runs/010 |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 010 | runs/010 |
+| Hit latency, both buffers | 9 cycles at most | 8 | signoff bench test=workload, run 010 | runs/010 |
+| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL), 29,792 (final netlist) | signoff bench test=bist and check-netlist-bist, run 010 | runs/010 |
+| Mutants caught, all modules | 85% of 30 | 29 of 30 (96.7%) | signoff mutants, run 010 | runs/010 |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, run 010 | runs/010 |
+| Line and branch coverage | 90% | 98.8% and 98.4% | signoff coverage, run 010 | runs/010 |
+| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,026 after synthesis (Yosys' count; synthesis of run 009, not rerun), 57,014 in sign-off's count | run 009, signoff size run 010 | runs/010 |
+| Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 53.0% after synthesis, 58.2% routed | signoff goals and check-layout, run 010 | runs/010 |
+| Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 829 flops, each group within 2%, 25.5% largest group, no chain ending on a synchronizer first stage | check-layout, run 010 | runs/010 |
+| SLVT share | 35% of cells at most | 9.0% (6,362 of 70,801 cells without taps, fill and decap) | check-layout, run 010 | runs/010 |
+| Hold-buffer area | under 8% of cell area | 6.38% (8,349 delay cells, 714.3 of 11,203.1 um2), 9.72% in run 009 | check-layout, run 010 | runs/010 |
+| Static IR, signoff | 2.4% per rail | 1.30% (9.11 mV), the workload with the bench's activity | signoff ir, run 010 | runs/010 |
+| Static IR, 1.25 x larger load | 3% per rail | the workload is larger: 11.39 mV VDD and 9.63 mV VSS at 1.25 times sign-off's figure (9.11 and 7.70 mV); shift load 1.93 and 2.02 mV at 1.25 times, with the activity of an alternating shift through all 16 chains of the final netlist; limit 18.9 mV | signoff ir and check-ir, run 010 | runs/010 |
+| Setup and hold, all modes, SS and FF | met with extracted parasitics | not met (signoff): func and bist setup -38.9 ps at SS (165 endpoints), hold -2.3 ps at FF (15); shift setup +919.3 ps, shift hold +6.1 ps at SS and -9.1 ps at FF (79); capture hold -61.3 ps at SS (43) and -47.7 ps at FF (202) on the held words of the bus-to-core crossings | signoff, run 010 | runs/010 |
+| Clocks | slew 60 ps at TT, port skew 50 ps | not met: port skew 62.8 ps at SS (6 of 661), clock-pin slew 74.5 ps at 24 of 12,976 pins | signoff clocks, run 010 | runs/010 |
+| DRC, LVS, routing | no class beyond a stock block's | pass (signoff): no routing miss, no DRC marker beyond the classes stock blocks break, LVS traced to the cells' pins (no ASAP7 device deck) | signoff, run 010 | runs/010 |
+| Scan shift, every chain, final netlist | every bit | pass: 12,974 flops, 13,698 bits compared, longest chain 829 | check-netlist-scan, run 010 | runs/010 |
+| Four-state reset, final netlist | no control output unknown | pass: 1,643 checks, 7 control outputs, 4 resets | check-netlist-four-state, run 010 | runs/010 |
 
 ## Build and test
 
@@ -86,9 +88,9 @@ It runs, side by side, `signoff run signoff/mussel_hpt.toml --only
 lock,design,bench,coverage,mutants`, the project's own group-clock and
 four-state reset simulations, and the flow through global placement followed
 by the floorplan and scan target check, its negative test and `signoff run
---early` on the placed database. The last clean-clone run took 34 minutes
-with a routing run beside it on the same machine (23 minutes alone), most of
-it synthesis and placement.
+--early` on the placed database. The last clean-clone run took 30 minutes
+with the repair stage of run 010 beside it on the same machine (23 minutes
+alone), most of it synthesis and placement.
 
 Other targets:
 
@@ -96,7 +98,7 @@ Other targets:
 |---|---|
 | `make bench` | the bench alone (about a minute) |
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift-mode files too); `eco` is extraction, the shift-mode listing of spare chain-hop delay cells and the repair after routing, each in a session of its own |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make signoff` | rebuilds to the GDS, then runs the whole `signoff` run, the own layout, IR and netlist checks below and `make views`; fails if any fails (outside CI, about three hours from a clean checkout) |
 | `make check-layout`, `check-layout-negative` | SLVT share, hold-buffer area, outline, pin sides, scan balance and group share on the final database, and a spoiled copy that must fail |
