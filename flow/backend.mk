@@ -17,7 +17,8 @@ BACKEND_STAGE = openroad -threads $(2) -no_init -exit -log $(FLOW_LOGS)/$(1).log
 # Clock trees and repair at both corners
 # ------------------------------------------------------------------------------
 
-cts_inputs = $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl $(FLOW_SDC)
+cts_inputs = $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/port_registers.tcl \
+	flow/corners.tcl $(FLOW_SDC)
 
 .PHONY: cts
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -82,7 +83,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_HASHES)/detail_route.sha256
 # lists the chain-hop delay cells that shift mode can spare, then eco.tcl
 # removes them, repairs, routes again and writes 5_route.odb
 eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recovery.tcl flow/eco.tcl \
-	flow/eco_clock.tcl flow/corners.tcl flow/supply_blockage.tcl \
+	flow/eco_clock.tcl flow/port_registers.tcl flow/corners.tcl flow/supply_blockage.tcl \
 	constraints/shift.sdc constraints/test_ports.sdc $(FLOW_SDC)
 
 .PHONY: eco

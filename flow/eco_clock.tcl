@@ -93,47 +93,7 @@ proc eco_distance {a b} {
 
 # Registers that a port reaches through combinational cells, up to ten
 # levels, in either direction
-proc eco_port_registers {} {
-    set registers [dict create]
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        if {$name in {core_clk hclk test_clk test_mode scan_enable core_rst_n hresetn} ||
-            [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        set nets [list [$bterm getNet]]
-        set seen [dict create]
-        for {set level 0} {$level < 10 && [llength $nets]} {incr level} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {$forward == [$iterm isOutputSignal]} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    set master [$inst getMaster]
-                    if {[dict exists $seen $inst] || [$master isBlock]} {
-                        continue
-                    }
-                    dict set seen $inst 1
-                    if {[$master isSequential]} {
-                        dict set registers $inst 1
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL" &&
-                            ![[$other getNet] isSpecial]} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return [dict keys $registers]
-}
+source flow/port_registers.tcl
 
 proc eco_clock_moves {report_file} {
     global eco_port_spread eco_slew_goal eco_reach eco_leaf_limit eco_slew_match
@@ -190,9 +150,12 @@ proc eco_clock_moves {report_file} {
     # The best leaf net for a register: same root, driver within reach,
     # room left, mean arrival nearest the goal; "" if none is within the
     # allowed error
-    proc best_leaf {inst iterm goal allowed} {
+    proc best_leaf {inst iterm goal allowed {reach_limit ""}} {
         upvar leaves leaves leaves_of leaves_of root_of root_of
         global eco_reach eco_leaf_limit
+        if {$reach_limit eq ""} {
+            set reach_limit $eco_reach
+        }
         set own [$iterm getNet]
         set chosen ""
         set best $allowed
@@ -205,7 +168,7 @@ proc eco_clock_moves {report_file} {
                 continue
             }
             set reach [eco_distance $inst [dict get $leaves $net driver]]
-            if {$reach > $eco_reach} {
+            if {$reach > $reach_limit} {
                 continue
             }
             set error [expr {abs([dict get $leaves $net mean] - $goal)}]
@@ -230,7 +193,7 @@ proc eco_clock_moves {report_file} {
     set ports {}
     set total [dict create]
     set counted [dict create]
-    foreach inst [eco_port_registers] {
+    foreach inst [port_registers] {
         if {![dict exists $root_of $inst]} {
             continue
         }
@@ -249,6 +212,20 @@ proc eco_clock_moves {report_file} {
     }
     set port_moves 0
     set port_left 0
+    # The furthest from the mean choose first, and a register with no leaf
+    # net within reach looks twice as far. In run 010 three L2 fill-slot
+    # registers 62 ps after the mean found no leaf net with room within
+    # 30 um, once the registers before them had filled the near ones.
+    set deviation {}
+    foreach entry $ports {
+        lassign $entry inst iterm domain arrival
+        set mean [expr {[dict get $total $domain] / [dict get $counted $domain]}]
+        lappend deviation [list [expr {abs($arrival - $mean)}] $entry]
+    }
+    set ports {}
+    foreach entry [lsort -real -decreasing -index 0 $deviation] {
+        lappend ports [lindex $entry 1]
+    }
     foreach entry $ports {
         lassign $entry inst iterm domain arrival
         set mean [expr {[dict get $total $domain] / [dict get $counted $domain]}]
@@ -256,6 +233,9 @@ proc eco_clock_moves {report_file} {
             continue
         }
         set chosen [best_leaf $inst $iterm $mean $eco_port_spread]
+        if {$chosen eq ""} {
+            set chosen [best_leaf $inst $iterm $mean $eco_port_spread [expr {2.0 * $eco_reach}]]
+        }
         puts $report [format "port  %-60s %7.1f ps, mean %7.1f: %s" [$inst getName] \
             [expr {$arrival * 1.0}] $mean [expr {$chosen eq "" ? "no leaf net within reach" : "to [$chosen getName], mean [format %.1f [dict get $leaves $chosen mean]]"}]]
         if {$chosen eq ""} {
