@@ -300,12 +300,17 @@ proc eco_clock_moves {report_file} {
     dict for {net insts} $split_nets {
         set driver [dict get $leaves $net driver]
         set far {}
+        set far_insts {}
         set sum_x 0
         set sum_y 0
         foreach inst $insts {
             set slew [eco_slew [$inst findITerm CLK]]
             if {$slew > $eco_slew_goal && [eco_distance $inst $driver] > 25.0} {
-                lappend far "[$inst getName]/CLK"
+                # the pin object, since a list of names doubles the
+                # escapes of the bracketed names and matched no pin in run
+                # 010, where insert_buffer then inserted nothing
+                lappend far [get_pins "[$inst getName]/CLK"]
+                lappend far_insts $inst
                 lassign [$inst getLocation] x y
                 incr sum_x $x
                 incr sum_y $y
@@ -316,9 +321,14 @@ proc eco_clock_moves {report_file} {
         }
         set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
         set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-        insert_buffer -net [$net getName] -load_pins [get_pins $far] \
+        insert_buffer -net [$net getName] -load_pins $far \
             -buffer_cell BUFx8_ASAP7_75t_L -location [list $x $y] \
             -buffer_name eco_clock_split_$split_buffers
+        foreach inst $far_insts {
+            if {[[$inst findITerm CLK] getNet] eq $net} {
+                error "eco_clock: [$inst getName] is still on [$net getName] after insert_buffer"
+            }
+        }
         puts $report [format "split %-60s %d far registers to eco_clock_split_%d at (%.1f, %.1f)" \
             [$net getName] [llength $far] $split_buffers $x $y]
         incr split_buffers

@@ -111,9 +111,8 @@ global routes (60,532 nets; 50 minutes, 5 iterations, no violation left).
 
 Three L2 fill-slot port registers (``l2_fill_slot_q[1]``, ``[2]``, ``[5]``),
 62 ps after the mean, found no leaf net with room within 30 um: the 36
-registers moved before them had taken the near ones. A change that lets the
-registers furthest from the mean choose first, and look twice as far when
-nothing is near, is written but has not run.
+registers moved before them had taken the near ones (see the end of the
+sign-off section for the change since).
 
 Sign-off
 --------
@@ -189,6 +188,7 @@ data-pin slew, SS               6 pins, 0.351 ns        met                     
 port-register skew, SS          79.5 ps (10 of 661)     62.8 ps (6 of 661)      three fill-slot registers found no leaf
                                                                                 net within reach
 clock-pin slew, TT              73.0 ps (7 pins)        74.5 ps (24 pins)       the split buffers were not inserted
+                                                                                (pin names escaped twice; fixed since)
 hold-buffer share               9.72%                   6.38%                   met
 ==============================  ======================  ======================  ==========================================
 
@@ -203,10 +203,20 @@ to about 60 ps after the bus flop. The repair needs a capture-mode session
 The clock-pin slew grew from 7 to 24 pins. ``eco_clock.tcl`` reported five
 split buffers (``split ... far registers to eco_clock_split_N``), but the
 final netlist has none and the registers are still on their old leaf nets,
-30 to 62 um from the driver; the same ``insert_buffer -load_pins`` command
-moves such a register in a separate session on the final database, so the
-cause lies in the repair session and is not yet found. The port moves put
-more registers on some leaf nets, whose slew grew.
+30 to 62 um from the driver. The cause, found after the run: the pass built
+a Tcl list of pin names, which doubled the escapes of the bracketed names,
+so ``get_pins`` matched nothing and ``insert_buffer`` inserted nothing, with
+only a warning (STA-0363, RSZ-3015). The pass now passes pin objects and
+stops with an error if a register is still on its old net; on run 010's
+routed database it then inserts the five buffers without a warning. The
+port moves also put more registers on some leaf nets, whose slew grew.
+
+After the run, two changes to ``eco_clock.tcl`` were tried on run 010's
+routed database in a session of their own (the pass alone, not a repair
+run): the port registers furthest from the mean now choose first and look
+twice as far when nothing is within reach, which moves all 42 port
+registers (none left, against 3), and the split fix above. Neither has run
+to a final database.
 
 Shift hold at FF and capture hold are the two classes that the repair after
 routing cannot see: it times func only. A multi-mode repair (func, shift

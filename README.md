@@ -34,8 +34,9 @@ endpoints; was -43.5), func hold -2.3 ps at FF (15; was -7.8), shift hold
 -9.1 ps at FF (79; met at SS, was -54.2), capture hold -61.3 ps at SS on the
 held words of the bus-to-core crossings (43; was -64.4), port-register skew
 62.8 ps (6 of 661; was 79.5) and clock-pin slew 74.5 ps at the typical
-corner at 24 pins (was 73.0 at 7). runs/010 gives the record and the cause
-of each open item.
+corner at 24 pins (was 73.0 at 7; the repair stage's buffers for the far
+registers were not inserted, a fault of the script that is fixed but has not
+run). runs/010 gives the record and the cause of each open item.
 
 The RTL is frozen. The outline is a 1.6:1 core of 238.518 x 149.040 um,
 derived in section 12.1 of `doc/specification.rst` from the placed area of
