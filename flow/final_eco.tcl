@@ -1,0 +1,344 @@
+# ==============================================================================
+# final_eco.tcl : the final ECO on the routed design, in the four sign-off
+# modes
+# ==============================================================================
+
+# One session on the routed database of the flavour pass, in func mode with
+# its extracted parasitics, with incremental global routing open from the
+# start, so that the global router routes again every net that a step
+# changes. final_setup.tcl (sourced) takes the capture clocks of short port
+# paths later and repairs setup, slew and load, and writes its database;
+# four final_hold_list.tcl sessions, one for each sign-off mode, run on it
+# side by side and list the hold ends that are short. Each listed end then
+# gets delay cells for its largest shortfall at FF and SS, at the pin of
+# its worst hold path nearest the end whose func setup slack at SS pays for
+# them with 20 ps to spare and whose slew is low: on the core_rsp_ready
+# registers that is the mux input of the held word, not the D pin that the
+# port path shares. An end with no such pin is left and counted.
+#
+# Only new and resized cells move in legalisation. The nets that the
+# global router routes again lose their wires, and the router routes them;
+# every other wire stays. With FINAL_ROUTE_FULL=1 every signal and clock
+# wire is taken out and the router routes the whole design again, as the
+# repair stage does (make runs that when the first attempt fails). In a
+# trial with final_setup.tcl in a session of its own, the global router of
+# this session left 9 of the nets that it had made (5 clock nets of the
+# new buffers, 4 nets of its slew buffers) without routes, so it now runs
+# here.
+
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set full_route [expr {[info exists ::env(FINAL_ROUTE_FULL)] && $::env(FINAL_ROUTE_FULL) eq "1"}]
+
+source flow/corners.tcl
+source flow/final_report.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+}
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+source flow/supply_blockage.tcl
+add_supply_blockage
+remove_fillers
+global_route -start_incremental
+
+source flow/final_setup.tcl
+
+# The hold listings, one session for each sign-off mode, side by side; each
+# is a timing report, whose result does not depend on threads
+set listings {}
+foreach mode {func bist shift capture} {
+    lappend listings [exec env HOLD_MODE=$mode openroad -threads 4 -no_init -exit \
+        -log $build/logs/final_hold_list_$mode.log flow/final_hold_list.tcl >/dev/null 2>@1 &]
+}
+foreach pid $listings {
+    # a session that fails leaves its listing without the summary line,
+    # which the reading below requires
+    while {![catch {exec kill -0 $pid}]} {
+        after 5000
+    }
+}
+foreach mode {func bist shift capture} {
+    if {![regexp {# hold list} [exec tail -n 1 $build/5_5_hold_list_$mode.txt]]} {
+        error "final_eco: the $mode hold listing did not finish (see $build/logs/final_hold_list_$mode.log)"
+    }
+}
+
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+set summary $build/reports/5_5_final_eco.txt
+set report [open $summary w]
+puts $report "after final_setup.tcl, before the hold cells (func; new and changed nets without wire)"
+foreach corner {slow fast} { puts $report [final_slack $corner] }
+close $report
+
+# ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+
+# Delay of each delay cell at FF and SS in ps, below the kit's tables (as
+# in hold_additions.tcl), and the most it can cost setup at SS (as in
+# eco.tcl)
+set cell_delays {
+    HB1xp67_ASAP7_75t_R 16 28
+    HB2xp67_ASAP7_75t_R 23 40
+    HB3xp67_ASAP7_75t_R 30 53
+    HB4xp67_ASAP7_75t_R 40 70
+}
+set slow_delay_bound {HB1xp67_ASAP7_75t_R 40 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 70 HB4xp67_ASAP7_75t_R 90}
+set setup_room 20.0
+# A delay cell's delay grows with the slew at its input: in the trial, an
+# HB1xp67 put at a macro data pin at the far end of a 12 fF wire from an
+# AO21x1 (190 ps of slew there) took 112 ps at SS, where 40 ps were
+# allowed. A pin is a place for delay cells only where its slew at SS is
+# below this, in ps; else the cells go further back on the path.
+set slew_room 60.0
+
+proc cells_for {short_fast short_slow} {
+    global cell_delays
+    set cells {}
+    while {$short_fast > 0 || $short_slow > 0} {
+        set chosen ""
+        foreach {cell d_fast d_slow} $cell_delays {
+            if {$d_fast >= $short_fast && $d_slow >= $short_slow} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            lassign [lrange $cell_delays end-2 end] chosen d_fast d_slow
+        }
+        lappend cells $chosen
+        set short_fast [expr {$short_fast - $d_fast}]
+        set short_slow [expr {$short_slow - $d_slow}]
+    }
+    return $cells
+}
+
+# Shortfall of each end at each corner over the four modes, and its path
+set need [dict create]
+set paths [dict create]
+set target ""
+foreach mode {func bist shift capture} {
+    foreach line [split [exec cat $build/5_5_hold_list_$mode.txt] \n] {
+        if {[regexp {^# hold ends within ([0-9.]+) ps} $line -> listed]} {
+            set target $listed
+        }
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {$target eq ""} {
+            error "final_eco: no target in the $mode listing"
+        }
+        lassign $line corner slack end pins
+        if {![dict exists $need $end]} {
+            dict set need $end [dict create fast 0.0 slow 0.0]
+            dict set paths $end $pins
+        }
+        set short [expr {$target - $slack}]
+        if {$short > [dict get $need $end $corner]} {
+            dict set need $end $corner $short
+        }
+    }
+}
+
+proc pin_slew {inst_name port} {
+    set slew [get_property [get_pins "$inst_name/$port"] slew_max]
+    if {![string is double -strict $slew]} {
+        error "final_eco: no slew read at $inst_name/$port: '$slew'"
+    }
+    return $slew
+}
+
+proc setup_slack {inst_name port} {
+    set slack [get_property [get_pins "$inst_name/$port"] slack_max]
+    if {$slack eq "INF"} {
+        return 1e9
+    }
+    if {![string is double -strict $slack]} {
+        error "final_eco: no setup slack read at $inst_name/$port: '$slack'"
+    }
+    return $slack
+}
+
+set inserted 0
+set left 0
+set at_pins [dict create]
+set hold_log [open $build/reports/5_5_final_hold.txt w]
+dict for {end shorts} $need {
+    set cells [cells_for [dict get $shorts fast] [dict get $shorts slow]]
+    set cost $setup_room
+    foreach cell $cells {
+        set cost [expr {$cost + [dict get $slow_delay_bound $cell]}]
+    }
+    set chosen ""
+    foreach pin [dict get $paths $end] {
+        lassign $pin inst_name port
+        if {[$block findInst $inst_name] eq "NULL"} {
+            error "final_eco: no instance $inst_name"
+        }
+        if {[pin_slew $inst_name $port] < $slew_room && [setup_slack $inst_name $port] >= $cost} {
+            set chosen $pin
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no pin on the path with %.0f ps of setup slack and under %.0f ps of slew" \
+            [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cost $slew_room]
+        incr left
+        continue
+    }
+    lassign $chosen inst_name port
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $port]
+    lassign [$iterm getAvgXY] found x y
+    foreach cell $cells {
+        set net [$iterm getNet]
+        insert_buffer -load_pins [get_pins "$inst_name/$port"] -buffer_cell $cell \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name final_hold_$inserted
+        if {[[$inst findITerm $port] getNet] eq $net} {
+            error "final_eco: $inst_name/$port is still on [$net getName] after insert_buffer"
+        }
+        incr inserted
+    }
+    puts $hold_log [format "cells %-64s short %5.1f/%5.1f ps: %s at %s/%s" \
+        [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cells $inst_name $port]
+}
+set hold_summary "hold cells: $inserted at [expr {[dict size $need] - $left}] ends, $left ends without a pin that pays"
+puts $hold_log $hold_summary
+close $hold_log
+puts $hold_summary
+
+set report [open $summary a]
+puts $report "\nafter the hold cells (func; new and changed nets without wire)"
+foreach corner {slow fast} { puts $report [final_slack $corner] }
+close $report
+
+# ------------------------------------------------------------------------------
+# Legalisation and routing
+# ------------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental -congestion_report_file $build/reports/5_5_final_eco_congestion.rpt
+
+# The nets of every new, resized or moved instance lose their wires (the
+# global router has taken out those of the nets it routed again)
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] &&
+        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+if {$full_route} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+} else {
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+}
+set route_summary [format "routing: %s, wires of %d nets taken out (%d nets of changed instances)" \
+    [expr {$full_route ? "every net again" : "changed nets only"}] $destroyed [dict size $rerouted]]
+puts $route_summary
+
+detailed_route \
+    -output_drc $build/reports/5_5_final_eco_drc.rpt \
+    -verbose 1
+remove_supply_blockage
+
+# Every net with two or more pins has wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "final_eco: [llength $unrouted] nets without wires after detailed routing, such as [lrange $unrouted 0 4]"
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# As in eco.tcl: each threshold flavour has its own implant and fill
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_${flavour}
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/5_5_final_eco.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_5_final_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_5_final_eco.spef
+}
+set report [open $summary a]
+puts $report "\nafter routing (func, extracted)"
+foreach corner {slow fast} { puts $report [final_slack $corner] }
+sta::redirect_string_begin
+report_check_types -scenes {slow fast} -max_slew -max_capacitance -violators
+puts $report [sta::redirect_string_end]
+puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/5_5_final_eco_drc.rpt] \n] "violation type*"]] markers"
+puts $report $hold_summary
+puts $report $route_summary
+close $report
+puts [exec cat $summary]

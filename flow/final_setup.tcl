@@ -1,0 +1,189 @@
+# ==============================================================================
+# final_setup.tcl : setup and slew on the routed design, first step of the
+# final ECO
+# ==============================================================================
+
+# Run 011 ended with func setup at SS 17 ps short on the core_rsp_ready
+# paths into the core response registers (sign-off). Every cell on them was
+# of the super-low flavour already, and the path is the port buffer, the
+# load select (OR3, NAND2), a two-level buffer tree over 150 register
+# inputs and the bit's mux (AO21, OA222, INV): 235 ps, against 350 ps less
+# the clock uncertainty, the setup time and the 5% derate on both clock
+# latencies (47 ps at this depth of tree). The capture registers launch
+# into nothing near critical (500 ps of slack at output_side, over 100 ps
+# at output_data), so their clocks are taken one buffer delay later: a
+# register of a port input path short of the goal, whose own outputs have
+# the room, moves to a new BUFx4 below its leaf net, placed at the centre
+# of the registers that it takes. A register that sign-off would then find
+# over the port-register skew limit (50 ps from the mean arrival) goes
+# back. The hold that the later clock costs at these registers' D and SI
+# pins is listed by final_hold_list.tcl and mended by final_eco.tcl, away
+# from the port path.
+#
+# The rest, and the paths that the moved registers launch, are then
+# repaired without cloning (the clones of the repair stage gave run 011
+# its data-pin slew misses), and slew and load repaired on the routed
+# parasitics. final_eco.tcl sources this file in its own session, after
+# it has opened incremental global routing, so that the global router
+# routes every net that these repairs change; the database is written for
+# the hold listings of final_hold_list.tcl.
+
+set summary $build/reports/5_5_final_setup.txt
+set report [open $summary w]
+proc slew_lines {} {
+    sta::redirect_string_begin
+    report_check_types -scenes {slow fast} -max_slew -max_capacitance -violators
+    return [sta::redirect_string_end]
+}
+puts $report "routed, before the final ECO (func)"
+foreach corner {slow fast} { puts $report [final_slack $corner] }
+puts $report [slew_lines]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Later clocks for the capture registers of short port paths
+# ------------------------------------------------------------------------------
+
+# Setup slack wanted at SS on the port paths, in ps
+set skew_goal 20.0
+# Setup slack that a register needs on the paths it launches to move: the
+# buffer takes about 22 ps of it at SS, and the repair below then works on
+# those paths too. The credit counter's own paths (21 and 25 ps) run through
+# weak buffers and a loaded OA211 into the response-entry clock gates,
+# which sizing can speed; its port paths run through the adder.
+set skew_launch_room 15.0
+# Sign-off allows 50 ps between a port register and the mean arrival
+set skew_limit 45.0
+
+# The ends and slacks are read first: a slack query on a pin starts a new
+# search, which frees the path ends of the earlier one (signal 11)
+set short_ends {}
+foreach path [find_timing_paths -path_delay max -scenes slow -from [all_inputs] -slack_max $skew_goal \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[string match */D [get_full_name $end]]} {
+        lappend short_ends [list $end [get_property $path slack]]
+    }
+}
+set by_leaf [dict create]
+set skew_skipped 0
+foreach entry $short_ends {
+    lassign $entry end slack
+    set cell [get_cells -of_objects $end]
+    set launch [get_property [get_pins -of_objects $cell -filter "direction == output"] slack_max]
+    if {![string is double -strict $launch] || $launch < $skew_launch_room} {
+        puts $report [format "skew  %-56s %6.1f ps: stays, %s ps of launch slack" \
+            [get_full_name $cell] $slack $launch]
+        incr skew_skipped
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] [list $inst $slack]
+}
+
+# Offset of a register's clock pin from the mean arrival of core_clk at a
+# corner, in ps, as sign-off's SDC helper measures both (the midpoint of
+# the early and late latency). The mean is taken once, before the moves,
+# which shift it by well under a picosecond.
+set means [dict create]
+foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival core_clk $corner]
+}
+proc mean_offset {inst corner} {
+    global means
+    sta::worst_slack_cmd max
+    set pin [get_pins "[$inst getName]/CLK"]
+    set vertex [lindex [$pin vertices] 0]
+    set latencies [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $latencies core_clk $corner]} {
+        error "final_setup: no core_clk latency at [$inst getName]/CLK at $corner"
+    }
+    return [expr {[sta::time_sta_ui [dict get $latencies core_clk $corner]] - [dict get $means $corner]}]
+}
+
+set skew_buffers 0
+set skew_moved 0
+set skew_back 0
+dict for {leaf entries} $by_leaf {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign $entry inst slack
+        lappend pins [get_pins "[$inst getName]/CLK"]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    set leaf_net [$block findNet $leaf]
+    set name final_skew_$skew_buffers
+    # the pin objects, as in eco_clock.tcl: a list of names doubles the
+    # escapes of bracketed names
+    insert_buffer -net $leaf -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name $name
+    # the buffer is found as the new driver of the first register's clock
+    # pin, since insert_buffer may extend the name that it is given
+    set new_net [[[lindex [lindex $entries 0] 0] findITerm CLK] getNet]
+    set buffer ""
+    foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$new_net eq $leaf_net || $buffer eq "" ||
+        [[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+        error "final_setup: insert_buffer made no buffer on $leaf"
+    }
+    set name [$buffer getName]
+    $new_net setSigType [$leaf_net getSigType]
+    incr skew_buffers
+    set kept 0
+    foreach entry $entries {
+        lassign $entry inst slack
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne $new_net} {
+            error "final_setup: [$inst getName] is not on [$new_net getName] after insert_buffer"
+        }
+        set offsets {}
+        foreach corner {slow fast} {
+            lappend offsets [mean_offset $inst $corner]
+        }
+        if {[tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]] > $skew_limit} {
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr skew_back
+            set verdict "back to $leaf"
+        } else {
+            incr skew_moved
+            incr kept
+            set verdict "to $name"
+        }
+        puts $report [format "skew  %-56s %6.1f ps: %s, %.1f and %.1f ps from the mean at SS and FF" \
+            [$inst getName] $slack $verdict {*}$offsets]
+    }
+    if {!$kept} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+    }
+}
+set skew_summary "later clocks: $skew_moved port-path registers moved below $skew_buffers buffers, $skew_back back for the skew limit, $skew_skipped kept for their launch slack"
+puts $skew_summary
+
+# ------------------------------------------------------------------------------
+# Sizing, slew and load
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -verbose
+repair_design -slew_margin 10 -cap_margin 10
+
+puts $report "\nafter the later clocks, sizing and slew repair (new and changed nets without wire)"
+foreach corner {slow fast} { puts $report [final_slack $corner] }
+puts $report [slew_lines]
+puts $report $skew_summary
+close $report
+write_db $build/5_5_final_setup.odb
