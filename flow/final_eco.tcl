@@ -99,12 +99,16 @@ set cell_delays {
 }
 set slow_delay_bound {HB1xp67_ASAP7_75t_R 40 HB2xp67_ASAP7_75t_R 55 HB3xp67_ASAP7_75t_R 70 HB4xp67_ASAP7_75t_R 90}
 set setup_room 20.0
-# A delay cell's delay grows with the slew at its input: in the trial, an
-# HB1xp67 put at a macro data pin at the far end of a 12 fF wire from an
-# AO21x1 (190 ps of slew there) took 112 ps at SS, where 40 ps were
-# allowed. A pin is a place for delay cells only where its slew at SS is
-# below this, in ps; else the cells go further back on the path.
-set slew_room 60.0
+# A delay cell's delay grows with the slew at its input and with its load:
+# in the trial, an HB1xp67 put at a macro data pin at the far end of a
+# 12 fF wire from an AO21x1 (190 ps of slew there) took 112 ps at SS, and
+# one at a macro data pin with 65 ps of slew took 90 ps, where 40 ps were
+# allowed. Delay cells go only before the inputs of standard cells (a
+# macro pin is about 5 fF, a flop's D or SI under 1 fF) whose slew at SS is
+# below this, in ps; else further back on the path. With 60 ps the
+# held-word mux inputs of the later response registers, behind flop
+# outputs, found no place.
+set slew_room 100.0
 
 proc cells_for {short_fast short_slow} {
     global cell_delays
@@ -186,8 +190,12 @@ dict for {end shorts} $need {
     set chosen ""
     foreach pin [dict get $paths $end] {
         lassign $pin inst_name port
-        if {[$block findInst $inst_name] eq "NULL"} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
             error "final_eco: no instance $inst_name"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
         }
         if {[pin_slew $inst_name $port] < $slew_room && [setup_slack $inst_name $port] >= $cost} {
             set chosen $pin
@@ -195,7 +203,7 @@ dict for {end shorts} $need {
         }
     }
     if {$chosen eq ""} {
-        puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no pin on the path with %.0f ps of setup slack and under %.0f ps of slew" \
+        puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no cell pin on the path with %.0f ps of setup slack and under %.0f ps of slew" \
             [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cost $slew_room]
         incr left
         continue
