@@ -12,7 +12,7 @@
 # side by side and list the hold ends that are short. Each listed end then
 # gets delay cells for its largest shortfall at FF and SS, at the pin of
 # its worst hold path nearest the end whose func setup slack at SS pays for
-# them with 20 ps to spare and whose slew is low: on the core_rsp_ready
+# them, at the slew there, with 20 ps to spare: on the core_rsp_ready
 # registers that is the mux input of the held word, not the D pin that the
 # port path shares. An end with no such pin is left and counted.
 #
@@ -104,11 +104,15 @@ set setup_room 20.0
 # 12 fF wire from an AO21x1 (190 ps of slew there) took 112 ps at SS, and
 # one at a macro data pin with 65 ps of slew took 90 ps, where 40 ps were
 # allowed. Delay cells go only before the inputs of standard cells (a
-# macro pin is about 5 fF, a flop's D or SI under 1 fF) whose slew at SS is
-# below this, in ps; else further back on the path. With 60 ps the
-# held-word mux inputs of the later response registers, behind flop
-# outputs, found no place.
-set slew_room 100.0
+# macro pin is about 5 fF, a flop's D or SI under 1 fF), and each cell's
+# setup cost at a pin is its bound times 1 + (slew - 40 ps) / 60 ps where
+# the pin's slew at SS is over 40 ps (about 2.8 at 150 ps). A hard slew
+# limit of 60 ps, then 100 ps, left the held-word mux inputs of the later
+# response registers without a place: behind flop outputs they have
+# 80 to 120 ps of slew and 700 ps of setup slack.
+proc slew_factor {slew} {
+    return [expr {1.0 + max(0.0, $slew - 40.0) / 60.0}]
+}
 
 proc cells_for {short_fast short_slow} {
     global cell_delays
@@ -183,9 +187,9 @@ set at_pins [dict create]
 set hold_log [open $build/reports/5_5_final_hold.txt w]
 dict for {end shorts} $need {
     set cells [cells_for [dict get $shorts fast] [dict get $shorts slow]]
-    set cost $setup_room
+    set bound 0.0
     foreach cell $cells {
-        set cost [expr {$cost + [dict get $slow_delay_bound $cell]}]
+        set bound [expr {$bound + [dict get $slow_delay_bound $cell]}]
     }
     set chosen ""
     foreach pin [dict get $paths $end] {
@@ -197,14 +201,15 @@ dict for {end shorts} $need {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        if {[pin_slew $inst_name $port] < $slew_room && [setup_slack $inst_name $port] >= $cost} {
+        set cost [expr {$setup_room + $bound * [slew_factor [pin_slew $inst_name $port]]}]
+        if {[setup_slack $inst_name $port] >= $cost} {
             set chosen $pin
             break
         }
     }
     if {$chosen eq ""} {
-        puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no cell pin on the path with %.0f ps of setup slack and under %.0f ps of slew" \
-            [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cost $slew_room]
+        puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no cell pin on the path whose setup slack pays for %.0f ps at its slew" \
+            [join $end /] [dict get $shorts fast] [dict get $shorts slow] $bound]
         incr left
         continue
     }
