@@ -28,14 +28,14 @@
 # routes every net that these repairs change; the database is written for
 # the hold listings of final_hold_list.tcl.
 
-set summary $build/reports/${::final_stem}_final_setup.txt
+set summary $build/reports/5_5_final_setup.txt
 set report [open $summary w]
 proc slew_lines {} {
     sta::redirect_string_begin
     report_check_types -scenes {slow fast} -max_slew -max_capacitance -violators
     return [sta::redirect_string_end]
 }
-puts $report "routed, before this round of the final ECO (func)"
+puts $report "routed, before the final ECO (func)"
 foreach corner {slow fast} { puts $report [final_slack $corner] }
 puts $report [slew_lines]
 
@@ -68,10 +68,6 @@ foreach path [find_timing_paths -path_delay max -scenes slow -from [all_inputs] 
 }
 set by_leaf [dict create]
 set skew_skipped 0
-# the second round of final_eco.tcl moves no clock again
-if {$::final_stem ne "5_5"} {
-    set short_ends {}
-}
 foreach entry $short_ends {
     lassign $entry end slack
     set cell [get_cells -of_objects $end]
@@ -182,7 +178,7 @@ puts $skew_summary
 # Sizing, slew and load
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -verbose
 repair_design -slew_margin 10 -cap_margin 10
 
 puts $report "\nafter the later clocks, sizing and slew repair (new and changed nets without wire)"
@@ -190,4 +186,4 @@ foreach corner {slow fast} { puts $report [final_slack $corner] }
 puts $report [slew_lines]
 puts $report $skew_summary
 close $report
-write_db $build/${::final_stem}_final_setup.odb
+write_db $build/5_5_final_setup.odb
