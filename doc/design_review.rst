@@ -546,3 +546,27 @@ The findings and their cover are listed below.
        counter) hold no cell of a slower flavour, so the item stays open.
      - Run 011 (``build/flow/reports/5_4_vt_swap.txt``); sign-off ``slack``
        in func and bist at SS
+   * - CL-13
+     - The last violations of run 011 after routing: func and bist setup
+       -17.0 ps at SS on the ``core_rsp_ready`` paths (every cell already
+       super-low; 650 ps of external delay and the 5% derate on both clock
+       latencies), hold at FF in every mode at ends that no listing had
+       timed in that mode (capture D paths between group clocks, probe-slot
+       registers behind clock buffers added after the listings), and
+       data-pin slew at the inputs of cells cloned after routing.
+     - high
+     - ``flow/final_eco.tcl``, a scripted stage on the routed database:
+       capture registers of short port paths move one buffer delay later
+       where their own outputs have room and sign-off's port-register skew
+       stays met (``flow/final_setup.tcl``), setup is repaired without
+       cloning, slew and load repaired; one hold listing for each sign-off
+       mode (``flow/final_hold_list.tcl``) gives every end within 5 ps, and
+       each gets delay cells at the pin of its worst path nearest the end
+       whose func setup slack at SS pays for them at that pin's slew, never
+       at a macro pin; only the changed nets are routed again.
+     - Run 012 (the stage's log; runs/012_final_eco.rst); sign-off
+       ``electrical`` passes (data-pin slew met), ``clocks`` passes (port
+       skew 45.6 ps), hold at FF -0.2 ps (one hop) and -6.9 ps in capture
+       (was -6.8 and -11.4); func setup at SS -31.1 ps, so the item stays
+       open (the later credit-counter clock and a slew buffer that the
+       stage's estimates timed without wire)

@@ -26,6 +26,7 @@ Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow 
 009   GDS, whole sign-off  57,026            -43.5     -1.08     -8    0         0    33,194 with fill
 010   GDS, whole sign-off  57,026            -38.9     -1.22     -2    0         0    33,194 with fill
 011   GDS, whole sign-off  57,026            -17.3     -0.34     -7    0         0    33,194 with fill
+012   GDS, whole sign-off  57,026            -31.1     -0.67     -0.2  0         0    33,194 with fill
 ====  ===================  ================  ========  ========  ====  ========  ===  ===================
 
 Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
@@ -43,4 +44,6 @@ repair stage after routing, and the whole sign-off runs before and after it),
 ``010_recovery_pass.rst`` (spare chain-hop delay cells taken out after routing, clock-pin moves,
 buffers on long nets, whole sign-off run), ``010_test_modes.rst`` (the test-mode analyses on run 010),
 ``011_test_mode_hold.rst`` (capture-mode hold before routing, test-mode delay cells after routing,
-the flavour pass on the routed design, whole sign-off run).
+the flavour pass on the routed design, whole sign-off run), ``012_final_eco.rst`` (the final ECO
+on the routed design: later clocks for the ``core_rsp_ready`` capture registers, hold cells from
+all four modes, whole sign-off run; run 013's second round started).

@@ -161,12 +161,17 @@ check [expr {$slvt_share <= $slvt_limit}] \
 
 # repair_timing -hold of OpenROAD 26Q2 names every buffer it inserts "hold"
 # followed by a running number, and later setup repair keeps the name when it
-# resizes one. The share is of the standard cell area counted above.
+# resizes one. The flow's own insertions after routing (eco_hold_N of the
+# repair stage, final_hold_R_N of the final ECO) are HB delay cells, which
+# the flow allows for hold alone, so every HB cell counts too; up to run 012
+# this check counted only the "hold" names and missed those cells. The
+# share is of the standard cell area counted above.
 set hold_count 0
 set hold_area  0.0
 set odd_holds  {}
 foreach instance $standard_cells {
-    if {![regexp {^hold[0-9]+$} [$instance getName]]} continue
+    set is_delay_cell [string match HB* [[$instance getMaster] getName]]
+    if {![regexp {^hold[0-9]+$} [$instance getName]] && !$is_delay_cell} continue
     set master [$instance getMaster]
     if {![regexp {^(BUF|HB)} [$master getName]]} { lappend odd_holds "[$instance getName] [$master getName]" }
     incr hold_count
