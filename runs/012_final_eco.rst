@@ -248,10 +248,18 @@ round's routed and extracted database, without moving clocks, and writes
 repair keeps every buffer (it could take out delay cells). It started as run
 013 from a separate checkout (``/var/cache/mussel_hpt/wt013``, folder
 ``build013``, 7 routing threads beside the sign-off run), and its first round
-read -31.8 ps of setup at SS once routed, as run 012's did. It had not ended
-when this record was written, so main keeps the one-round stage (commit
-18e1b53 reverts the two-round commit on main) and make on main rebuilds run
-012.
+read -31.8 ps of setup at SS once routed, as run 012's did (470 delay cells
+for 483 listed paths, two left; hold at FF -0.2 ps in func). Its second round
+stopped in the slew and load repair, before any hold cell or routing:
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'place5834/Y' and net 'net5833' ... found route to 1 pins``; with the global
+router's incremental mode open on a routed database, the repair takes its
+wire estimates from global routes, and that net's route reached one pin. The
+fallback with every wire out stopped at the same place. So main keeps the
+one-round stage (commit 18e1b53 reverts the two-round commit on main) and
+make on main rebuilds run 012. The second round needs its repairs before
+the global router's incremental mode opens, or with the routed parasitics
+alone.
 
 Folder state
 ------------
