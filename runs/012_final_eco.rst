@@ -27,7 +27,7 @@ File                                Change                                      
                                     new BUFx4 on their leaf net (one buffer delay later); a
                                     register that sign-off's port-register skew (50 ps) would
                                     catch at SS or FF goes back; then setup repair without
-                                    cloning (20 ps guard over all violators, sizes, pin swaps,
+                                    cloning (15 ps guard over all violators, sizes, pin swaps,
                                     buffers), slew and load repair
 ``flow/final_hold_list.tcl``        one session for each sign-off mode (func, bist, shift,        hold -6.8 ps at FF (func, bist,
                                     capture) lists every hold end within 5 ps at SS or FF,        shift), capture -5.8 / -11.4
