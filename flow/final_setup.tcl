@@ -83,7 +83,7 @@ foreach entry $short_ends {
 }
 
 # Offset of a register's clock pin from the mean arrival of core_clk at a
-# corner, in ps, as sign-off's SDC helper measures both (the midpoint of
+# corner, in ps, as sign-off's SDC procedures measure both (the midpoint of
 # the early and late latency). The mean is taken once, before the moves,
 # which shift it by well under a picosecond.
 set means [dict create]
