@@ -206,8 +206,10 @@ Weaknesses and what is open
   rounds and the finish stage from make alone. Round 1 listed hold on its
   own database (572 paths, 534 delay cells) and read -32.0 ps of setup at
   SS once routed; round 2 resized 53 cells and split the same slew net,
-  put in 40 delay cells for 42 paths, and routed on its second attempt
-  after a DRT-1231 stop at the same scan input. Timed in sessions of their
+  put in 40 delay cells for 42 paths, and routed on its first attempt
+  (its folder keeps one routing log a round and no list of pins without
+  access; an earlier version of this record said the second attempt after
+  a DRT-1231 stop, which its logs do not show). Timed in sessions of their
   own, one mode each, on its routed round-2 database: func and bist setup
   at SS +8.5 ps, hold at FF +4.4 ps (func, bist), +4.5 ps (shift) and
   +2.4 ps (capture). These sessions read shift hold 3.3 ps better than

@@ -28,6 +28,7 @@ Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow 
 011   GDS, whole sign-off  57,026            -17.3     -0.34     -7    0         0    33,194 with fill
 012   GDS, whole sign-off  57,026            -31.1     -0.67     -0.2  0         0    33,194 with fill
 013   GDS, SIGNOFF PASS    57,026            +6.9      0.00      +2.3  0         0    33,194 with fill
+015   release, PASS        57,026            +8.5      0.00      +2.1  0         0    33,194 with fill
 ====  ===================  ================  ========  ========  ====  ========  ===  ===================
 
 Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
@@ -50,7 +51,11 @@ on the routed design: later clocks for the ``core_rsp_ready`` capture registers,
 all four modes, whole sign-off run; run 013's second round started), ``013_final_eco_rounds.rst``
 (the final ECO in two rounds, the second sizing on the first round's routed wires; routing
 sessions that get past a pin without access; whole sign-off run, SIGNOFF PASS),
-``013_test_modes.rst`` (the test-mode analyses on run 013).
+``013_test_modes.rst`` (the test-mode analyses on run 013), ``015_release_run.rst`` (the
+release run: ``make signoff`` from a clean checkout, every stage rebuilt, SIGNOFF PASS, the
+test-mode analyses on it). Run 014, the committed flow's final ECO run from make on run 013's
+earlier stages, is described in ``013_final_eco_rounds.rst`` and has no row: run 015 rebuilt the
+same layout.
 
 From run 013 the slack and hold columns are sign-off's (setup at SS in func,
 hold the worst over all modes at FF).
