@@ -593,3 +593,16 @@ The findings and their cover are listed below.
        second routing attempt routed clean after the first stopped; the
        whole sign-off run's ``slack``, ``electrical`` and ``clocks``
        results are in the record
+   * - CL-15
+     - The signed-off run 013 was built stage by stage in copies of earlier
+       folders, and its first round used run 012's hold listings (a variable
+       clash in ``flow/final_setup.tcl``), so no record showed that the
+       committed files rebuild a signed-off layout.
+     - high
+     - The clash is fixed and a listing that does not finish fails the
+       round (commit 88669a9). Run 015 is ``make signoff`` from a clean
+       clone of commit 935104f into an empty build folder.
+     - Run 015 (runs/015_release_run.rst): SIGNOFF PASS, every own check
+       and netlist simulation passes; its final netlist and DEF equal run
+       014's byte for byte, its GDS equals run 014's by ``strmcmp``, and its
+       stage logs up to the final ECO equal run 013's apart from run times

@@ -20,3 +20,5 @@ core, a flat ASAP7 block at 1.0 GHz. Its documents are:
   rules, and the hand-off views.
 * `Design review <design_review.rst>`_, the review findings with their fixes
   and the runs that cover them.
+* `Release 1.0 notes <release_1.0.rst>`_, what release 1.0 contains, its
+  sign-off result, open items and the checksums of its views.

@@ -11,43 +11,48 @@ clocks and a March C- memory BIST.
 
 ![Routed layout](runs/images/final.png)
 
-The picture shows the routed database of run 013 (`build/flow/6_final.odb`,
-drawn by `scripts/layout_image.tcl` with the command of `make image-final`)
-with the signal and clock wires and without the power grid: the
-second-doubleword macros in a 2x2 block beside the west band, the
-first-doubleword macros around the compare channel, the tag macros at the
-channel's south mouth and the VSID macros in the west band.
+The picture shows the routed database of run 015, the release run
+(`build/flow/6_final.odb`, drawn by `scripts/layout_image.tcl` with the
+command of `make image-final`) with the signal and clock wires and without
+the power grid: the second-doubleword macros in a 2x2 block beside the west
+band, the first-doubleword macros around the compare channel, the tag macros
+at the channel's south mouth and the VSID macros in the west band.
 
 ## Status
 
-Run 013 is **signed off**: its whole `signoff run` ends `SIGNOFF PASS
-mussel_hpt: 28 passed` (frozen, antenna, rebuilt, levels, faults and
-record not applicable), with `signoff/pending` empty, in func, bist, shift
-and capture at SS, TT and FF. Setup at SS is +6.9 ps (the credit counter
-into a response-entry clock gate), hold +2.3 ps at FF (a `core_rsp_ready`
-port path in shift), port-register skew 45.5 ps against 50, clock-pin slew
-53.0 ps against 60, static drop 1.30% against 2.4%. Every own check and
-netlist simulation passes on its final database and netlist.
+**Release 1.0** (`doc/release_1.0.rst`) is commit 935104f. Its release run,
+run 015, is `make signoff` from a clean clone of that commit into an empty
+build folder: every stage from synthesis to the GDS rebuilt from the
+committed files, then the whole `signoff run`, which ends `SIGNOFF PASS
+mussel_hpt: 29 passed` (frozen, antenna, rebuilt, levels and faults not
+applicable), with `signoff/pending` empty, in func, bist, shift and capture
+at SS, TT and FF, and every own check, netlist simulation and view of `make
+signoff` passed. The run took 5 hours 43 minutes (runs/015). The commits
+after 935104f change no RTL, constraint, flow or script: they add the run's
+record, the release notes and the hand-off files of run 015.
 
-Run 013 takes run 011's routed design through the final ECO stage in two
-rounds (`make final_eco`): the first as in run 012 (later clocks for the
-capture registers of the `core_rsp_ready` port paths, repair, delay cells
-for every hold path within 5 ps in any mode, the changed nets routed
-again), the second on the first round's routed and extracted design,
-sizing only, so that its estimates read the real wires (+6.7 ps before
-routing, +6.9 after; run 012 had read +15.3 and then -31.1 ps). runs/013
-gives the record.
+Setup at SS is +8.5 ps (the credit counter into a response-entry clock
+gate), hold +2.1 ps at FF (a `core_rsp_ready` port path in shift),
+port-register skew 45.2 ps against 50, clock-pin slew 53.0 ps against 60,
+static drop 1.30% against 2.4%.
 
-Not yet done, and written down in runs/013:
+Run 015's final netlist and DEF are the same bytes as run 014's (the
+committed flow's final ECO from make on run 013's earlier stages); its
+SPEF differs only in its date line, and KLayout's `strmcmp` finds no
+difference between the two GDS files (they differ in bytes). Run
+013, signed off before it, differs in its first round's hold cells (it used
+run 012's hold listings through a variable clash fixed in commit 88669a9;
+runs/013).
 
-- Run 013 was built stage by stage in a copy of run 012's folder. Its
-  first round used run 012's hold listings (a variable clash in
-  `flow/final_setup.tcl`, fixed after the run), so `make` from the
-  committed files does not give run 013's database cell for cell. Run
-  014, the committed flow's final ECO and finish run from make on run
-  013's earlier stages, also ends SIGNOFF PASS (setup +8.5 ps, hold
-  +2.1 ps); its views were not written. No `make signoff` from a clean checkout has been made.
-- The margins are thin: +6.9 ps of setup and +2.3 ps of hold.
+Open, with reasons in `doc/release_1.0.rst`:
+
+- The margins are thin: +8.5 ps of setup and +2.1 ps of hold.
+- Capture through the group clocks is simulated on the RTL only; the
+  netlist simulations cover shift, BIST and the four-state reset.
+- One mutant survives the bench (29 of 30 caught): bit 19 of a held
+  event counter, which no bench run counts up to.
+- The SRAM macros have typical views only, so their timing arcs and
+  power at SS and FF are estimates.
 
 The RTL is frozen. The outline is a 1.6:1 core of 238.518 x 149.040 um,
 derived in section 12.1 of `doc/specification.rst` from the placed area of
@@ -62,35 +67,34 @@ needed.
 ## Targets and results
 
 The table gives each target of the specification against what was measured,
-with the run and commit that measured it. Bench figures are from the whole
-`signoff run` of run 013 on the RTL, layout figures from the project's own
-checks and that run on the final database of run 013, and the netlist
-simulations from the final netlist of run 013. "runs/013" in the commit column
-means the commit that adds runs/013_final_eco_rounds.rst; the sign-off run
-itself was made on commit f4aed98.
+with the run and commit that measured it. Every figure is from run 015, the
+release run made by `make signoff` on commit 935104f: bench figures from its
+whole `signoff run` on the RTL, layout figures from that run and the own
+checks on its final database, and the netlist simulations from its final
+netlist.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 013 | runs/013 |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 013 | runs/013 |
-| Hit latency, both buffers | 9 cycles at most | 8 | signoff bench test=workload, run 013 | runs/013 |
-| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL), 29,792 (final netlist) | signoff bench test=bist and check-netlist-bist, run 013 | runs/013 |
-| Mutants caught, all modules | 85% of 30 | 29 of 30 (96.7%) | signoff mutants, run 013 | runs/013 |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, run 013 | runs/013 |
-| Line and branch coverage | 90% | 98.8% and 98.4% | signoff coverage, run 013 | runs/013 |
-| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,026 after synthesis (Yosys' count; synthesis of run 009, not rerun), 57,014 in sign-off's count | run 009, signoff size run 013 | runs/013 |
-| Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 53.0% after synthesis, 58.4% routed | signoff goals and check-layout, run 013 | runs/013 |
-| Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 829 flops, each group within 2%, 25.5% largest group, no chain ending on a synchronizer first stage | check-layout, run 013 | runs/013 |
-| SLVT share | 35% of cells at most | 9.5% (6,824 of 71,804 cells without taps, fill and decap) | check-layout, run 013 | runs/013 |
-| Hold-buffer area | under 8% of cell area | 6.97% (9,316 delay cells, 786.6 of 11,285.1 um2, the HB delay cells that the flow inserts by name after routing included), 6.93% in run 012, 9.72% in run 009 | check-layout, run 013 | runs/013 |
-| Static IR, signoff | 2.4% per rail | 1.30% (9.08 mV), the workload with the bench's activity | signoff ir, run 013 | runs/013 |
-| Static IR, 1.25 x larger load | 3% per rail | the workload is larger: 11.35 mV VDD and 9.60 mV VSS at 1.25 times sign-off's figure (9.08 and 7.68 mV); shift load 1.92 and 2.00 mV at 1.25 times, with the activity of an alternating shift through all 16 chains of the final netlist; limit 18.9 mV | signoff ir and check-ir, run 013 | runs/013 |
-| Setup and hold, all modes, SS and FF | met with extracted parasitics | met (signoff slack, 72 of 72 items): func and bist setup +6.9 ps at SS, +97.6 ps at TT, +140.8 ps at FF; hold +7.5 ps at SS, +5.1 ps at TT, +3.5 ps at FF; shift and capture setup +919.5 ps at SS; shift hold +6.5, +5.1 and +2.3 ps, capture hold +7.5, +5.1 and +2.5 ps at SS, TT and FF; run 012: -31.1 ps of setup | signoff, run 013 | runs/013 |
-| Clocks | slew 60 ps at TT, port skew 50 ps | met (signoff clocks): port skew 45.5 ps at SS (0 of 661 over; the response registers that the final ECO clocks later), clock-pin slew 53.0 ps at TT | signoff clocks, run 013 | runs/013 |
-| DRC, LVS, routing | no class beyond a stock block's | pass (signoff): no routing miss, no DRC marker beyond the classes stock blocks break, LVS traced to the cells' pins (no ASAP7 device deck) | signoff, run 013 | runs/013 |
-| Data-pin slew, load | Liberty limits (320 ps) at every corner | met (signoff electrical, 25 of 25 items) | signoff, run 013 | runs/013 |
-| Scan shift, every chain, final netlist | every bit | pass: 12,974 flops, 13,698 bits compared, longest chain 829 | check-netlist-scan, run 013 | runs/013 |
-| Four-state reset, final netlist | no control output unknown | pass: 1,643 checks, 7 control outputs, 4 resets | check-netlist-four-state, run 013 | runs/013 |
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 015 | 935104f |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 015 | 935104f |
+| Hit latency, both buffers | 9 cycles at most | 8 | signoff bench test=workload, run 015 | 935104f |
+| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL), 29,792 (final netlist) | signoff bench test=bist and check-netlist-bist, run 015 | 935104f |
+| Mutants caught, all modules | 85% of 30 | 29 of 30 (96.7%) | signoff mutants, run 015 | 935104f |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, run 015 | 935104f |
+| Line and branch coverage | 90% | 98.8% and 98.4% | signoff coverage, run 015 | 935104f |
+| Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,026 after synthesis (Yosys' count; synthesis of run 009, not rerun), 57,014 in sign-off's count | run 009, signoff size run 015 | 935104f |
+| Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 53.0% after synthesis, 58.4% routed | signoff goals and check-layout, run 015 | 935104f |
+| Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 829 flops, each group within 2%, 25.5% largest group, no chain ending on a synchronizer first stage | check-layout, run 015 | 935104f |
+| SLVT share | 35% of cells at most | 9.5% (6,820 of 71,855 cells without taps, fill and decap) | check-layout, run 015 | 935104f |
+| Hold-buffer area | under 8% of cell area | 6.99% (9,367 delay cells, 789.5 of 11,288.5 um2, the HB delay cells that the flow inserts by name after routing included), 6.97% in run 013, 9.72% in run 009 | check-layout, run 015 | 935104f |
+| Static IR, signoff | 2.4% per rail | 1.30% (9.08 mV), the workload with the bench's activity | signoff ir, run 015 | 935104f |
+| Static IR, 1.25 x larger load | 3% per rail | the workload is larger: 11.35 mV VDD and 9.60 mV VSS at 1.25 times sign-off's figure (9.08 and 7.68 mV); shift load 1.92 and 2.00 mV at 1.25 times, with the activity of an alternating shift through all 16 chains of the final netlist; limit 18.9 mV | signoff ir and check-ir, run 015 | 935104f |
+| Setup and hold, all modes, SS and FF | met with extracted parasitics | met (signoff slack, 72 of 72 items): func and bist setup +8.5 ps at SS, +97.1 ps at TT, +141.7 ps at FF; hold +7.5 ps at SS, +5.1 ps at TT, +4.4 ps at FF; shift and capture setup +919.5 ps at SS; shift hold +7.5, +5.1 and +2.1 ps, capture hold +7.5, +5.1 and +2.4 ps at SS, TT and FF; run 013: +6.9 ps of setup and +2.3 ps of hold | signoff, run 015 | 935104f |
+| Clocks | slew 60 ps at TT, port skew 50 ps | met (signoff clocks): port skew 45.2 ps at SS (0 of 661 over; the response registers that the final ECO clocks later), clock-pin slew 53.0 ps at TT | signoff clocks, run 015 | 935104f |
+| DRC, LVS, routing | no class beyond a stock block's | pass (signoff): no routing miss, no DRC marker beyond the classes stock blocks break, LVS traced to the cells' pins (no ASAP7 device deck) | signoff, run 015 | 935104f |
+| Data-pin slew, load | Liberty limits (320 ps) at every corner | met (signoff electrical, 25 of 25 items) | signoff, run 015 | 935104f |
+| Scan shift, every chain, final netlist | every bit | pass: 12,974 flops, 13,698 bits compared, longest chain 829 | check-netlist-scan, run 015 | 935104f |
+| Four-state reset, final netlist | no control output unknown | pass: 1,643 checks, 7 control outputs, 4 resets | check-netlist-four-state, run 015 | 935104f |
 
 ## Build and test
 
@@ -114,7 +118,7 @@ Other targets:
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, the repair after routing, and threshold-flavour swaps on the routed design, each in a session of its own; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and route again |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | rebuilds to the GDS, then runs the whole `signoff` run, the own layout, IR and netlist checks below and `make views`; fails if any fails (outside CI; from a clean checkout it has not been timed since the final ECO gained its second round: the stages from the routed design on, final ECO about 70 minutes and finish about 6 in run 014, and the sign-off run about 62, come on top of the earlier stages) |
+| `make signoff` | rebuilds to the GDS, then runs the whole `signoff` run, the own layout, IR and netlist checks below and `make views`; fails if any fails (outside CI; from a clean checkout 5 hours 43 minutes in run 015 on 15 cores: synthesis to the routed design about 3 hours, the final ECO about an hour, the sign-off run about an hour, the own checks and views 35 minutes) |
 | `make check-layout`, `check-layout-negative` | SLVT share, hold-buffer area, outline, pin sides, scan balance and group share on the final database, and a spoiled copy that must fail |
 | `make check-clock-slew` | report of the slew at every clock-tree pin at each corner and mode against 60 ps at the typical corner, failing only when it cannot measure (`signoff` judges clock slew) |
 | `make check-ir` | static IR drop per rail of the scan shift load at 1.25 times against 3%, with the activity of an alternating shift through all 16 chains of the final netlist, and the workload drop quoted from the `signoff` report |
