@@ -202,7 +202,8 @@ The registers are 32-bit words at the byte offsets below in ``haddr[11:0]``.
 Offset  Name                      Access  Reset         Fields
 ======  ========================  ======  ============  ==========================================================
 0x000   ``ID``                    RO      0x4D48_5054   identifier
-0x004   ``CONTROL``               RW      0             0 lookup enable, 1 prefetch enable
+0x004   ``CONTROL``               RW      0x30          0 lookup enable, 1 prefetch enable,
+                                                        7:4 ``LOCK_RETRY_LIMIT``, 0 to 15
 0x008   ``TABLE_BASE_LOW``        RW      0             31:19 base[31:19], 18:0 read 0
 0x00C   ``TABLE_BASE_HIGH``       RW      0             19:0 base[51:32]
 0x010   ``TABLE_SIZE``            RW      12            5:0 n, log2 of the number of groups, 12 to 33
@@ -249,6 +250,20 @@ The rules for the registers are:
   ``COUNT_GROUP_HIT`` and ``COUNT_PREFETCH_HIT`` count in stage 7. A hit marked
   later, in stage 7 or in the response buffer, is therefore counted both as a
   hit and as a retry.
+* ``LOCK_RETRY_LIMIT`` (``CONTROL`` bits 7:4) is the number of times a probe
+  reads a group again while its first match is locked. Every value is legal,
+  and 0 ends such a probe after its first read of that group. ``hresetn`` sets
+  it to 3. Like
+  the enables, it reaches the core domain with the handshake that ``STATUS``
+  bit 0 reports, with no drain. After a reset of either domain the core domain
+  uses 3 until that handshake has been captured again. A probe in flight
+  compares its re-read count with the value in force at each line end, so a
+  lowered limit ends it at its next locked read once its count has reached the
+  new value, and a raised one lets it go on. A line end between a write's data
+  phase and the next rise of ``STATUS`` bit 0 can use either value, and later
+  ones use the new value. A write while the core domain is in reset is kept
+  and is carried when the core domain leaves reset.
+* Bits 31:8 and 3:2 of ``CONTROL`` read 0 and ignore writes.
 * Reads of unused offsets return 0, and writes to them or to read-only
   registers are ignored, all with OKAY.
 * A write narrower than a word (``hsize`` 0 or 1) changes only its byte lanes.
@@ -285,9 +300,9 @@ when a bubble was taken while the request waited (specification, section 2.2).
 A segment op is answered found with data 0 from the pipeline. A demand miss
 reads the primary group when it is not cached or holds the locked match, and
 the secondary group after a primary read without a match, when it is not
-cached or holds the locked match. A locked first match is read again at most 3
-times per group (specification, section 5), and the answer is retry if it
-stays locked.
+cached or holds the locked match. A locked first match is read again at most
+``LOCK_RETRY_LIMIT`` times per group (specification, section 5), and the answer
+is retry if it stays locked.
 
 A completion leaves only after its own line has been written into the group
 buffer. A translate of the same page accepted after the completion's handshake
@@ -480,8 +495,8 @@ The cases between requests, fills and probes are listed below.
      - segment ops take effect in request order. A translate accepted after a segment op
        sees its effect, and one accepted before it does not
    * - A translate and a locked first match
-     - the group is read again up to 3 times, then retry, even when a later entry of the
-       pair matches unlocked
+     - the group is read again up to ``LOCK_RETRY_LIMIT`` times, then retry, even when a
+       later entry of the pair matches unlocked
    * - Two completions waiting
      - each leaves in a later free place, in either order
    * - Two lines from the L2
@@ -598,7 +613,8 @@ below.
    * - An ``hresetn`` alone in mid-transfer
      - the AHB transfer is abandoned and the registers return to their reset values.
        ``core_req_ready`` falls, and core requests in flight are answered under the
-       configuration they were accepted with. The block then drains, takes the reset
+       table they were accepted with, their probes under a lock-retry limit of 3 from
+       the cycle in which the core domain sees the reset. The block then drains, takes the reset
        configuration with the start-up clear, and keeps ``core_req_ready`` low until
        lookups are enabled again. The segments are kept. A BIST run in progress is
        aborted, and the segment valid bits are then cleared too
@@ -630,5 +646,9 @@ Software and the invalidation sender must follow the rules below.
 * Write the segments again after a core reset or a BIST run, since both clear
   the segment valid bits. Segment ops, like translates, are accepted only while
   lookups are enabled.
-* A lock bit held for longer than four L2 reads of its group turns the
-  translates of its page into retry.
+* A lock bit held for longer than 1 + ``LOCK_RETRY_LIMIT`` L2 reads of its
+  group turns the translates of its page into retry.
+* Every write of ``CONTROL`` with byte lane 0 enabled also writes
+  ``LOCK_RETRY_LIMIT``. Software written for release 1.0 writes 0 there, which
+  ends a probe at its first locked read, so it must write 3 in bits 7:4 to keep
+  the 1.0 bound, or update ``CONTROL`` by read-modify-write.

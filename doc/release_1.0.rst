@@ -192,6 +192,13 @@ A rebuild from this commit is compared with::
 The GDS and the SPEF carry the time they were written, so a rebuild of the
 stages gives them other checksums with the same content: compare the SPEF
 without its ``*DATE`` line and the GDS with KLayout's ``strmcmp -s``. The
-netlist, LEF, pin order, Liberty models and SDCs compare by checksum. Run
+netlist, LEF, pin order and Liberty models compare by checksum. The SDCs do
+not: ``write_sdc`` puts the timing derates of the fakeram library cells in an
+order that changes from session to session, and a rebuild of this commit on
+another machine of the same kind gave all four SDCs with those lines in
+another order and every sorted line equal. Compare a 1.0 rebuild's SDCs as
+sorted lines (``diff <(sort a) <(sort b)``). From release 1.1 on,
+``scripts/write_views.tcl`` sorts the derate lines, so the SDCs it writes
+are the same bytes on every rebuild. Run
 015's netlist and DEF are byte for byte those of run 014, made earlier from
 the same flow, and its GDS equals run 014's by ``strmcmp``.

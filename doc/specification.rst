@@ -466,20 +466,42 @@ comparing its primary index with both members of the other pair.
 
 A matching entry whose lock bit is set is never used. In a probe, as in the
 group buffer, the first matching entry of the group decides, locked or not. A
-probe that finds that match locked reads the same group again, at most
-``LOCK_RETRIES`` = 3 times after the first read. If the match is still locked
-after the third re-read, a demand probe is answered retry and a prefetch probe
-writes nothing.
+probe that finds that match locked reads the same group again, at most L times
+after the first read, where L is the lock-retry limit (``CONTROL`` bits 7:4,
+``LOCK_RETRY_LIMIT``, 0 to 15, reset value 3). If the match is still locked
+after the last allowed re-read, a demand probe is answered retry and a prefetch
+probe writes nothing. With L = 0 a locked first match ends the probe at once.
 A re-read that finds no match at all goes on to the secondary group when that
 group is needed. The count starts again for the secondary group, so one probe
-makes at most 2 x (1 + 3) = 8 group reads.
+makes at most 2 x (1 + L) group reads.
+
+The limit is held in ``hclk`` flops and reaches the core domain with the
+enables, table base and size, by the configuration handshake (section 10.1).
+Its core-domain copy is 3 after either reset until the first capture, and a
+change takes effect at its capture, with no drain. Each probe slot counts the
+re-reads of its current group in four bits. When a group read ends with a
+locked first match, the slot compares its count with the limit in force in the
+core domain in that cycle, and reads again only if the count is below it. A
+change therefore applies to probes in flight from their next line end: a probe
+that has already made as many re-reads as the new limit, or more, finishes
+there, and one below it goes on to the new limit. A slot is held for at most
+2 x (1 + M) group reads, where M is the largest limit in force while the probe
+was in the slot, so at most 32 reads at L = 15, each one L2 round trip.
 
 The bound keeps a lock held by software from stalling the block. The pipeline
-does not wait on a lock, because the retries run in the probe slot. A slot is
-held for at most 8 L2 round trips, and a demand miss that finds all eight slots
-busy is answered retry instead of waiting. A demand line is filled when its read
-ends, locked entries included, so a later lookup that meets the locked entry in
-the group buffer treats it as a miss and probes again.
+does not wait on a lock, because the retries run in the probe slot. A demand
+miss that finds all eight slots busy is answered retry instead of waiting, so
+a larger limit costs the core retry answers while locks are held, not
+stalls. A demand line is filled when its read ends, locked entries included, so
+a later lookup that meets the locked entry in the group buffer treats it as a
+miss and probes again.
+
+Release 1.0 has no ``LOCK_RETRY_LIMIT`` field. Its bound is fixed at 3 re-reads
+per group (8 group reads a probe), ``CONTROL`` bits 7:4 read 0 and ignore
+writes, and the probe slots count re-reads in two bits. Release 1.1 reads
+``CONTROL`` as 0x30 after reset and probes exactly as 1.0 for as long as the
+field holds 3. A ``CONTROL`` write that leaves bits 7:4 at 0, as software for
+1.0 does, sets the limit to 0.
 
 
 6 Prefetch Buffer and Predictor
@@ -824,16 +846,19 @@ is static.
 10.1 Crossings
 --------------
 
-Configuration (lookup and prefetch enables, table base and size) is held in
-``hclk`` flops and sent by a continuously repeating four-phase request and
-acknowledge, synchronized by two flops at each end. The core side captures the
-held words when it sees the request, and the ``hclk`` side changes them only
-between handshakes. A capture that carries a changed base or size, or the
-first capture after a reset, pulses ``config_changed``, which starts a drain and
-the start-up clear (section 10.4). A change of the enables alone takes effect
-when it is captured, with no drain. ``STATUS`` bit 0 rises when the handshake
-that carried the written values has been acknowledged, which happens at the
-capture and therefore before the drain and clear that follow it.
+Configuration (lookup and prefetch enables, lock-retry limit, table base and
+size) is held in ``hclk`` flops and sent by a continuously repeating
+four-phase request and acknowledge, synchronized by two flops at each end. The
+core side captures the held words when it sees the request, and the ``hclk``
+side changes them only between handshakes. A capture that carries a changed
+base or size, or the first capture after a reset, pulses ``config_changed``,
+which starts a drain and the start-up clear (section 10.4). A change of the
+enables or of the lock-retry limit alone takes effect when it is captured, with
+no drain. ``STATUS`` bit 0 rises when the handshake that carried the written
+values has been acknowledged, which happens at the capture and therefore
+before the drain and clear that follow it. A value written while a handshake is
+in progress is carried by the next one, so the core domain sees either the old
+or the new value in each cycle, never a mix of the two.
 
 The counter snapshot and the BIST start and done cross as four-phase level
 handshakes in the same way. Each reset is synchronized into the other domain
@@ -869,7 +894,8 @@ clear before ``core_req_ready`` rises.
 A reset of the ``hclk`` domain alone returns the registers to their reset
 values, so lookups are disabled, and clears both ends of the crossings. The
 core domain sees the bus reset and lowers ``core_req_ready``. The ops in flight
-finish under the active configuration and are answered as usual. The block then
+finish under the active table and are answered as usual, and their probes use a
+lock-retry limit of 3 from the cycle in which the core domain sees the reset. The block then
 drains and takes the reset configuration, which it applies with the start-up
 clear as after a table move. Because lookups are disabled, ``core_req_ready``
 stays low until ``CONTROL`` bit 0 is written again. The segments are kept. A

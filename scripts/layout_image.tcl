@@ -33,6 +33,15 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Cells named in IMAGE_HIGHLIGHT (a file, one name a line) stand out
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    set channel [open $::env(IMAGE_HIGHLIGHT)]
+    foreach name [split [string trim [read $channel]] \n] {
+        gui::highlight_inst $name 0
+    }
+    close $channel
+}
+
 # About 1,000 pixels across the die, so that cells are drawn
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
 save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_PNG)

@@ -35,9 +35,9 @@ read_fault() {
     fi
 
     if [ "$fault" = none ]; then
-        out=build/netsim/$check
+        out=${NETSIM_BUILD:-build/netsim}/$check
     else
-        out=build/netsim/${check}_fault_$fault
+        out=${NETSIM_BUILD:-build/netsim}/${check}_fault_$fault
     fi
 }
 

@@ -25,7 +25,7 @@ faults=(hop enable)
 read_fault "$@"
 if [ $activity = 1 ]; then
     [ "$fault" = none ] || give_up "--activity takes no fault"
-    out=build/netsim/scan_activity
+    out=${NETSIM_BUILD:-build/netsim}/scan_activity
     label="netlist scan activity"
 fi
 

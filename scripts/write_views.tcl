@@ -125,6 +125,25 @@ if {$step eq "constraints"} {
     set mode $::env(VIEWS_TARGET)
     read_sdc constraints/$mode.sdc
     write_sdc -no_timestamp $views/mussel_hpt_$mode.sdc
+
+    # write_sdc puts the derates of the macro cells in an order that changes
+    # from session to session, so they are sorted in place to give the same
+    # file on every rebuild
+    set channel [open $views/mussel_hpt_$mode.sdc]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set derates [lsearch -all -inline -glob $lines {set_timing_derate * \[get_lib_cells *}]
+    set first [lsearch -glob $lines {set_timing_derate * \[get_lib_cells *}]
+    if {$first >= 0} {
+        set last [expr {$first + [llength $derates] - 1}]
+        if {[lsearch -all -glob [lrange $lines $first $last] {set_timing_derate * \[get_lib_cells *}] ne [lsearch -all -glob [lrange $lines $first $last] *]} {
+            error "write_views.tcl: the macro derates of $mode are not one block"
+        }
+        set lines [lreplace $lines $first $last {*}[lsort $derates]]
+    }
+    set channel [open $views/mussel_hpt_$mode.sdc w]
+    puts $channel [join $lines \n]
+    close $channel
     exit
 }
 
