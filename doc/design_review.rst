@@ -15,7 +15,9 @@ second review of the plan, and PR rows from review of the design while the
 specification and RTL were written. The MC row comes from the protocol models,
 and TB rows from testbench runs on the RTL. IM rows come from implementation
 runs, and CL rows from the whole sign-off run of run 008 and the closure runs
-after it. Testbench runs are named by their
+after it. ER rows come from the review of the release 1.1 ECO plan
+(``doc/eco_retry_limit.rst``) against the updated specification, before
+the patch was written. Testbench runs are named by their
 ``test=`` argument, the random run is made with seeds 1 and 2, and the protocol
 models run under ``make model``. A cover marked planned is a run that has not
 been made yet.
@@ -606,3 +608,107 @@ The findings and their cover are listed below.
        and netlist simulation passes; its final netlist and DEF equal run
        014's byte for byte, its GDS equals run 014's by ``strmcmp``, and its
        stage logs up to the final ECO equal run 013's apart from run times
+   * - ER-1
+     - Software written for 1.0 enables lookups with ``CONTROL`` = 0x1. In
+       1.1 that write also sets ``LOCK_RETRY_LIMIT`` to 0, so a probe whose
+       first match is locked ends after one read, where 1.0 made three
+       re-reads. ``CONTROL`` also reads 0x30 after reset, not 0. The claim
+       that 1.1 behaves exactly as 1.0 until the field is written is false.
+     - medium
+     - No design change: the field is meant to be written. Specification
+       section 5 now says that 1.1 probes as 1.0 for as long as the field
+       holds 3 and that a write leaving bits 7:4 at 0 sets the limit to 0,
+       and interface section 7 asks software to write 3 there or update
+       ``CONTROL`` by read-modify-write.
+     - Bench of 1.1 (``eco/bench.patch``): reset value read 0x30 and a
+       locked probe making 1 + 3 reads after reset, and limit 0 on demand
+       and prefetch probes
+   * - ER-2
+     - A ``CONTROL`` read is in its wait state when the synchronized bus
+       reset becomes active. The RTL loads ``hrdata`` with 0, but a read
+       term ORed after the 1.0 D input that ignores the reset would load
+       the limit into ``hrdata[7:4]``; the same holds for a read taken in
+       the two cycles after the reset.
+     - high
+     - The patch's read strobe (``eco/patch_logic.v``) is 0 under
+       ``bus_reset`` and follows the reset-wait branch of the read-data
+       state machine; plan section 2 lists every term.
+     - signoff equiv on the ECO's final netlist: 13,004 of 13,004
+       registers' next states, ``hrdata[7:4]`` among them, proved equal
+       to the synthesis of the patched RTL (first on the edited database,
+       then in the ECO's whole sign-off run)
+   * - ER-3
+     - The plan's scan balance argument covers group 0 alone. A group whose
+       chains already spread by 16 flops fails the 2% limit when two new
+       flops go after a neighbour on its longest chain.
+     - medium
+     - Plan section 3 now gives every group's 1.0 chain lengths (at most 1
+       flop apart) and the worst case of each after the ECO: 1.55% in
+       group 0, 1.11%, 0.49% and 0.50% in the others.
+     - ``check-layout`` on the ECO's final database (chain lengths, spread
+       and group share)
+   * - ER-4
+     - Interface section 6.1 still said that a locked first match is read
+       again up to 3 times, and section 7 that a lock held longer than four
+       L2 reads gives retry. With the limit at 5 or 0 a test written from
+       either sentence fails.
+     - medium
+     - Both sentences now give the bound as ``LOCK_RETRY_LIMIT`` re-reads,
+       1 + ``LOCK_RETRY_LIMIT`` reads.
+     - Bench of 1.1: limits 0, 1 and 15 against the model
+   * - ER-5
+     - A reset of the ``hclk`` domain alone during a locked probe: the
+       core copy returns to 3 when the core domain sees the reset, while
+       specification 10.2 and interface 6.3 said that the ops in flight
+       finish under the configuration they were accepted with.
+     - medium
+     - No design change: every core-domain configuration register is
+       cleared by the bus reset seen in the core domain, as in 1.0.
+       Specification 10.2 and interface 6.3 now say that the ops in flight
+       finish under the active table and that their probes use a limit of 3
+       from the cycle in which the core domain sees the reset. The new
+       flops are clocked from ungated leaves, so the load of 3 is never
+       missed.
+     - signoff equiv (resets and next states of the new registers);
+       bench of 1.1, write of the field around resets
+   * - ER-6
+     - The plan's targets ignore fill, which goes out and is placed again
+       around the new cells, and the repair round, which may resize 1.0
+       cells; the bound on rerouted nets was not derived.
+     - medium
+     - Plan section 5 derives every bound from the edit's counts (221
+       cells, 311 nets) and the repair round's. The repair round is the
+       second round of the 1.0 final ECO, which locks every cell that it
+       does not resize.
+     - The ECO's whole sign-off run: ``frozen`` and ``goals``
+   * - ER-7
+     - No functional test was planned: equivalence proves the netlist
+       against the patched RTL, so an RTL patch that, say, resets the core
+       copy on the core reset alone would pass every planned run.
+     - medium
+     - The bench of 1.1 is written from the updated specification by
+       another engineer than the RTL patch's author, with cases for the
+       reset value, limits 0, 1 and 15, the last allowed re-read, the
+       secondary count, changes in flight and in each handshake phase,
+       writes during a core reset, byte lanes and L2 read counts.
+     - Bench, coverage and mutants of 1.1 (``signoff/mussel_hpt_eco.toml``)
+   * - ER-8
+     - Rules that a bench cannot check as written: which limit a line end
+       uses while a new value is crossing depends on an internal capture
+       time, and "0 ends such a probe after its first read" is false when
+       the primary group has no match and the secondary is locked.
+     - low
+     - Interface section 3 now lets a line end between the write's data
+       phase and the next rise of ``STATUS`` bit 0 use either value, and
+       says "after its first read of that group".
+     - Bench of 1.1, which accepts either bound in that window
+   * - ER-9
+     - The plan placed each new cell at the mean of the pins that it
+       connects, which is undefined for cells that connect mostly to other
+       new cells (a slot's increment and select).
+     - low
+     - ``eco/eco_edit.tcl`` repeats the mean over placed pins six times in
+       a fixed order; every 1.0 cell stays locked while the new ones are
+       legalized.
+     - The edit of run 016: 221 cells legalized, at most 4.1 um from their
+       start, 0 placement failures

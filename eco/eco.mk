@@ -10,7 +10,9 @@ ECO_HASHES  := $(ECO_BUILD)/hashes
 ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_LOGS    := $(ECO_FLOW)/logs
 ECO_CONFIG  := signoff/mussel_hpt_eco.toml
-ECO_RELEASE := 1.1
+# The run whose final database the committed 1.1 views come from; the
+# views' first lines name it, and a rebuild must give the same lines
+ECO_RUN     := 016
 
 # Thread counts of the recorded run 016: the edit and its routing on 8,
 # the repair round and its routing on 12 (the router's result can depend
@@ -201,7 +203,7 @@ eco-check-netlist-negative: $(ECO_FLOW)/6_final.odb
 # Views and hand-off
 # ------------------------------------------------------------------------------
 
-ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_FROM=$(ECO_FLOW) RUN="$(ECO_RELEASE) (ECO)"
+ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_FROM=$(ECO_FLOW) RUN=$(ECO_RUN)
 
 eco-views: $(ECO_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)

@@ -52,6 +52,18 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ------------------------------------------------------------------------------
+# Long count
+# ------------------------------------------------------------------------------
+
+# The table run with 2^19 invalidation broadcasts, which bit 19 of the held
+# invalidation count needs. It takes over a minute on the RTL, more than
+# every main run together may, so it runs here, for coverage and mutants.
+[[extra_bench]]
+top      = "mussel_hpt_tb"
+files    = ["tb/hpt_reference_model.sv", "tb/mussel_hpt_tb.sv"]
+plusargs = ["+test=table +invalidation_stretch"]
+
+# ------------------------------------------------------------------------------
 # Test logic that the flow adds
 # ------------------------------------------------------------------------------
 

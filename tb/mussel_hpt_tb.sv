@@ -257,6 +257,18 @@ module mussel_hpt_tb;
   longint core_reset_cycles;
 
   // ===========================================================================
+  // Broadcast stretch
+  // ===========================================================================
+
+  // Back-to-back broadcasts with every other interface idle. The steps skip
+  // the model, since no request is in flight meanwhile.
+  int          stretch_remaining;
+  bit          stretch_waiting;
+  longint      stretch_sent_time;
+  int          stretch_acknowledged;
+  logic [49:0] stretch_vsid;
+
+  // ===========================================================================
   // AHB-Lite master
   // ===========================================================================
 
@@ -898,6 +910,11 @@ module mussel_hpt_tb;
     // now is what the block samples at the next rising edge, so a handshake
     // is known as soon as the bench has chosen its own valid or ready.
     static task automatic core_step();
+      if (stretch_remaining > 0 || stretch_waiting) begin
+        stretch_step();
+        cycle++;
+        return;
+      end
       next_l2_req_credit = 0;
 
       // Junk on the fill pins while l2_fill_valid is low
@@ -1049,6 +1066,32 @@ module mussel_hpt_tb;
       invalidation_step();
       cycle++;
     endtask
+
+    static function automatic void stretch_step();
+      next_inv_valid     = 0;
+      next_l2_req_credit = 0;
+      next_l2_fill_valid = 0;
+      busy_history[cycle % 8192] = 0;
+      if (core_rsp_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_fill_credit !== 1'b0)
+        fail("response, L2 read or line credit during the broadcast stretch");
+
+      if (inv_ack === 1'b1) begin
+        if (!stretch_waiting)
+          fail("inv_ack without a broadcast during the stretch");
+        stretch_waiting = 0;
+        stretch_acknowledged++;
+      end else if (stretch_waiting && cycle - stretch_sent_time == 32)
+        fail($sformatf("no inv_ack 32 cycles after the stretch broadcast of cycle %0d",
+                       stretch_sent_time));
+
+      if (!stretch_waiting && stretch_remaining > 0) begin
+        next_inv_valid    = 1;
+        next_inv_data     = {SIZE_4K, stretch_vsid, 16'(stretch_remaining)};
+        stretch_remaining--;
+        stretch_waiting   = 1;
+        stretch_sent_time = cycle + 1;
+      end
+    endfunction
 
     static function automatic void finish_request_unsent(int tag);
       if (!tag_busy[tag] || tag_inflight[tag])
@@ -2944,6 +2987,11 @@ module mussel_hpt_tb;
       register_readback();
       counter_snapshots();
       read_timing();
+
+      // The stretch takes more than a minute on the RTL, longer than all runs
+      // together may take, so it runs only when asked for
+      if ($test$plusargs("invalidation_stretch"))
+        invalidation_stretch();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3300,6 +3348,71 @@ module mussel_hpt_tb;
       end
       expect_true(ahb_step_waits[1] == 1, "COUNT reads 9 cycles after a snapshot still met the copy");
       $display("COUNT read behind a snapshot write completes %0d hclk cycles after the write", copy_time);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: invalidation count past bit 19
+    // -------------------------------------------------------------------------
+
+    // COUNT_INVALIDATION is driven to exactly 2^19, so that every bit of the
+    // count and of its copy up to bit 19 has carried once. Broadcasts follow
+    // each other as closely as inv_ack allows, 9 cycles apart, which makes
+    // this stretch about 4.7 million cycles long. The model is checked only
+    // between the eight parts, where a page is changed through the normal
+    // sender and translated.
+    static task automatic invalidation_stretch();
+      logic [31:0] counts_before [8];
+      logic [31:0] counts_after [8];
+      int          expected [8];
+      int          pages [8];
+      int          tag;
+      int          accepted_start;
+      int          l2_start;
+      int          total;
+
+      rewrite_segments();
+      wait_quiet(3000);
+      for (int part = 0; part < 8; part++) begin
+        pages[part] = fresh_page(part % 4, 9000 + 64 * part, part % 2);
+        issue_translate(page_ea[pages[part]], tag);
+      end
+      wait_quiet(3000);
+      snapshot(counts_before);
+      accepted_start = accepted_count;
+      l2_start       = l2_read_count;
+      total          = (1 << 19) - int'(counts_before[6]) - 8;
+      stretch_vsid   = stimulus_vsid[0];
+
+      for (int part = 0; part < 8; part++) begin
+
+        // The line credit of the last fill and the request credits return
+        // before the stretch, whose steps skip the L2 model
+        wait_cycles(200);
+        stretch_remaining = total / 8 + (part < total % 8 ? 1 : 0);
+        while (stretch_remaining > 0 || stretch_waiting)
+          @(posedge core_clk);
+        invalidation_count += stretch_acknowledged;
+        stretch_acknowledged = 0;
+
+        // Sparse check: the changed entry is answered after its inv_ack
+        change_page(pages[part], 0);
+        wait_quiet(3000);
+        issue_translate(page_ea[pages[part]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+        wait_quiet(3000);
+        expect_true(tag_answered[tag] && tag_data[tag] == read_word(page_group[pages[part]],
+                                                                    page_entry[pages[part]], 1)[61:0],
+                    $sformatf("stretch part %0d: changed page %h not answered with its new entry",
+                              part, page_ea[pages[part]]));
+      end
+
+      snapshot(counts_after);
+      expected = '{accepted_count - accepted_start, -1, -1, -1, -1, -1,
+                   (1 << 19) - int'(counts_before[6]), l2_read_count - l2_start};
+      counter_check(counts_before, counts_after, expected, "broadcast stretch");
+      expect_true(counts_after[6] === 32'h0008_0000,
+                  $sformatf("COUNT_INVALIDATION reads %h after the stretch, expected 00080000",
+                            counts_after[6]));
     endtask
 
     // -------------------------------------------------------------------------
@@ -4102,6 +4215,9 @@ module mussel_hpt_tb;
     counting_window     = 0;
     broadcast_enable    = 1;
     broadcast_waiting   = 0;
+    stretch_remaining   = 0;
+    stretch_waiting     = 0;
+    stretch_acknowledged = 0;
     core_reset_cycles   = 0;
     l2_initial_credits  = 8;
     l2_credit_hold      = 0;
@@ -4222,6 +4338,8 @@ module mussel_hpt_tb;
       "reset_bus":   limit = 700000;
       default:       limit = 300000;
     endcase
+    if ($test$plusargs("invalidation_stretch"))
+      limit += 5000000;
     #(real'(limit) * core_period);
     bench::fail($sformatf("watchdog: run not finished after %0d core cycles", limit));
     bench::finish_run();
