@@ -223,7 +223,7 @@ $(ECO_FLOW)/reports/eco_cells.txt: $(ECO_FLOW)/6_final.odb $(FLOW_BUILD)/6_final
 
 eco-image: $(ECO_FLOW)/reports/eco_cells.txt
 	@mkdir -p build/image
-	IMAGE_DB=$(ECO_FLOW)/6_final.odb IMAGE_PNG=$(CURDIR)/build/image/eco.png IMAGE_WIRES=1 \
+	IMAGE_DB=$(ECO_FLOW)/6_final.odb IMAGE_PNG=$(CURDIR)/build/image/eco.png \
 		IMAGE_HIGHLIGHT=$(ECO_FLOW)/reports/eco_cells.txt \
 		xvfb-run -a openroad -no_init scripts/layout_image.tcl
 	/usr/bin/convert build/image/eco.png -resize 70% -colors 64 PNG8:runs/images/eco.png
