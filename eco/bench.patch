@@ -292,7 +292,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          end
          l2_line_beat++;
        end
-@@ -1194,12 +1233,13 @@
+@@ -1195,12 +1234,13 @@
  
      static task automatic ahb_access(input bit write, input logic [11:0] address,
                                input logic [31:0] write_data, output logic [31:0] read_data,
@@ -307,7 +307,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ticket          = ahb_issued;
        ahb_issued++;
        ahb_commands.push_back(command);
-@@ -1281,13 +1321,37 @@
+@@ -1282,13 +1322,37 @@
      static task automatic wait_configuration(int limit);
        logic [31:0] status;
        int          reads;
@@ -345,7 +345,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endtask
  
      // Writes base, size and enables, and waits until the core side has
-@@ -1304,7 +1368,8 @@
+@@ -1305,7 +1369,8 @@
        if (!immediate)
          configuration_add(base, table_size);
        ahb_write(REGISTER_TABLE_SIZE, size);
@@ -355,7 +355,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        if (immediate)
          configuration_now(base, size);
        else
-@@ -1506,6 +1571,8 @@
+@@ -1507,6 +1572,8 @@
        core_reset_level = 1;
        ahb_wait_check = 0;
        repeat (8) @(posedge hclk);
@@ -364,7 +364,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        program_table(base, size, control, 1);
      endtask
  
-@@ -2318,6 +2385,8 @@
+@@ -2319,6 +2386,8 @@
                                counts[0], accepted_count - accepted_start));
        end
  
@@ -373,7 +373,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        // Prefetched translations do not survive a core reset. A demand miss
        // parks the next two pages in the prefetch buffer, and both change
        // while the block is in reset.
-@@ -2359,6 +2428,11 @@
+@@ -2374,6 +2443,11 @@
      // with. The defaults apply behind the drain that follows.
      static function automatic void bus_reset_marks();
        configuration_add(52'd0, 12);
@@ -385,7 +385,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endfunction
  
      static task automatic bus_reset_pulse(int length);
-@@ -2386,8 +2460,10 @@
+@@ -2401,8 +2475,10 @@
                      "translate accepted while lookups were disabled by the bus reset");
        end
        configuration_confirmed = cycle;
@@ -398,7 +398,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default");
        ahb_expect(REGISTER_TABLE_BASE_LOW, 0, "TABLE_BASE_LOW default");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH default");
-@@ -2493,7 +2569,7 @@
+@@ -2508,7 +2584,7 @@
          repeat (offset) @(posedge hclk);
          bus_reset_pulse(BUS_RESET_CYCLES);
          ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL after the bus reset");
@@ -407,7 +407,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          wait_cycles(40);
          segment_clear();
          kill_all_pending(cycle);
-@@ -2508,6 +2584,8 @@
+@@ -2523,6 +2599,8 @@
            issue_translate(page_ea[pages[index]], tag);
          wait_quiet(4000);
        end
@@ -416,7 +416,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2590,6 +2668,7 @@
+@@ -2605,6 +2683,7 @@
          // Access right after the last reset ends
          ahb_expect(REGISTER_ID, IDENTIFIER, "first access after both resets");
          ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default after both resets");
@@ -424,15 +424,15 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          drop_queued();
          segment_clear();
          broadcast_queue.delete();
-@@ -2817,6 +2896,7 @@
+@@ -2832,6 +2911,7 @@
  
        locks_in_every_slot();
        fill_during_broadcast();
 +      lock_limits();
        segment_entries();
-     endtask
- 
-@@ -2860,10 +2940,11 @@
+       slots_after_removal();
+       slots_with_secondary_cached();
+@@ -2877,10 +2957,11 @@
        // Register map
        start_run(52'h0_0000_0500_0000, 15, CONTROL_LOOKUP);
        ahb_expect(REGISTER_ID, IDENTIFIER, "ID");
@@ -448,7 +448,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_BASE_LOW, 32'h0500_0000 & 32'hFFF8_0000, "TABLE_BASE_LOW read-back");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH read-back");
        ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE read-back");
-@@ -3186,10 +3267,10 @@
+@@ -3262,10 +3343,10 @@
        ahb_write(REGISTER_BIST_RESULT, 32'h0000_0FFF);
        ahb_write(REGISTER_COUNT_L2_READ, 32'h0000_1234);
        program_table(52'h0_ABCD_E5A0_0000, 21, CONTROL_PREFETCH | CONTROL_LOOKUP, 0);
@@ -461,7 +461,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_BASE_LOW, 32'hE5A0_0000, "TABLE_BASE_LOW read-back");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 32'h0000_ABCD, "TABLE_BASE_HIGH read-back");
        ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE read-back");
-@@ -3199,7 +3280,7 @@
+@@ -3275,7 +3356,7 @@
        ahb_write(REGISTER_BIST_SEED, 32'hA11C_E5ED);
        ahb_expect(REGISTER_BIST_SEED, 32'hA11C_E5ED, "BIST_SEED rewritten");
        ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE after a seed write");
@@ -470,7 +470,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endtask
  
      // -------------------------------------------------------------------------
-@@ -3244,7 +3325,7 @@
+@@ -3320,7 +3401,7 @@
        sequence_step(0, REGISTER_ID, 0);
        sequence_run();
        expect_step(0, IDENTIFIER, 1, 0, "back-to-back reads");
@@ -479,7 +479,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        expect_step(2, {table_base[31:19], 19'd0}, 1, 0, "back-to-back reads");
        expect_step(3, {12'd0, table_base[51:32]}, 1, 0, "back-to-back reads");
        expect_step(4, table_size, 1, 0, "back-to-back reads");
-@@ -3272,9 +3353,9 @@
+@@ -3348,9 +3429,9 @@
        sequence_step(0, REGISTER_BIST_SEED, 0);
        sequence_step(1, REGISTER_BIST_SEED, 32'h1357_9BDF);
        sequence_step(0, REGISTER_BIST_SEED, 0);
@@ -491,7 +491,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        sequence_step(0, REGISTER_CONTROL, 0);
        sequence_step(1, REGISTER_TABLE_SIZE, table_size + 1);
        sequence_step(0, REGISTER_TABLE_SIZE, 0);
-@@ -3293,9 +3374,9 @@
+@@ -3369,9 +3450,9 @@
        expect_step(3, 0, 0, 0, "write then read");
        expect_step(4, 32'h1357_9BDF, 1, 0, "write then read");
        expect_step(5, 0, 0, 0, "write then read");
@@ -503,7 +503,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        expect_step(9, 0, 1, 0, "write then read");
        expect_step(10, table_size + 1, 1, 0, "write then read");
        expect_step(11, 0, 2, 1, "write then read");
-@@ -3465,7 +3546,7 @@
+@@ -3552,7 +3633,7 @@
        logic [31:0] hits_before;
        logic [31:0] hits_after;
        int          tag;
@@ -512,7 +512,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        wait_configuration(100);
        foreach (pages[index]) begin
          int reads;
-@@ -3484,7 +3565,7 @@
+@@ -3571,7 +3652,7 @@
                                held ? "should still be in" : "should have left",
                                hits_after - hits_before, group_reads(page_candidate(pages[index], 0)) - reads));
        end
@@ -521,7 +521,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        wait_configuration(100);
      endtask
  
-@@ -3871,6 +3952,576 @@
+@@ -4115,6 +4196,576 @@
        l2_latency_maximum = 20;
      endtask
  
@@ -1098,7 +1098,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
    endclass
  
    // ===========================================================================
-@@ -4030,12 +4681,13 @@
+@@ -4328,12 +4979,13 @@
      hwrite <= 0;
    endtask
  
@@ -1114,7 +1114,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
    endtask
  
    // Writes take no wait state and reads exactly one. A TABLE_SIZE write
-@@ -4072,9 +4724,9 @@
+@@ -4370,9 +5022,9 @@
    // the phase.
    task automatic ahb_transfer(input bit write, input logic [11:0] address,
                                input logic [31:0] write_data, output logic [31:0] read_data,
@@ -1126,7 +1126,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      read_data = 0;
      error     = 0;
  
-@@ -4125,6 +4777,7 @@
+@@ -4423,6 +5075,7 @@
      ahb_step_error.delete();
      ahb_step_waits.delete();
      ahb_step_end.delete();
@@ -1134,7 +1134,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
  
      // First address phase
      repeat (ahb_steps[0].idle) @(negedge hclk);
-@@ -4136,6 +4789,7 @@
+@@ -4434,6 +5087,7 @@
  
        // Data phase, with the next address phase beside it
        @(negedge hclk);
@@ -1142,7 +1142,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        if (ahb_steps[index].write && ahb_steps[index].address[11:2] == REGISTER_COUNTER_SNAPSHOT[11:2])
          ahb_snapshot_cycle = cycle;
        hwdata <= ahb_steps[index].write ? ahb_steps[index].data : 32'd0;
-@@ -4181,7 +4835,7 @@
+@@ -4479,7 +5133,7 @@
        @(negedge hclk);
        while (ahb_commands.size() > 0) begin
          command = ahb_commands.pop_front();
@@ -1151,7 +1151,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          ahb_result_data[ahb_completed]  = data;
          ahb_result_error[ahb_completed] = error;
          ahb_completed++;
-@@ -4215,6 +4869,8 @@
+@@ -4513,6 +5167,8 @@
      counting_window     = 0;
      broadcast_enable    = 1;
      broadcast_waiting   = 0;

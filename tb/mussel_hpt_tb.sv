@@ -924,8 +924,9 @@ module mussel_hpt_tb;
       for (int word = 0; word < 8; word++)
         next_l2_fill_data[32 * word +: 32] = random_word();
 
+      // Junk on the broadcast pins while inv_valid is low
       next_inv_valid     = 0;
-      next_inv_data      = inv_data;
+      next_inv_data      = ~inv_data;
 
       // Core reset
       if (core_reset_level !== 1'b1) begin
@@ -2349,6 +2350,20 @@ module mussel_hpt_tb;
         issue_translate(page_ea[stream[2]], tag);
         wait_quiet(3000);
       end
+
+      // Core reset in capture mode
+      wait_quiet(3000);
+      for (int waited = 0; waited < 500 && core_req_ready !== 1'b1; waited++)
+        @(posedge core_clk);
+      expect_true(core_req_ready === 1'b1, "core_req_ready low before the capture-mode reset");
+      capture_go = 1;
+      while (capture_go)
+        @(posedge core_clk);
+      expect_true(capture_edges >= 5 && capture_edges <= 13 && capture_edges % 4 == 1,
+                  $sformatf("core_req_ready fell %0d test_clk edges after a core reset in capture mode, expected a group 0 edge from the 5th to the 13th",
+                            capture_edges));
+      $display("core_req_ready fell at test_clk edge %0d after a core reset in capture mode", capture_edges);
+      restart(52'h0_0000_0700_0000, 17, CONTROL_LOOKUP);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2818,6 +2833,8 @@ module mussel_hpt_tb;
       locks_in_every_slot();
       fill_during_broadcast();
       segment_entries();
+      slots_after_removal();
+      slots_with_secondary_cached();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3076,8 +3093,67 @@ module mussel_hpt_tb;
         wait_quiet(3000);
       end
 
+      segment_answers_unmarked();
       prefetch_replacement();
+      prefetch_large_pages();
       stream_cases();
+    endtask
+
+    // Segment-op answers are never marked. Segment 20 is rewritten in turn
+    // with two VSIDs whose bits 27:12 are zero, and each write is followed by
+    // a broadcast of page 0 under the VSID that it replaces, the page that
+    // the write's own pipeline pass looks like. The answer waits behind up
+    // to seven hits in every skid entry in turn, and core_rsp_ready rises at
+    // each offset around the broadcast.
+    static task automatic segment_answers_unmarked();
+      logic [49:0]     vsids [2];
+      int              fillers [7];
+      int              other;
+      int              current;
+      broadcast_record record;
+
+      vsids   = '{50'h2_468A_C000_0000, 50'h1_3579_B000_0000};
+      current = 0;
+      issue_segment_data(20, vsids[current], SIZE_4K);
+      for (int step = 0; step < 7; step++) begin
+        fillers[step] = fresh_page(step % 4, 9000 + 16 * step, 0);
+        warm_page(fillers[step]);
+      end
+      record.size         = SIZE_4K;
+      record.page_bits    = 16'd0;
+      record.change_count = 0;
+
+      for (int rotation = 0; rotation < 7; rotation++) begin
+
+        // One more skid entry used, so the answer moves on by one entry
+        ready_hold = 1;
+        issue_translate(page_ea[fillers[0]], other);
+        issue_translate(page_ea[fillers[1]], other);
+        wait_cycles(20);
+        ready_hold = 0;
+        wait_quiet(3000);
+
+        for (int position = 1; position < 8; position++)
+          for (int shift = -12; shift <= 4; shift++) begin
+            longint release_time;
+            ready_hold = 1;
+            for (int step = 0; step < 8; step++)
+              if (step == position) begin
+                current = 1 - current;
+                issue_segment_data(20, vsids[current], SIZE_4K);
+              end else
+                issue_translate(page_ea[fillers[step < position ? step : step - 1]], other);
+            wait_cycles(24);
+            release_time    = cycle + 12;
+            record.vsid     = vsids[1 - current];
+            broadcast_start = release_time + shift;
+            broadcast_queue.push_back(record);
+            hold_until(release_time);
+            ready_hold = 0;
+            wait_quiet(3000);
+          end
+      end
+      broadcast_start = 0;
     endtask
 
 
@@ -3306,6 +3382,17 @@ module mussel_hpt_tb;
       expect_step(16, 32'h000A_5A5A, 1, 0, "write then read");
       expect_step(17, 0, 0, 0, "write then read");
       expect_step(18, {12'd0, table_base[51:32]}, 1, 0, "write then read");
+      wait_configuration(100);
+      wait_cycles(300);
+
+      // STATUS bit 0 falls with the write and rises only after a whole
+      // handshake, which takes several cycles of both clocks
+      sequence_step(1, REGISTER_TABLE_BASE_HIGH, {12'd0, table_base[51:32]});
+      sequence_step(0, REGISTER_STATUS, 0);
+      sequence_run();
+      expect_true(ahb_step_data[1][0] === 1'b0,
+                  $sformatf("STATUS %h right behind a TABLE_BASE_HIGH write still shows the configuration in effect",
+                            ahb_step_data[1]));
       wait_configuration(100);
       wait_cycles(300);
 
@@ -3543,6 +3630,38 @@ module mussel_hpt_tb;
       l2_latency_maximum = 20;
     endtask
 
+    // Eight 16 MB segments, each with a demand miss on page 0, fill all 16
+    // entries with pages 1 and 2 in launch order. Every entry must then
+    // match its page at its own page size.
+    static task automatic prefetch_large_pages();
+      int demand;
+      int next [2];
+      int written [$];
+
+      restart(52'h0_0000_0F00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      for (int segment = 0; segment < 8; segment++)
+        define_segment(segment, 36'h0_0000_0061 + 36'(segment),
+                       50'h1_3579_0000_0000 | (50'(segment) << 20) | 50'(3 * segment), SIZE_16M);
+      segment_total = 8;
+      l2_latency_minimum = 6;
+      l2_latency_maximum = 6;
+      for (int entry = 0; entry < 16; entry++)
+        prefetch_model_valid[entry] = 0;
+      prefetch_model_pointer = 0;
+
+      for (int segment = 0; segment < 8; segment++) begin
+        demand  = fresh_page(segment, 0, 0);
+        next[0] = fresh_page(segment, 1, 0);
+        next[1] = fresh_page(segment, 2, 0);
+        written.push_back(next[0]);
+        written.push_back(next[1]);
+        prefetch_after_miss(demand, next);
+      end
+      prefetch_check(written, "16 MB pages");
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
     // -------------------------------------------------------------------------
     // Directed cases: streams
     // -------------------------------------------------------------------------
@@ -3697,6 +3816,58 @@ module mussel_hpt_tb;
       l2_latency_maximum = 20;
     endtask
 
+    // Each of the eight streams holds D + 1 and D + 2, with D + 3 the first
+    // page of an eight-page block. A demand miss on D - 1 is covered by its
+    // stream, whose last page lies above D, so D is not launched. A
+    // prefetch-buffer hit on D + 2, the stream's last page, still covers the
+    // trigger across the block edge and launches D + 3.
+    static task automatic stream_edges();
+      int pages [8][5];
+      int tag;
+      int reads;
+
+      restart(52'h0_0000_0B00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      define_segment(0, 36'h0_0000_0051, 50'h1_0A0B_0C0D_0000, SIZE_4K);
+      segment_total = 1;
+      l2_latency_minimum = 8;
+      l2_latency_maximum = 8;
+      for (int stream = 0; stream < 8; stream++)
+        for (int step = 0; step < 5; step++)
+          pages[stream][step] = fresh_page(0, 2004 + 64 * stream + step, 0);
+
+      // Streams 0 to 7, claimed in order
+      for (int stream = 0; stream < 8; stream++) begin
+        issue_translate(page_ea[pages[stream][1]], tag);
+        wait_quiet(3000);
+        wait_cycles(80);
+      end
+
+      // Demand miss below the range
+      for (int stream = 0; stream < 8; stream++) begin
+        reads = group_reads(page_candidate(pages[stream][1], 0));
+        issue_translate(page_ea[pages[stream][0]], tag);
+        wait_quiet(3000);
+        wait_cycles(80);
+        expect_true(group_reads(page_candidate(pages[stream][1], 0)) == reads,
+                    $sformatf("demand miss on page %h below stream %0d launched page %h, which is below its last page",
+                              page_ea[pages[stream][0]], stream, page_ea[pages[stream][1]]));
+      end
+
+      // Hit on the last page
+      for (int stream = 0; stream < 8; stream++) begin
+        reads = group_reads(page_candidate(pages[stream][4], 0));
+        issue_translate(page_ea[pages[stream][3]], tag);
+        tag_expect_hit[tag] = 1;
+        wait_quiet(3000);
+        wait_cycles(80);
+        expect_true(group_reads(page_candidate(pages[stream][4], 0)) > reads,
+                    $sformatf("prefetch-buffer hit on page %h, the last page of stream %0d, did not launch page %h",
+                              page_ea[pages[stream][3]], stream, page_ea[pages[stream][4]]));
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
     static task automatic stream_cases();
       stream_set(52'h0_0000_0D00_0000, 16, 0, 6);
       stream_set(52'h0_0080_0000_0000, 32, 3, 4);
@@ -3704,6 +3875,7 @@ module mussel_hpt_tb;
       stream_set(52'h0_0000_0008_0000, 12, 7, 4);
       prefetch_discard_by_group();
       stream_ages();
+      stream_edges();
     endtask
 
     // -------------------------------------------------------------------------
@@ -3835,6 +4007,78 @@ module mussel_hpt_tb;
       l2_beat_gap_percent = 0;
     endtask
 
+    // Eight demand misses held at the L2, one in every probe slot, and two
+    // broadcasts of each page while its read is outstanding. Only the first
+    // broadcast answers the slot, so every tag is answered retry exactly once.
+    static task automatic slots_after_removal();
+      int pages [8];
+      int tags [8];
+
+      restart(52'h0_0000_0C80_0000, 14, CONTROL_LOOKUP);
+      standard_segments();
+      wait_cycles(200);
+      l2_pause = 1;
+      for (int step = 0; step < 8; step++) begin
+        pages[step] = fresh_page(step % 4, 30000 + 64 * step, 0);
+        issue_translate(page_ea[pages[step]], tags[step]);
+        tag_expect_status[tags[step]] = STATUS_RETRY;
+      end
+      wait_cycles(40);
+      for (int step = 0; step < 8; step++) begin
+        queue_invalidation(pages[step], -1, -1);
+        queue_invalidation(pages[step], -1, -1);
+      end
+      while (broadcast_queue.size() > 0 || broadcast_waiting)
+        @(posedge core_clk);
+      wait_cycles(20);
+      l2_pause = 0;
+      wait_quiet(3000);
+      for (int step = 0; step < 8; step++)
+        expect_true(tag_answered[tags[step]],
+                    $sformatf("demand miss %0d not answered after two broadcasts of its page", step));
+    endtask
+
+    // Eight absent pages at once, each with its secondary group already
+    // cached and without the page. Every slot reads only the primary group
+    // and answers not found. With 2^14 groups, the page whose index has the
+    // low 14 bits inverted has the secondary group as its primary group.
+    static task automatic slots_with_secondary_cached();
+      int pages [8];
+      int mates [8];
+      int tags [8];
+      int primary_reads [8];
+      int secondary_reads [8];
+
+      for (int step = 0; step < 8; step++) begin
+        int index;
+        index       = 31000 + 64 * step;
+        pages[step] = new_page(step % 4, index);
+        mates[step] = fresh_page(step % 4, index ^ 16'h3FFF, 0);
+        expect_true(page_candidate(mates[step], 0) == page_candidate(pages[step], 1),
+                    $sformatf("page %h does not hold the secondary group of page %h",
+                              page_ea[mates[step]], page_ea[pages[step]]));
+        warm_page(mates[step]);
+      end
+      wait_cycles(100);
+      l2_pause = 1;
+      for (int step = 0; step < 8; step++) begin
+        primary_reads[step]   = group_reads(page_candidate(pages[step], 0));
+        secondary_reads[step] = group_reads(page_candidate(pages[step], 1));
+        issue_translate(page_ea[pages[step]], tags[step]);
+        tag_expect_status[tags[step]] = STATUS_NOT_FOUND;
+      end
+      wait_cycles(40);
+      l2_pause = 0;
+      wait_quiet(3000);
+      for (int step = 0; step < 8; step++)
+        expect_true(group_reads(page_candidate(pages[step], 0)) - primary_reads[step] == 1
+                    && group_reads(page_candidate(pages[step], 1)) == secondary_reads[step],
+                    $sformatf("absent page %h with its secondary group cached: %0d primary and %0d secondary reads, expected 1 and 0",
+                              page_ea[pages[step]],
+                              group_reads(page_candidate(pages[step], 0)) - primary_reads[step],
+                              group_reads(page_candidate(pages[step], 1)) - secondary_reads[step]));
+    endtask
+
     // A line for a group that no broadcast names is filled even when it
     // arrives while a broadcast is being handled, so the page then hits
     static task automatic fill_during_broadcast();
@@ -3880,30 +4124,84 @@ module mussel_hpt_tb;
   // The block is the only slave, so the bus ready is its own
   assign hready = hreadyout;
 
+  // A parked clock stops low at its next edge and later resumes in phase
+  bit core_clock_parked;
+  bit bus_clock_parked;
+  bit test_clock_parked;
+
   initial begin
     core_period = 1.0;
     void'($value$plusargs("period_ns=%f", core_period));
-    core_clk = 0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    core_clk          = 0;
+    core_clock_parked = 0;
+    forever #(core_period / 2.0) core_clk = ~core_clk & ~core_clock_parked;
   end
 
   // Phase offsets keep the three clocks from sharing edges
   initial begin
-    hclk = 0;
+    hclk             = 0;
+    bus_clock_parked = 0;
     #0.37;
-    forever #1.0 hclk = ~hclk;
+    forever #1.0 hclk = ~hclk & ~bus_clock_parked;
   end
 
   initial begin
-    test_clk = 0;
+    test_clk          = 0;
+    test_clock_parked = 0;
     #0.11;
-    forever #1.25 test_clk = ~test_clk;
+    forever #1.25 test_clk = ~test_clk & ~test_clock_parked;
   end
 
   initial begin
     test_mode   = 0;
     scan_enable = 0;
     scan_in     = 0;
+  end
+
+  // ===========================================================================
+  // Core reset in capture mode
+  // ===========================================================================
+
+  // test_mode changes only while all three clocks are stopped low. In
+  // capture every flop takes group_clk0, one test_clk pulse in four, so
+  // core_req_ready can fall only on a group 0 edge. core_rst_n falls before
+  // test_clk starts and is held for 16 group cycles.
+  bit capture_go;
+  int capture_edges;
+
+  initial begin
+    capture_go    = 0;
+    capture_edges = 0;
+    forever begin
+      @(negedge core_clk);
+      if (capture_go) begin
+        test_clock_parked = 1;
+        core_clock_parked = 1;
+        bus_clock_parked  = 1;
+        #10;
+        test_mode   = 1;
+        scan_enable = 0;
+        core_rst_n  = 0;
+        #2;
+        test_clock_parked = 0;
+        capture_edges     = 0;
+        while (core_req_ready !== 1'b0 && capture_edges < 40) begin
+          @(posedge test_clk);
+          capture_edges++;
+          #0.2;
+        end
+        repeat (64) @(posedge test_clk);
+        #0.2;
+        test_clock_parked = 1;
+        #5;
+        test_mode        = 0;
+        core_reset_level = 0;
+        #2;
+        core_clock_parked = 0;
+        bus_clock_parked  = 0;
+        capture_go        = 0;
+      end
+    end
   end
 
   mussel_hpt dut (
