@@ -22,3 +22,8 @@ core, a flat ASAP7 block at 1.0 GHz. Its documents are:
   and the runs that cover them.
 * `Release 1.0 notes <release_1.0.rst>`_, what release 1.0 contains, its
   sign-off result, open items and the checksums of its views.
+* `Lock-retry limit ECO <eco_retry_limit.rst>`_, the plan of the functional
+  ECO of release 1.1: logic and netlist change, scan, placement and routing,
+  sign-off and its targets.
+* `Release 1.1 notes <release_1.1.rst>`_, what release 1.1 adds, its
+  sign-off result, open items and the checksums of its views.

@@ -120,7 +120,9 @@ configuration from the ``hclk`` domain and cleared its cached groups, within
 the bound given in the specification (section 10.4). The registers come up
 with lookups disabled, and ``core_req_ready`` stays low while lookups are
 disabled, so software must write the table base, size and ``CONTROL`` before
-any request is accepted, and then the segments. A reset of the ``hclk`` domain
+any request is accepted, and then the segments. Each ``CONTROL`` write also
+sets ``LOCK_RETRY_LIMIT`` in bits 7:4, which should be 3 unless the system's
+lock hold times call for another bound. A reset of the ``hclk`` domain
 alone also disables lookups, and the block accepts nothing until ``CONTROL`` is
 written again.
 
