@@ -205,4 +205,6 @@ The GDS and the SPEF carry the time they were written: compare the SPEF
 without its ``*DATE`` line and the GDS with ``strmcmp -s``. The netlist,
 LEF, pin order, Liberty models and SDCs compare by checksum, and sign-off's
 ``rebuilt`` check compares the committed LEF, pin order and SDCs with the
-ones that make writes.
+ones that make writes. The views that ``make eco-views`` wrote from the
+second build of section 4, each in a session of its own, gave ``OK`` for
+all of them, the four SDCs included; only the GDS and the SPEF differed.

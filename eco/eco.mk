@@ -180,6 +180,11 @@ eco-coverage: $(ECO_BUILD)/src/patched
 # Sign-off of the ECO and its own checks
 # ------------------------------------------------------------------------------
 
+# The checks and views below run in makes of their own, which take the 1.0
+# database as it is (-o), since make passes no -o down and the 1.0 side of
+# make signoff may be checking its stages' hashes at the same time
+ECO_SUBMAKE  = $(MAKE) --no-print-directory -o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.gds
+
 ECO_DB      := $(ECO_FLOW)/6_final.odb
 ECO_NETLIST := $(ECO_FLOW)/6_final.v
 ECO_CHECKS  := LAYOUT_BUILD=$(ECO_BUILD)/layout_checks DB=$(ECO_DB) NETLIST=$(ECO_NETLIST) \
@@ -189,15 +194,15 @@ eco-signoff-run: $(ECO_FLOW)/6_final.gds $(ECO_BUILD)/synth/results/1_2_yosys.v 
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mussel_hpt_eco
 
 eco-check-layout eco-check-ir: eco-%: $(ECO_FLOW)/6_final.odb
-	NETSIM_BUILD=$(ECO_BUILD)/netsim $(MAKE) --no-print-directory $* $(ECO_CHECKS)
+	NETSIM_BUILD=$(ECO_BUILD)/netsim $(ECO_SUBMAKE) $* $(ECO_CHECKS)
 
 eco-check-netlist-scan eco-check-netlist-bist eco-check-netlist-four-state: eco-%: $(ECO_FLOW)/6_final.odb
-	NETSIM_BUILD=$(ECO_BUILD)/netsim $(MAKE) --no-print-directory $* NETLIST=$(ECO_NETLIST)
+	NETSIM_BUILD=$(ECO_BUILD)/netsim $(ECO_SUBMAKE) $* NETLIST=$(ECO_NETLIST)
 
 # The negative runs write their logs under build/netsim, so they follow the
 # 1.0 ones rather than run beside them
 eco-check-netlist-negative: $(ECO_FLOW)/6_final.odb
-	NETSIM_BUILD=$(ECO_BUILD)/netsim $(MAKE) --no-print-directory check-netlist-negative NETLIST=$(ECO_NETLIST)
+	NETSIM_BUILD=$(ECO_BUILD)/netsim $(ECO_SUBMAKE) check-netlist-negative NETLIST=$(ECO_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Views and hand-off
@@ -206,15 +211,15 @@ eco-check-netlist-negative: $(ECO_FLOW)/6_final.odb
 ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_FROM=$(ECO_FLOW) RUN=$(ECO_RUN)
 
 eco-views: $(ECO_FLOW)/6_final.gds
-	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+	$(ECO_SUBMAKE) views $(ECO_VIEWS)
 
 # The hand-off files as sign-off's rebuilt check reads them, beside the
 # committed ones
 eco-handoff-build: eco-views
-	$(MAKE) --no-print-directory handoff $(ECO_VIEWS) HANDOFF_DIR=$(ECO_BUILD)/handoff
+	$(ECO_SUBMAKE) handoff $(ECO_VIEWS) HANDOFF_DIR=$(ECO_BUILD)/handoff
 
 eco-handoff: eco-views
-	$(MAKE) --no-print-directory handoff $(ECO_VIEWS)
+	$(ECO_SUBMAKE) handoff $(ECO_VIEWS)
 
 # The picture of the final ECO database, with the added cells highlighted
 $(ECO_FLOW)/reports/eco_cells.txt: $(ECO_FLOW)/6_final.odb $(FLOW_BUILD)/6_final.odb eco/eco_cells.tcl

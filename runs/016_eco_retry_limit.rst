@@ -206,3 +206,10 @@ beside the sign-off run. Against run 016:
 
 So make rebuilds run 016's layout exactly from the committed files and the
 1.0 database.
+
+``make eco-views`` on the second build's database then wrote views whose
+checksums equal ``handoff/checksums.txt`` for the netlist, LEF, pin order,
+the three Liberty models and all four SDCs; the GDS and the SPEF differ in
+their write times only. The SDCs, whose macro derates
+``scripts/write_views.tcl`` now sorts, are the same bytes from sessions of
+their own in two builds.
