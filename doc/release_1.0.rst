@@ -151,6 +151,7 @@ weaknesses that stay, each with its reason:
   (``rtl/ahb_registers.v``, line 767): the counter reaches that bit only
   after 2^19 events, which no bench run produces. No test for it has been
   written yet; it stays a known gap of the bench, as in run 009's record.
+  Commit 8ee4309 adds that count as an extra bench, which catches it.
 * **The final ECO's first round** repairs on estimates that read new nets
   without wire and swaps pins on a routed design; its misreads (-32.0 ps
   of setup once routed in run 015) are repaired by the second round, not
@@ -161,6 +162,9 @@ weaknesses that stay, each with its reason:
   of its own. It had passed 22 checks and not finished when these notes
   were written, so its result is not part of release 1.0. The configuration
   lists no deliberate fault for sign-off and ``signoff/pending`` is empty.
+  A later ``--release`` run on run 015's database, with the 1.0
+  configuration and bench of commit a56e609, passed (``SIGNOFF PASS
+  mussel_hpt: 29 passed``; ``doc/release_1.1.rst``, section 7).
 
 
 5 View Checksums

@@ -15,7 +15,8 @@ patch cells are added to the 1.0 layout, every 1.0 cell keeps its place,
 and the pins, their order and the outline are unchanged. These notes
 describe commit a56e609, whose sources, bench and sign-off configurations
 the release runs of section 7 read; the commits after it add documents
-only. The ECO's run is run 016 (``runs/016_eco_retry_limit.rst``).
+and a make fix for side-by-side runs (commit f1037e5), which changes no
+result. The ECO's run is run 016 (``runs/016_eco_retry_limit.rst``).
 
 
 1 Contents
@@ -54,8 +55,8 @@ Documents                      ``doc/eco_retry_limit.rst`` (the ECO's plan), the
 ``make signoff`` rebuilds release 1.0 from its synthesis to its GDS with the
 1.0 files, then signs off 1.0 and builds and signs off the ECO side by
 side. The ECO's stages read the final 1.0 database as their start, so a
-clean checkout rebuilds both releases. Release 1.0 alone is rebuilt with
-``make finish`` and ``make signoff-1.0``, or from commit 935104f as in its
+clean checkout rebuilds both releases. Release 1.0 alone is rebuilt and
+signed off with ``make signoff-1.0``, or from commit 935104f as in its
 release notes. ``make release`` applies the release bars to both
 configurations.
 
@@ -70,7 +71,9 @@ ended::
 
 The kit has no antenna rules, no macro is a hardened block, no deliberate
 fault is listed for sign-off's own run, and ``record`` wrote the
-configuration's first figures into ``runs/signoff.csv`` in that run. Slack
+configuration's first figures into ``runs/signoff.csv`` in that run. Its
+bench was that of commit 8ee4309; the release runs of section 7 read the
+bench of commit 12317cf, which adds tests for a second mutant draw. Slack
 in ps, worst over each mode, with the extracted parasitics of the final
 layout (release 1.0's in brackets):
 
@@ -208,3 +211,25 @@ LEF, pin order, Liberty models and SDCs compare by checksum, and sign-off's
 ones that make writes. The views that ``make eco-views`` wrote from the
 second build of section 4, each in a session of its own, gave ``OK`` for
 all of them, the four SDCs included; only the GDS and the SPEF differed.
+
+
+7 Release Bars
+==============
+
+``signoff run --release`` ran on both configurations at commit a56e609,
+side by side with ``-j 6`` each, on run 015's database for 1.0 and run 016's
+for 1.1, with the bench of commit 12317cf. Both ended with a pass under the
+release bars::
+
+    SIGNOFF PASS mussel_hpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mussel_hpt_eco: 31 passed; not applicable: antenna, levels, faults
+
+At a release only the main bench counts for mutants, so the held
+invalidation count's bit 19 survives there again: 29 of 30 on both (bar 26),
+20 of 20 in control logic. Coverage under that bench is 98.9% of lines and
+98.5% of branches on 1.0, 99.0% and 99.1% on 1.1. Every netlist simulation
+of sign-off passed on both releases' synthesized and final netlists, the
+core reset in capture mode included. ``record`` compared 21 of 21 figures
+of each configuration within 2%, ``rebuilt`` found the committed LEF, pin
+order and SDCs equal to the ones just built, and the slack equals run
+016's. The two runs took 93 and 97 minutes.

@@ -14,6 +14,16 @@ December, beside other jobs on the 15 cores. A second build of the same
 stages by ``make eco-flow`` in a fresh clone (section 6) checks that make
 gives the same layout.
 
+The picture below is the ECO's final database (run 016,
+``build/eco/flow/6_final.odb``, ``make eco-image``), drawn without wires,
+with the 245 cells that ``eco/eco_cells.tcl`` lists as added to run 015's
+database highlighted in green. The new registers and patch cells sit near
+the south edge beside the AHB registers and probe slots that they extend
+(x 143 to 185 um, y 9 to 37 um); the repair round's delay cells are spread
+over the ends that it mended.
+
+.. image:: images/eco.png
+
 Stages
 ------
 
@@ -213,3 +223,25 @@ the three Liberty models and all four SDCs; the GDS and the SPEF differ in
 their write times only. The SDCs, whose macro derates
 ``scripts/write_views.tcl`` now sorts, are the same bytes from sessions of
 their own in two builds.
+
+Release bars
+------------
+
+``signoff run --release`` on both configurations at commit a56e609 (with
+the bench of commit 12317cf), side by side with ``-j 6`` each, ended::
+
+    SIGNOFF PASS mussel_hpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mussel_hpt_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ECO configuration's ``record`` compared 21 of 21 figures with the rows
+that this run wrote, and its slack and ``frozen`` figures equal the ones
+above. At a release the extra bench does not count, so the held
+invalidation count's bit 19 survives there: 29 of 30 mutants on both.
+
+Not run
+-------
+
+No clean-checkout ``make signoff`` of this commit has been made: it would
+rebuild 1.0 first (5 hours 43 minutes in run 015) and then the ECO. The
+ECO's stages were run on run 015's database here and by make in a fresh
+clone, with the same result.

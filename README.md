@@ -14,8 +14,9 @@ clocks and a March C- memory BIST.
 The picture shows the final database of release 1.1 (run 016,
 `build/eco/flow/6_final.odb`, drawn by `scripts/layout_image.tcl` with the
 command of `make eco-image`) without wires or power grid, and the 245 cells
-that the ECO added to release 1.0's layout in green, most of them between
-the AHB registers and the probe slots south of the tag macros. The
+that the ECO added to release 1.0's layout in green: the new registers and
+the patch logic lie near the south edge, beside the AHB registers and the
+probe slots that they extend (x 143 to 185 um, y 9 to 37 um). The
 second-doubleword macros sit in a 2x2 block beside the west band, the
 first-doubleword macros around the compare channel, the tag macros at the
 channel's south mouth and the VSID macros in the west band. Run 015's
@@ -45,9 +46,12 @@ long count (below), so `make signoff-1.0` (or `make finish` and the GDS
 rule) rebuilds its database, which is run 015's: the ECO's stages start from
 it.
 
-`make signoff` now rebuilds 1.0, signs it off, and builds and signs off the
-1.1 ECO beside it; `make release` applies the release bars to both
-configurations. No clean-clone run of this whole `make signoff` has been
+`signoff run --release` passes on both configurations at commit a56e609:
+`SIGNOFF PASS mussel_hpt: 29 passed` on run 015's database and `SIGNOFF
+PASS mussel_hpt_eco: 31 passed` on run 016's (`doc/release_1.1.rst`,
+section 7). `make signoff` now rebuilds 1.0, signs it off, and builds and
+signs off the 1.1 ECO beside it; `make release` applies the release bars to
+both configurations. No clean-clone run of this whole `make signoff` has been
 made yet: run 016 ran the ECO's stages one by one on run 015's database, and
 a second build of them by make in a fresh clone is compared in its record.
 
