@@ -87,22 +87,56 @@ ci-flow:
 
 # The whole run rebuilds every stage of 1.0 whose inputs changed, up to
 # the GDS, then signs off 1.0 and builds and signs off the 1.1 ECO side by
-# side: each side runs signoff on 7 cores, the project's own checks on the
-# final layout and netlist, and writes the views. Every step runs even
-# after a failure, and the target fails if any step did. Clock slew is
-# judged by signoff, so check-clock-slew is a report outside this list.
-SIGNOFF_JOBS ?= 7
+# side. The ECO's build is the longer side, so the 1.0 side runs its steps
+# one after the other with signoff on 5 cores, beside the ECO's routing on 8
+# and 12 threads. The 1.1 side runs in groups, the steps of a group side by
+# side: the ECO's stages beside the synthesis of the patched RTL; the views,
+# four sessions at a time; signoff on 7 cores beside the own checks and
+# netlist simulations of the ECO's netlist and its shift activity; last the
+# IR check, which reads signoff's report. Every step runs even after a
+# failure, but the groups after the ECO's stages run only once these have
+# built the database, so that no two steps ever build a stage at the same
+# time. The target fails if any step did. Clock slew is judged by signoff,
+# so check-clock-slew is a report outside these lists.
+SIGNOFF_JOBS    ?= 7
+SIGNOFF_JOBS_10 ?= 5
 
 SIGNOFF_STEPS = signoff-run check-layout check-layout-negative check-ir \
 	check-netlist-scan check-netlist-bist check-netlist-four-state check-netlist-negative views
 
-ECO_SIGNOFF_STEPS = eco-flow eco-signoff-run eco-check-layout eco-check-ir \
-	eco-check-netlist-scan eco-check-netlist-bist eco-check-netlist-four-state
+# Groups of the 1.1 side, their steps joined by +
+ECO_SIGNOFF_GROUPS = eco-flow+eco-synth eco-handoff-build \
+	eco-signoff-run+eco-check-layout+eco-check-netlist-scan+eco-check-netlist-bist+eco-check-netlist-four-state+eco-shift-activity \
+	eco-check-ir
 
 RUN_STEPS = failed=""; \
 	for step in $(1); do \
+		echo "make $(2): $$step started at $$(date +%T)"; \
 		$(MAKE) --no-print-directory $(3) $$step || failed="$$failed $$step"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "make $(2): failed:$$failed"; exit 1; fi; \
+	echo "make $(2): every step passed"
+
+# Each step of a group is a make of its own in the background; the group
+# ends when all have ended. After a failed first group the others are not
+# started, and the target fails.
+RUN_GROUPS = failed=""; notrun=""; first=1; \
+	for group in $(1); do \
+		if [ $$first = 0 ] && [ -n "$$failed" ] && [ "$$built" = 0 ]; then \
+			notrun="$$notrun $${group//+/ }"; continue; \
+		fi; \
+		jobs=""; \
+		for step in $${group//+/ }; do \
+			echo "make $(2): $$step started at $$(date +%T)"; \
+			$(MAKE) --no-print-directory $(3) $$step & jobs="$$jobs $$!:$$step"; \
+		done; \
+		for job in $$jobs; do \
+			if wait $${job%%:*}; then echo "make $(2): $${job\#*:} ended at $$(date +%T)"; \
+			else failed="$$failed $${job\#*:}"; echo "make $(2): $${job\#*:} failed at $$(date +%T)"; fi; \
+		done; \
+		if [ $$first = 1 ]; then built=$$([ -z "$$failed" ] && echo 1 || echo 0); first=0; fi; \
+	done; \
+	if [ -n "$$notrun" ]; then echo "make $(2): not run:$$notrun"; fi; \
 	if [ -n "$$failed" ]; then echo "make $(2): failed:$$failed"; exit 1; fi; \
 	echo "make $(2): every step passed"
 
@@ -113,12 +147,12 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	echo "make signoff: every step passed"
 
 signoff-1.0: $(FLOW_BUILD)/6_final.gds
-	@$(call RUN_STEPS,$(SIGNOFF_STEPS),signoff-1.0)
+	@$(call RUN_STEPS,$(SIGNOFF_STEPS),signoff-1.0,SIGNOFF_JOBS=$(SIGNOFF_JOBS_10))
 
 # The 1.1 side takes the finished 1.0 database as it is (-o), so that the
 # two sides never check the 1.0 stages' hashes at the same time
 signoff-1.1: $(FLOW_BUILD)/6_final.gds
-	@$(call RUN_STEPS,$(ECO_SIGNOFF_STEPS),signoff-1.1,-o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.gds)
+	@$(call RUN_GROUPS,$(ECO_SIGNOFF_GROUPS),signoff-1.1,-o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.gds)
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mussel_hpt

@@ -22,13 +22,16 @@ ECO_ROUND_THREADS ?= 12
 
 .PHONY: eco-src eco-synth eco-patch eco-edit eco-flow eco-bench eco-mutants eco-coverage \
 	eco-signoff-run eco-check-layout eco-check-ir eco-check-netlist-scan eco-check-netlist-bist \
-	eco-check-netlist-four-state eco-check-netlist-negative eco-views eco-handoff-build eco-handoff \
+	eco-check-netlist-four-state eco-check-netlist-negative eco-shift-activity eco-views eco-handoff-build eco-handoff \
 	eco-image
 
+# Each make writes its hash to a file of its own and moves it over the old
+# one only when it differs, so that makes which check the same stage side by
+# side (make signoff's groups) never meet in one file
 $(ECO_HASHES)/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $($*_inputs)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(sort $($*_inputs)) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ------------------------------------------------------------------------------
 # Patched copy of the RTL and bench
@@ -199,6 +202,11 @@ eco-check-layout eco-check-ir: eco-%: $(ECO_FLOW)/6_final.odb
 eco-check-netlist-scan eco-check-netlist-bist eco-check-netlist-four-state: eco-%: $(ECO_FLOW)/6_final.odb
 	NETSIM_BUILD=$(ECO_BUILD)/netsim $(ECO_SUBMAKE) $* NETLIST=$(ECO_NETLIST)
 
+# The shift activity that eco-check-ir reads, made beforehand beside the
+# other simulations
+eco-shift-activity: $(ECO_FLOW)/6_final.odb
+	NETSIM_BUILD=$(ECO_BUILD)/netsim $(ECO_SUBMAKE) $(ECO_BUILD)/netsim/scan_activity/shift.vcd $(ECO_CHECKS)
+
 # The negative runs write their logs under build/netsim, so they follow the
 # 1.0 ones rather than run beside them
 eco-check-netlist-negative: $(ECO_FLOW)/6_final.odb
@@ -210,8 +218,9 @@ eco-check-netlist-negative: $(ECO_FLOW)/6_final.odb
 
 ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_FROM=$(ECO_FLOW) RUN=$(ECO_RUN)
 
+# Each view is an OpenROAD session of its own, four at a time
 eco-views: $(ECO_FLOW)/6_final.gds
-	$(ECO_SUBMAKE) views $(ECO_VIEWS)
+	$(ECO_SUBMAKE) -j4 views $(ECO_VIEWS)
 
 # The hand-off files as sign-off's rebuilt check reads them, beside the
 # committed ones
