@@ -364,7 +364,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        program_table(base, size, control, 1);
      endtask
  
-@@ -2319,6 +2386,8 @@
+@@ -2320,6 +2387,8 @@
                                counts[0], accepted_count - accepted_start));
        end
  
@@ -373,7 +373,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        // Prefetched translations do not survive a core reset. A demand miss
        // parks the next two pages in the prefetch buffer, and both change
        // while the block is in reset.
-@@ -2374,6 +2443,11 @@
+@@ -2399,6 +2468,11 @@
      // with. The defaults apply behind the drain that follows.
      static function automatic void bus_reset_marks();
        configuration_add(52'd0, 12);
@@ -385,7 +385,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endfunction
  
      static task automatic bus_reset_pulse(int length);
-@@ -2401,8 +2475,10 @@
+@@ -2426,8 +2500,10 @@
                      "translate accepted while lookups were disabled by the bus reset");
        end
        configuration_confirmed = cycle;
@@ -398,7 +398,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default");
        ahb_expect(REGISTER_TABLE_BASE_LOW, 0, "TABLE_BASE_LOW default");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH default");
-@@ -2508,7 +2584,7 @@
+@@ -2533,7 +2609,7 @@
          repeat (offset) @(posedge hclk);
          bus_reset_pulse(BUS_RESET_CYCLES);
          ahb_expect(REGISTER_BIST_CONTROL, 0, "BIST_CONTROL after the bus reset");
@@ -407,7 +407,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          wait_cycles(40);
          segment_clear();
          kill_all_pending(cycle);
-@@ -2523,6 +2599,8 @@
+@@ -2548,6 +2624,8 @@
            issue_translate(page_ea[pages[index]], tag);
          wait_quiet(4000);
        end
@@ -416,7 +416,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endtask
  
      // -------------------------------------------------------------------------
-@@ -2605,6 +2683,7 @@
+@@ -2630,6 +2708,7 @@
          // Access right after the last reset ends
          ahb_expect(REGISTER_ID, IDENTIFIER, "first access after both resets");
          ahb_expect(REGISTER_TABLE_SIZE, 12, "TABLE_SIZE default after both resets");
@@ -424,7 +424,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          drop_queued();
          segment_clear();
          broadcast_queue.delete();
-@@ -2832,6 +2911,7 @@
+@@ -2857,6 +2936,7 @@
  
        locks_in_every_slot();
        fill_during_broadcast();
@@ -432,7 +432,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        segment_entries();
        slots_after_removal();
        slots_with_secondary_cached();
-@@ -2877,10 +2957,11 @@
+@@ -2905,10 +2985,11 @@
        // Register map
        start_run(52'h0_0000_0500_0000, 15, CONTROL_LOOKUP);
        ahb_expect(REGISTER_ID, IDENTIFIER, "ID");
@@ -448,7 +448,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_BASE_LOW, 32'h0500_0000 & 32'hFFF8_0000, "TABLE_BASE_LOW read-back");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 0, "TABLE_BASE_HIGH read-back");
        ahb_expect(REGISTER_TABLE_SIZE, 15, "TABLE_SIZE read-back");
-@@ -3262,10 +3343,10 @@
+@@ -3290,10 +3371,10 @@
        ahb_write(REGISTER_BIST_RESULT, 32'h0000_0FFF);
        ahb_write(REGISTER_COUNT_L2_READ, 32'h0000_1234);
        program_table(52'h0_ABCD_E5A0_0000, 21, CONTROL_PREFETCH | CONTROL_LOOKUP, 0);
@@ -461,7 +461,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        ahb_expect(REGISTER_TABLE_BASE_LOW, 32'hE5A0_0000, "TABLE_BASE_LOW read-back");
        ahb_expect(REGISTER_TABLE_BASE_HIGH, 32'h0000_ABCD, "TABLE_BASE_HIGH read-back");
        ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE read-back");
-@@ -3275,7 +3356,7 @@
+@@ -3303,7 +3384,7 @@
        ahb_write(REGISTER_BIST_SEED, 32'hA11C_E5ED);
        ahb_expect(REGISTER_BIST_SEED, 32'hA11C_E5ED, "BIST_SEED rewritten");
        ahb_expect(REGISTER_TABLE_SIZE, 21, "TABLE_SIZE after a seed write");
@@ -470,7 +470,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      endtask
  
      // -------------------------------------------------------------------------
-@@ -3320,7 +3401,7 @@
+@@ -3348,7 +3429,7 @@
        sequence_step(0, REGISTER_ID, 0);
        sequence_run();
        expect_step(0, IDENTIFIER, 1, 0, "back-to-back reads");
@@ -479,7 +479,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        expect_step(2, {table_base[31:19], 19'd0}, 1, 0, "back-to-back reads");
        expect_step(3, {12'd0, table_base[51:32]}, 1, 0, "back-to-back reads");
        expect_step(4, table_size, 1, 0, "back-to-back reads");
-@@ -3348,9 +3429,9 @@
+@@ -3376,9 +3457,9 @@
        sequence_step(0, REGISTER_BIST_SEED, 0);
        sequence_step(1, REGISTER_BIST_SEED, 32'h1357_9BDF);
        sequence_step(0, REGISTER_BIST_SEED, 0);
@@ -491,7 +491,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        sequence_step(0, REGISTER_CONTROL, 0);
        sequence_step(1, REGISTER_TABLE_SIZE, table_size + 1);
        sequence_step(0, REGISTER_TABLE_SIZE, 0);
-@@ -3369,9 +3450,9 @@
+@@ -3397,9 +3478,9 @@
        expect_step(3, 0, 0, 0, "write then read");
        expect_step(4, 32'h1357_9BDF, 1, 0, "write then read");
        expect_step(5, 0, 0, 0, "write then read");
@@ -503,7 +503,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        expect_step(9, 0, 1, 0, "write then read");
        expect_step(10, table_size + 1, 1, 0, "write then read");
        expect_step(11, 0, 2, 1, "write then read");
-@@ -3552,7 +3633,7 @@
+@@ -3580,7 +3661,7 @@
        logic [31:0] hits_before;
        logic [31:0] hits_after;
        int          tag;
@@ -512,7 +512,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        wait_configuration(100);
        foreach (pages[index]) begin
          int reads;
-@@ -3571,7 +3652,7 @@
+@@ -3599,7 +3680,7 @@
                                held ? "should still be in" : "should have left",
                                hits_after - hits_before, group_reads(page_candidate(pages[index], 0)) - reads));
        end
@@ -521,7 +521,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        wait_configuration(100);
      endtask
  
-@@ -4115,6 +4196,576 @@
+@@ -4143,6 +4224,576 @@
        l2_latency_maximum = 20;
      endtask
  
@@ -1095,10 +1095,10 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
 +      locked_demand("reset value", plans);
 +    endtask
 +
-   endclass
- 
-   // ===========================================================================
-@@ -4328,12 +4979,13 @@
+     static function automatic logic [44:0] index_group(int segment, int index, bit secondary);
+       logic [63:0] ea;
+       ea = {stimulus_esid[segment], 28'(index << page_shift(stimulus_size[segment]))};
+@@ -4646,12 +5297,13 @@
      hwrite <= 0;
    endtask
  
@@ -1114,7 +1114,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
    endtask
  
    // Writes take no wait state and reads exactly one. A TABLE_SIZE write
-@@ -4370,9 +5022,9 @@
+@@ -4688,9 +5340,9 @@
    // the phase.
    task automatic ahb_transfer(input bit write, input logic [11:0] address,
                                input logic [31:0] write_data, output logic [31:0] read_data,
@@ -1126,7 +1126,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
      read_data = 0;
      error     = 0;
  
-@@ -4423,6 +5075,7 @@
+@@ -4741,6 +5393,7 @@
      ahb_step_error.delete();
      ahb_step_waits.delete();
      ahb_step_end.delete();
@@ -1134,7 +1134,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
  
      // First address phase
      repeat (ahb_steps[0].idle) @(negedge hclk);
-@@ -4434,6 +5087,7 @@
+@@ -4752,6 +5405,7 @@
  
        // Data phase, with the next address phase beside it
        @(negedge hclk);
@@ -1142,7 +1142,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
        if (ahb_steps[index].write && ahb_steps[index].address[11:2] == REGISTER_COUNTER_SNAPSHOT[11:2])
          ahb_snapshot_cycle = cycle;
        hwdata <= ahb_steps[index].write ? ahb_steps[index].data : 32'd0;
-@@ -4479,7 +5133,7 @@
+@@ -4797,7 +5451,7 @@
        @(negedge hclk);
        while (ahb_commands.size() > 0) begin
          command = ahb_commands.pop_front();
@@ -1151,7 +1151,7 @@ bench.patch : release 1.1 testbench and reference model (patch -p1 on a copy of 
          ahb_result_data[ahb_completed]  = data;
          ahb_result_error[ahb_completed] = error;
          ahb_completed++;
-@@ -4513,6 +5167,8 @@
+@@ -4831,6 +5485,8 @@
      counting_window     = 0;
      broadcast_enable    = 1;
      broadcast_waiting   = 0;

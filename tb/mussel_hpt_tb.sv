@@ -1680,6 +1680,7 @@ module mussel_hpt_tb;
             void'(rewrite_page(bist_rewrite_pages.pop_front(), 0));
           segment_clear();
           kill_all_pending(cycle);
+          ahb_expect(REGISTER_BIST_CONTROL, 1, "BIST_CONTROL while the run is busy");
         end
       end while (status[2] !== 1'b1 && reads < 40000);
       cycles = cycle - start;
@@ -2364,6 +2365,30 @@ module mussel_hpt_tb;
                             capture_edges));
       $display("core_req_ready fell at test_clk edge %0d after a core reset in capture mode", capture_edges);
       restart(52'h0_0000_0700_0000, 17, CONTROL_LOOKUP);
+
+      // Hit in capture mode, answered in cycle 8 as in func
+      standard_segments();
+      pages[0] = fresh_page(0, 900, 0);
+      warm_page(pages[0]);
+      wait_cycles(50);
+      tag = get_tag();
+      capture_request      = translate_request(tag, page_ea[pages[0]]);
+      capture_translate_go = 1;
+      while (capture_translate_go)
+        @(posedge core_clk);
+      finish_request_unsent(tag);
+      if (capture_latency < 0)
+        fail("hit in capture mode not answered within 24 group 0 cycles");
+      else
+        expect_true(capture_latency == 8,
+                    $sformatf("hit in capture mode answered after %0d group 0 cycles, expected 8",
+                              capture_latency));
+      expect_true(capture_response == {8'(tag), STATUS_FOUND,
+                                       read_word(page_group[pages[0]], page_entry[pages[0]], 1)[61:0]},
+                  $sformatf("hit in capture mode answered %h", capture_response));
+      issue_translate(page_ea[pages[0]], tag);
+      tag_expect_hit[tag] = 1;
+      wait_quiet(3000);
     endtask
 
     // -------------------------------------------------------------------------
@@ -2835,6 +2860,9 @@ module mussel_hpt_tb;
       segment_entries();
       slots_after_removal();
       slots_with_secondary_cached();
+      replacement_order();
+      shared_groups();
+      held_line_broadcast();
     endtask
 
     // -------------------------------------------------------------------------
@@ -4115,6 +4143,229 @@ module mussel_hpt_tb;
       l2_latency_maximum = 20;
     endtask
 
+    static function automatic logic [44:0] index_group(int segment, int index, bit secondary);
+      logic [63:0] ea;
+      ea = {stimulus_esid[segment], 28'(index << page_shift(stimulus_size[segment]))};
+      return candidate_group(stimulus_vsid[segment], ea, stimulus_size[segment], secondary,
+                             table_base, table_size);
+    endfunction
+
+    // Replacement in every set. Pages A and B of the set fill both ways and
+    // a hit on A leaves B least recently used, so the fill for a third page
+    // C must replace B and keep A.
+    static task automatic replacement_order();
+      int          pages [64][3];
+      int          tags [64];
+      int          reads [64];
+      logic [44:0] groups [6];
+
+      restart(52'h0_0000_0E00_0000, 16, CONTROL_LOOKUP);
+      standard_segments();
+
+      // Six distinct groups in each set
+      for (int set = 0; set < 64; set++)
+        for (int member = 0; member < 3; member++) begin
+          int index;
+          bit clash;
+          index = 8000 + 64 * set;
+          do begin
+            index = page_in_set(member, 6'(set), index);
+            clash = 0;
+            for (int other = 0; other < 2 * member; other++)
+              if (groups[other] == index_group(member, index, 0)
+                  || groups[other] == index_group(member, index, 1))
+                clash = 1;
+            if (clash)
+              index++;
+          end while (clash);
+          groups[2 * member]     = index_group(member, index, 0);
+          groups[2 * member + 1] = index_group(member, index, 1);
+          pages[set][member]     = fresh_page(member, index, 0);
+        end
+
+      for (int batch = 0; batch < 8; batch++) begin
+        // A, then B, into the empty ways
+        for (int member = 0; member < 2; member++) begin
+          for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+            issue_translate(page_ea[pages[set][member]], tags[set]);
+            tag_expect_status[tags[set]] = STATUS_FOUND;
+          end
+          wait_quiet(3000);
+        end
+
+        // Hit on A, then C
+        for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+          issue_translate(page_ea[pages[set][0]], tags[set]);
+          tag_expect_hit[tags[set]] = 1;
+        end
+        wait_quiet(3000);
+        for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+          reads[set] = group_reads(page_group[pages[set][1]]);
+          issue_translate(page_ea[pages[set][2]], tags[set]);
+          tag_expect_status[tags[set]] = STATUS_FOUND;
+        end
+        wait_quiet(3000);
+
+        // A still hits and B is read again
+        for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+          issue_translate(page_ea[pages[set][0]], tags[set]);
+          tag_expect_hit[tags[set]] = 1;
+        end
+        for (int set = 8 * batch; set < 8 * batch + 8; set++) begin
+          issue_translate(page_ea[pages[set][1]], tags[set]);
+          tag_expect_status[tags[set]] = STATUS_FOUND;
+        end
+        wait_quiet(3000);
+        for (int set = 8 * batch; set < 8 * batch + 8; set++)
+          expect_true(group_reads(page_group[pages[set][1]]) == reads[set] + 1,
+                      $sformatf("set %0d: least recently used group read %0d times after the third fill, expected 1",
+                                set, group_reads(page_group[pages[set][1]]) - reads[set]));
+      end
+    endtask
+
+    // Pages whose VSIDs differ only in bits 32:16 or above bit 32 share
+    // their candidate pair in a table of 2^16 groups, so a group read for
+    // one page is a cached group for the others. X and Y have entries in the
+    // primary group, Z in the secondary group, and W has none.
+    static task automatic shared_groups();
+      logic [49:0] vsids [4];
+      int          pages [4];
+      int          tags [5];
+      int          reads [2];
+      logic [44:0] groups [2];
+
+      vsids[0] = 50'h1_0F00_1234_5678;
+      vsids[1] = vsids[0] ^ 50'h0_0001_FFFF_0000;
+      vsids[2] = vsids[0] ^ 50'h3_FFFE_8000_0000;
+      vsids[3] = vsids[2] ^ 50'h0_0001_FFFF_0000;
+      for (int member = 0; member < 4; member++)
+        define_segment(8 + member, 36'h0_0000_0610 + 36'(member), vsids[member], SIZE_4K);
+      segment_total = 12;
+      wait_quiet(3000);
+
+      for (int round = 0; round < 4; round++) begin
+        int index;
+        index = page_in_set(8, 6'(20 + round), 9000 + 512 * round);
+        for (int member = 0; member < 4; member++)
+          pages[member] = new_page(8 + member, index);
+        groups[0] = page_candidate(pages[0], 0);
+        groups[1] = page_candidate(pages[0], 1);
+        for (int member = 1; member < 4; member++)
+          expect_true(page_candidate(pages[member], 0) == groups[0]
+                      && page_candidate(pages[member], 1) == groups[1],
+                      $sformatf("VSID %h does not share the candidate pair of VSID %h",
+                                vsids[member], vsids[0]));
+        void'(place_page(pages[0], 0, 0, 0));
+        void'(place_page(pages[1], 0, 0, 0));
+        void'(place_page(pages[2], 1, 0, 0));
+        for (int hash = 0; hash < 2; hash++)
+          reads[hash] = group_reads(groups[hash]);
+
+        // X reads the primary group, Y then hits in it
+        issue_translate(page_ea[pages[0]], tags[0]);
+        tag_expect_status[tags[0]] = STATUS_FOUND;
+        wait_quiet(3000);
+        issue_translate(page_ea[pages[1]], tags[1]);
+        tag_expect_hit[tags[1]] = 1;
+        wait_quiet(3000);
+
+        // Z reads only the secondary group
+        issue_translate(page_ea[pages[2]], tags[2]);
+        tag_expect_status[tags[2]] = STATUS_FOUND;
+        wait_quiet(3000);
+
+        // Both groups cached: W is not found and Z hits, both from the pipeline
+        issue_translate(page_ea[pages[3]], tags[3]);
+        tag_expect_status[tags[3]] = STATUS_NOT_FOUND;
+        issue_translate(page_ea[pages[2]], tags[4]);
+        tag_expect_hit[tags[4]] = 1;
+        wait_quiet(3000);
+        expect_true(tag_response_time[tags[3]] - tag_request_time[tags[3]] <= 9,
+                    $sformatf("page %h absent from both cached groups answered after %0d cycles",
+                              page_ea[pages[3]],
+                              tag_response_time[tags[3]] - tag_request_time[tags[3]]));
+        expect_true(group_reads(groups[0]) - reads[0] == 1 && group_reads(groups[1]) - reads[1] == 1,
+                    $sformatf("pages sharing groups %h and %h: %0d primary and %0d secondary reads, expected 1 and 1",
+                              groups[0], groups[1], group_reads(groups[0]) - reads[0],
+                              group_reads(groups[1]) - reads[1]));
+      end
+    endtask
+
+    // A line waits in the second line buffer while the fill of the first
+    // line waits behind sustained hits. A broadcast of its page, or of the
+    // page whose primary group is its secondary group, comes at several
+    // points of that wait. The line must be freed without a fill, so the
+    // page is read again afterwards.
+    static task automatic held_line_broadcast();
+      int hits [8];
+      bit stop;
+
+      for (int step = 0; step < 8; step++) begin
+        hits[step] = page_for_set(step % 4, 6'(step), 12000 + 64 * step, 0);
+        warm_page(hits[step]);
+      end
+      l2_latency_minimum = 6;
+      l2_latency_maximum = 6;
+      for (int round = 0; round < 12; round++) begin
+        int          first;
+        int          held;
+        int          mate;
+        int          reads;
+        int          tag;
+        string       named;
+        logic [44:0] group;
+        named = round % 2 == 0 ? "the page" : "its candidate pair";
+        first = page_for_set(round % 4, 6'(32 + round), 13000 + 64 * round, 0);
+        held  = page_for_set((round + 1) % 4, 6'(48 + round), 14000 + 64 * round, 0);
+        mate  = new_page(page_segment[held], int'(page_ea[held][27:12] ^ 16'hFFFF));
+        group = page_group[held];
+        expect_true(page_candidate(mate, 0) == page_candidate(held, 1),
+                    $sformatf("page %h does not hold the secondary group of page %h",
+                              page_ea[mate], page_ea[held]));
+        reads = group_reads(group);
+        stop  = 0;
+        fork
+          begin
+            int other;
+            while (!stop) begin
+              if (request_queue.size() < 2)
+                issue_translate(page_ea[hits[random_range(0, 7)]], other);
+              @(posedge core_clk);
+            end
+          end
+          begin
+            int waited;
+            wait_cycles(40);
+            issue_translate(page_ea[first], tag);
+            issue_translate(page_ea[held], tag);
+            waited = 0;
+            while (group_reads(group) == reads && waited < 500) begin
+              @(posedge core_clk);
+              waited++;
+            end
+            expect_true(waited < 500, $sformatf("no L2 read for the miss of page %h", page_ea[held]));
+            hold_until(cycle + 12 + 3 * round);
+            if (round % 2 == 0)
+              change_page(held, 0);
+            else
+              queue_invalidation(mate, -1, -1);
+            wait_cycles(150);
+            stop = 1;
+          end
+        join
+        wait_quiet(3000);
+        reads = group_reads(group);
+        issue_translate(page_ea[held], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+        wait_quiet(3000);
+        expect_true(group_reads(group) == reads + 1,
+                    $sformatf("page %h read %0d times after a broadcast of %s freed its held line, expected 1",
+                              page_ea[held], group_reads(group) - reads, named));
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
   endclass
 
   // ===========================================================================
@@ -4200,6 +4451,73 @@ module mussel_hpt_tb;
         core_clock_parked = 0;
         bus_clock_parked  = 0;
         capture_go        = 0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Translate in capture mode
+  // ===========================================================================
+
+  // In capture every flop takes group_clk0, so the block runs as in func
+  // with one cycle per group 0 edge, the first test_clk edge and every
+  // fourth one after it. The request is offered before the first edge, and
+  // the L2 and broadcast pins are held idle because their models do not
+  // step while core_clk is stopped.
+  bit          capture_translate_go;
+  logic [79:0] capture_request;
+  logic [71:0] capture_response;
+  int          capture_latency;
+
+  initial begin
+    capture_translate_go = 0;
+    forever begin
+      @(negedge core_clk);
+      if (capture_translate_go) begin
+        int          accepted_edge;
+        bit          request_taken;
+        bit          response_taken;
+        logic [71:0] response_data;
+        test_clock_parked = 1;
+        core_clock_parked = 1;
+        bus_clock_parked  = 1;
+        #10;
+        test_mode      = 1;
+        scan_enable    = 0;
+        core_req_valid = 1;
+        core_req_data  = capture_request;
+        core_rsp_ready = 1;
+        l2_req_credit  = 0;
+        l2_fill_valid  = 0;
+        inv_valid      = 0;
+        #2;
+        test_clock_parked = 0;
+        capture_latency   = -1;
+        accepted_edge     = -1;
+        for (int group_edge = 0; group_edge < 24; group_edge++) begin
+          request_taken  = core_req_valid === 1'b1 && core_req_ready === 1'b1;
+          response_taken = core_rsp_valid === 1'b1 && accepted_edge >= 0 && capture_latency < 0;
+          response_data  = core_rsp_data;
+          repeat (4) begin
+            @(posedge test_clk);
+            #0.2;
+          end
+          if (request_taken) begin
+            accepted_edge  = group_edge;
+            core_req_valid = 0;
+          end
+          if (response_taken) begin
+            capture_latency  = group_edge - accepted_edge;
+            capture_response = response_data;
+          end
+        end
+        test_clock_parked = 1;
+        #5;
+        test_mode = 0;
+        #2;
+        core_clock_parked    = 0;
+        bus_clock_parked     = 0;
+        capture_translate_go = 0;
       end
     end
   end
