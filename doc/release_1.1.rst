@@ -152,12 +152,38 @@ with its reason:
   run it on the netlists; it passed once by hand on release 1.0's final
   netlist (35 minutes). With it the default draw catches 30 of 30 mutants; by the
   main bench alone, which binds at a release, 29 of 30.
-* **Second mutant draw.** ``--seed 2`` now catches 28 of 30 on both
-  releases (it caught 22 and 23 before the tests of commit 12317cf). The two
-  survivors are lost resets of ``stage3_valid`` and ``trigger_valid_q``,
-  which are loaded from reset registers in every cycle, so they are 0 from
-  the second reset cycle on and no reset within the specified minimum
-  length shows them.
+* **Other mutant draws.** The bars bind the default draw. Two review
+  draws find fewer, on both releases alike. ``--seed 2`` catches 28 of 30
+  (22 and 23 before commit 12317cf). Its two survivors are lost resets of
+  ``stage3_valid`` and ``trigger_valid_q``, which are loaded from reset
+  registers in every cycle, so they are 0 from the second reset cycle on
+  and no reset within the specified minimum length shows them.
+  ``--seed 3`` catches 27 of 30 (22 before commit 8d37ed0, whose tests
+  check replacement order in all 64 sets, VSIDs that differ only in
+  masked hash bits, a line held in the second line buffer and freed by a
+  broadcast, a hit in capture mode and ``BIST_CONTROL`` during a run). For
+  the three survivors the table argues from the specification that they
+  change no output for any legal input. The argument was not proved
+  formally, and each survivor stays listed here.
+
+  The three survivors of ``--seed 3`` are described in this table:
+
+  ====  ============================================  ==================================================
+  No.   Mutant                                        Reason no legal test sees it
+  ====  ============================================  ==================================================
+  11    ``u_tag_1`` enabled throughout BIST           Whatever the extra enables write is overwritten
+                                                      by the tag pass's first write of every word, or
+                                                      by the clear after every run (specification,
+                                                      sections 8.1 and 8.4). No compare or read uses
+                                                      those cycles.
+  26    line buffer 1 completes without checking      A buffer leaves the receive state only at its
+        its receive state                             own fourth beat, and beats of one line come in
+                                                      order and never interleave with another line
+                                                      (interface, section 5.3).
+  28    reset value of ``u_memory_bist.element`` 4    The BIST clears the field before the first
+                                                      operation of every run, and an aborted run
+                                                      leaves it at 4 as well (specification, 8.4).
+  ====  ============================================  ==================================================
 * **Limit in force while a new value crosses.** The bench accepts either
   value for line ends between a write's data phase and the next rise of
   ``STATUS`` bit 0 (interface, section 3), and it cannot see the
