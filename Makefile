@@ -125,14 +125,14 @@ RUN_GROUPS = failed=""; notrun=""; first=1; \
 		if [ $$first = 0 ] && [ -n "$$failed" ] && [ "$$built" = 0 ]; then \
 			notrun="$$notrun $${group//+/ }"; continue; \
 		fi; \
-		jobs=""; \
+		unset steps; declare -A steps; \
 		for step in $${group//+/ }; do \
 			echo "make $(2): $$step started at $$(date +%T)"; \
-			$(MAKE) --no-print-directory $(3) $$step & jobs="$$jobs $$!:$$step"; \
+			$(MAKE) --no-print-directory $(3) $$step & steps[$$!]=$$step; \
 		done; \
-		for job in $$jobs; do \
-			if wait $${job%%:*}; then echo "make $(2): $${job\#*:} ended at $$(date +%T)"; \
-			else failed="$$failed $${job\#*:}"; echo "make $(2): $${job\#*:} failed at $$(date +%T)"; fi; \
+		for job in $${!steps[@]}; do \
+			if wait -n -p ended; then echo "make $(2): $${steps[$$ended]} ended at $$(date +%T)"; \
+			else failed="$$failed $${steps[$$ended]}"; echo "make $(2): $${steps[$$ended]} failed at $$(date +%T)"; fi; \
 		done; \
 		if [ $$first = 1 ]; then built=$$([ -z "$$failed" ] && echo 1 || echo 0); first=0; fi; \
 	done; \
