@@ -49,11 +49,17 @@ it.
 `signoff run --release` passes on both configurations at commit a56e609:
 `SIGNOFF PASS mussel_hpt: 29 passed` on run 015's database and `SIGNOFF
 PASS mussel_hpt_eco: 31 passed` on run 016's (`doc/release_1.1.rst`,
-section 7). `make signoff` now rebuilds 1.0, signs it off, and builds and
-signs off the 1.1 ECO beside it; `make release` applies the release bars to
-both configurations. No clean-clone run of this whole `make signoff` has been
-made yet: run 016 ran the ECO's stages one by one on run 015's database, and
-a second build of them by make in a fresh clone is compared in its record.
+section 7). `make signoff` rebuilds 1.0, signs it off, and builds and signs
+off the 1.1 ECO beside it; `make release` applies the release bars to both
+configurations. Run 017 (`runs/017_clean_checkout.rst`) is the first
+`make signoff` of this kind from a clean clone: it rebuilt the 1.0 database
+in 4 hours 20 minutes with the same netlist and DEF bytes as run 015, and
+ran the ECO's stages with run 016's logs, final netlist and DEF bytes; the
+ECO's netlist simulations and layout check passed on it. It was stopped
+after 5 hours 35 minutes, when the time set aside for it ran out, before
+the two `signoff` runs gave their verdicts. So the whole target has not yet
+ended from a clean checkout, and `make release` has not been run on such a
+build.
 
 Open, with reasons in `doc/release_1.1.rst`:
 
@@ -121,7 +127,7 @@ Other targets:
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, the repair after routing, and threshold-flavour swaps on the routed design, each in a session of its own; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and route again |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | rebuilds 1.0 to the GDS, then runs side by side `make signoff-1.0` (the whole `signoff` run of 1.0 on 7 cores, the own layout, IR and netlist checks below and `make views`) and `make signoff-1.1` (the ECO's stages, its views and hand-off copies, its whole `signoff` run on 7 cores and its own layout, IR and netlist checks); fails if any step fails (outside CI; 1.0 alone took 5 hours 43 minutes from a clean checkout in run 015 on 15 cores, and the ECO's stages 80 minutes beside other jobs; the whole target has not yet been timed from a clean checkout) |
+| `make signoff` | rebuilds 1.0 to the GDS, then runs side by side `make signoff-1.0` (the whole `signoff` run of 1.0 on 5 cores, then the own layout, IR and netlist checks below and `make views`) and `make signoff-1.1` in groups (the ECO's stages beside the patched synthesis; the views and hand-off copies; the whole `signoff` run on 7 cores beside the ECO's layout check, netlist simulations and shift activity; then its IR check); every step prints its start and end, and the target fails if any step fails (outside CI; the 1.0 database took 4 hours 20 minutes from a clean checkout in run 017 on 15 cores, the ECO's stages 67 minutes, and each `signoff` run about an hour, most of it the shift-mode timing audit) |
 | `make release` | `signoff run --release` on both configurations, side by side, on the databases that `make signoff` left |
 | `make eco-src`, `eco-synth`, `eco-patch`, `eco-edit`, `eco-flow` | the ECO's stages: the patched copy of the RTL and bench, the synthesis of the patched RTL (the netlist that sign-off's `equiv` compares with), the patch cells, the edit of the 1.0 database with routing of the changed nets, and the repair round, finish and GDS into `build/eco/flow`; each is redone only when its inputs' content changes |
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the 1.1 bench, coverage and mutants on the patched copy |
