@@ -14,9 +14,11 @@ section 5). It is a functional ECO on the final routed database of release
 patch cells are added to the 1.0 layout, every 1.0 cell keeps its place,
 and the pins, their order and the outline are unchanged. These notes
 describe commit a56e609, whose sources, bench and sign-off configurations
-the release runs of section 7 read; the commits after it add documents
-and a make fix for side-by-side runs (commit f1037e5), which changes no
-result. The ECO's run is run 016 (``runs/016_eco_retry_limit.rst``).
+the release runs of section 7 read. The commits after it add documents,
+make's schedule of the sign-off steps and bench tests for a third mutant
+draw (commit 8d37ed0), which change no layout. Run 017 signed off commit
+28cc35d from a clean checkout with the same results. The ECO's run is run
+016 (``runs/016_eco_retry_limit.rst``).
 
 
 1 Contents
@@ -59,6 +61,15 @@ clean checkout rebuilds both releases. Release 1.0 alone is rebuilt and
 signed off with ``make signoff-1.0``, or from commit 935104f as in its
 release notes. ``make release`` applies the release bars to both
 configurations.
+
+Run 017 (``runs/017_clean_checkout.rst``) ran ``make signoff`` and
+``make release`` from a clean checkout, stopped once during the sign-off
+steps and restarted at commit 28cc35d in the same build folder. The 1.0
+database came out with run 015's netlist and DEF bytes, the ECO's with run
+016's, and the 1.1 views with the committed checksums but for the GDS and
+SPEF. Both configurations ended ``SIGNOFF PASS``, every own check and
+netlist simulation passed on both final netlists, and both passed the
+release bars.
 
 
 3 Sign-Off Result
@@ -197,10 +208,14 @@ with its reason:
   every corner; the macro arcs and the macros' share of power are
   estimates on them.
 * **LVS** is traced to the cells' pins; the kit has no device-level deck.
-* **No clean-clone run of the whole make signoff.** Run 016 built the
-  ECO's stages on run 015's database in this build folder, and make
-  rebuilt them in a fresh clone with the same result; a clean checkout's
-  ``make signoff``, which rebuilds 1.0 first, has not been run for 1.1.
+* **Length of a clean make signoff.** Run 017 ran ``make signoff`` from
+  a clean checkout in two parts. From its step times, one uninterrupted
+  run takes about 6 hours 53 minutes on 15 cores, against the six hours
+  that the plan aims at. The 1.0 stages take 4 hours 20 minutes at the
+  thread counts that give run 015's bytes, the ECO's stages and views 70
+  minutes at run 016's counts, and the 1.1 ``signoff run`` 77 minutes,
+  75 of them in one timing audit (shift at SS). None of the three can be
+  shortened without changing a result.
 
 
 
@@ -259,3 +274,8 @@ core reset in capture mode included. ``record`` compared 21 of 21 figures
 of each configuration within 2%, ``rebuilt`` found the committed LEF, pin
 order and SDCs equal to the ones just built, and the slack equals run
 016's. The two runs took 93 and 97 minutes.
+
+``make release`` on the clean build of run 017, at commit 28cc35d with the
+bench of commit 8d37ed0, gave the same two lines in 75 minutes (``-j 7``
+each), with every figure equal to those runs' but the RTL simulation
+time.

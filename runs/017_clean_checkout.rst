@@ -20,8 +20,11 @@ December. Two later commits were fast-forwarded into the clone while the
 * 8d37ed0 at 00:42, the bench tests of the third mutant draw (``tb/`` and
   ``eco/bench.patch``), which no 1.0 stage reads.
 
-The run therefore signs off commit 8d37ed0 with every stage built in this
-folder from the committed files.
+The first part therefore built commit 8d37ed0's stages in this folder
+from the committed files. It was stopped during the sign-off steps and
+restarted at commit 28cc35d, which changes no stage (see below), and the
+whole target then ended with both configurations signed off and the
+release bars met on both.
 
 Schedule of the sign-off steps
 ------------------------------
@@ -80,8 +83,8 @@ with run 015's as follows:
 
 So the committed flow rebuilt release 1.0's signed-off layout a third time.
 
-Sign-off steps
---------------
+First sign-off steps
+--------------------
 
 The sign-off steps started at 02:24:39, both sides at once.
 
@@ -138,25 +141,160 @@ steps, so the end of the patched synthesis would have been printed only
 with that of the ECO's stages. Commit 35b97d0 prints each end when it
 happens.
 
-Not run
--------
+Stop and restart
+----------------
 
-The time set aside for the run ran out before the sign-off steps ended, so
-the make was stopped at 03:40, in the middle of them, by a TERM signal to
-its process group, so that make could delete any target it had half
-written:
+The time set aside for the first part ran out before the sign-off steps
+ended, so the make was stopped at 03:40 by a TERM signal to its process
+group, so that make could delete any target it had half written. Neither
+``signoff run`` had given a verdict, and the own checks, netlist
+simulations and views of the 1.0 side and the IR check of the 1.1 side
+had not run.
 
-* neither ``signoff run`` gave a verdict in this run, and no
-  ``make release`` was run;
-* the own checks, netlist simulations and views of the 1.0 side did not
-  run, nor did the IR check of the 1.1 side.
+On 28 December the clone was brought to commit 28cc35d, and ``make
+signoff`` followed by ``make release`` was started again in the same
+build folder at 04:08:27. Of the two commits added, 35b97d0 changes only
+how the Makefile's groups print the end of a step, and 28cc35d only
+documents. Make found every stage of both databases, the patched
+synthesis and the 1.1 views current by their content hashes and rebuilt
+none of them. Both ``signoff run`` commands started from the beginning,
+since a run empties its folder.
 
-The whole make, from the empty folder to the last sign-off step, therefore
-has not ended yet. Its stages up to the points above are in the build
-folder with their hashes, so ``make signoff`` in the same clone, brought to
-the newest commit, rebuilds nothing of them that is current and starts at
-the sign-off steps. From the times above and run 016's, the whole make
-takes 4 hours 20 minutes to the 1.0 GDS, 70 minutes for the ECO's stages
-and views beside the 1.0 sign-off, and about an hour for the 1.1 sign-off
-run, whose shift-mode timing audit at SS is the longest step. That is
-about 6 hours 30 minutes, and ``make release`` adds about an hour.
+Sign-off steps
+--------------
+
+The steps of the second part, from the make's time-stamped log:
+
+==============================================  ========  ========  ========
+Step                                            Started   Ended     Minutes
+==============================================  ========  ========  ========
+1.1: stage and view hashes, hand-off copies     04:08:35  04:08:46  0.2
+1.1: ``signoff run`` on 7 cores                 04:08:46  05:25:59  77
+1.1: layout check and netlist simulations       04:08:46  04:13:40  5
+1.1: IR check                                   05:25:59  05:31:26  5.5
+1.0: ``signoff run`` on 5 cores                 04:08:35  05:48:25  100
+1.0: layout and IR checks, negative runs        05:48:25  05:57:47  9
+1.0: netlist scan, BIST and four-state          05:57:47  06:03:57  6
+1.0: netlist negative runs                      06:03:57  06:14:36  11
+1.0: views                                      06:14:36  06:20:07  5.5
+==============================================  ========  ========  ========
+
+The make ended at 06:20:07 with::
+
+    SIGNOFF PASS mussel_hpt_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mussel_hpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff-1.1: every step passed
+    make signoff-1.0: every step passed
+    make signoff: every step passed
+
+In each ``signoff run`` the timing audits at SS take most of the time,
+one session for each mode. In the 1.1 run, shift at SS took 75 minutes
+(04:10 to 05:25), capture 63, func and bist 48, and each TT and FF audit
+5 to 11 minutes.
+
+Sign-off's timing of both final databases, in ps, is the same as that of
+runs 015 and 016:
+
+=========  ======  ========  ========  ========  ========  ========  ========
+Mode       Side    Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+=========  ======  ========  ========  ========  ========  ========  ========
+func       1.0     +8.5      +97.1     +141.7    +7.5      +5.1      +4.4
+func       1.1     +11.1     +97.4     +142.3    +7.4      +5.1      +4.3
+bist       1.0     +8.5      +97.1     +141.7    +7.5      +5.1      +4.4
+bist       1.1     +11.1     +97.4     +142.3    +7.4      +5.1      +4.3
+shift      1.0     +919.5    +943.1    +954.7    +7.5      +5.1      +2.1
+shift      1.1     +919.5    +943.1    +954.7    +7.4      +5.1      +1.4
+capture    1.0     +919.5    +943.1    +954.7    +7.5      +5.1      +2.4
+capture    1.1     +919.5    +943.1    +954.7    +7.4      +5.1      +3.9
+=========  ======  ========  ========  ========  ========  ========  ========
+
+Every figure of both reports equals that of the ``--release`` runs of
+commit a56e609 on runs 015 and 016 (``doc/release_1.1.rst``, section 7),
+except two. The mutant score is 30 of 30 against 29 of 30, since a run
+without ``--release`` counts the extra bench of the long count, and the
+RTL simulation time differs. Against the whole runs of runs 015 and 016
+the workload power (92.36 against 91.66 mW for 1.0), coverage and reset
+share differ, as they did in the runs of a56e609, which read the bench
+tests of commit 12317cf.
+
+The 1.0 side's own checks and netlist simulations gave::
+
+    pass: SLVT share 9.5% (6820 of 71855 cells without taps, fill and decap, limit 35%)
+    pass: group 0 chains 828 828 828 829, spread 0.12% of the longest (limit 2%)
+    check_layout: all targets met in build/flow/6_final.odb
+    check_layout: 4 failures in build/layout_checks/negative/spoiled.odb
+    check_ir: both rails within 3% of 0.63 V at 1.25 times the shift load
+    netlist scan: PASS, 16 chains, 12974 flops, longest 829, 1666 shifts, 13698 bits compared
+    netlist BIST: PASS, 29792 cycles, result 000 (limit 50,000 cycles)
+    netlist four-state: PASS, 1643 checks, 7 control outputs, 4 resets
+    netlist negative: PASS, 4 of 4 faults seen
+
+and the 1.1 side's IR check::
+
+    drop/VDD  pass  1.2969 % (at most 2.4), 9.08 mV at delaybuf_32_core_clk (103.626, 61.29)
+    drop/VSS  pass  1.0976 % (at most 2.4), 7.68 mV at delaybuf_67_core_clk (103.626, 61.56)
+    check_ir: both rails within 3% of 0.63 V at 1.25 times the shift load
+
+The 1.1 side's layout check and netlist simulations gave run 016's
+figures again, as in the first part.
+
+The 1.0 views, checked against the checksums of release 1.0
+(``doc/release_1.0.rst``, section 5), gave the netlist, LEF, pin order
+and the three Liberty models OK. The GDS and SPEF differ in their write
+times (their sources are compared above). The four SDCs differ in bytes
+and equal the committed SDCs of release 1.0 (commit a80303b) as sorted
+lines, since ``scripts/write_views.tcl`` now sorts the macro derate
+lines, as the release 1.0 notes say.
+
+Release run
+-----------
+
+``make release`` started at 06:20:07 and ran ``signoff run --release``
+on both configurations side by side, ``-j 7`` each, on the databases of
+this build. It ended at 07:35:08 (75 minutes) with::
+
+    SIGNOFF PASS mussel_hpt_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mussel_hpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the main bench alone counts for mutants, so both
+caught 29 of 30 (bar 26), bit 19 of the held invalidation count being the
+survivor, as in the release runs of a56e609. Every other figure of both
+reports equals those runs' but the RTL simulation time. The bench's reset
+share differs in its text (up to 10.3% of a run, against 3.7%), since the
+tests of commit 8d37ed0 add core resets.
+
+Whole time
+----------
+
+The make ran in two parts, 5 hours 35 minutes to the stop and 2 hours 12
+minutes after the restart, and its sign-off runs and the first checks of
+the 1.1 side ran in both. One uninterrupted make takes the measured steps
+in this order:
+
+======================================================  ============
+Path                                                    Hours
+======================================================  ============
+1.0 stages to the GDS                                   4:20
+1.1 side: ECO stages and views                          1:10
+1.1 side: ``signoff run`` and IR check                  1:23
+1.0 side: ``signoff run``, own checks and views         2:12
+======================================================  ============
+
+The 1.1 side ends last, about 6 hours 53 minutes after the start, so a
+clean checkout's ``make signoff`` takes close to seven hours on this
+machine's 15 cores, not the "about six hours" that its plan aims at. Three
+parts set the length, and none can shrink without changing a result. The
+1.0 stages run at the thread counts of run 015, since routing with other
+counts gives other wires and the rebuild must give run 015's bytes. The
+ECO's routing runs at run 016's counts for the same reason. The SS shift
+audit of the 1.1 ``signoff run`` is one session of about 75 minutes, and
+it can start only once the ECO's GDS exists.
+
+Open
+----
+
+* The whole ``make signoff`` took about 50 minutes more than the planned
+  six hours (above).
+* Thin hold (+1.4 ps at FF in shift on 1.1), the long count outside the
+  release bars, capture simulated on the RTL only and the typical-only
+  SRAM views stay as ``doc/release_1.1.rst``, section 5, lists them.

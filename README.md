@@ -51,18 +51,23 @@ it.
 PASS mussel_hpt_eco: 31 passed` on run 016's (`doc/release_1.1.rst`,
 section 7). `make signoff` rebuilds 1.0, signs it off, and builds and signs
 off the 1.1 ECO beside it; `make release` applies the release bars to both
-configurations. Run 017 (`runs/017_clean_checkout.rst`) is the first
-`make signoff` of this kind from a clean clone: it rebuilt the 1.0 database
-in 4 hours 20 minutes with the same netlist and DEF bytes as run 015, and
-ran the ECO's stages with run 016's logs, final netlist and DEF bytes; the
-ECO's netlist simulations and layout check passed on it. It was stopped
-after 5 hours 35 minutes, when the time set aside for it ran out, before
-the two `signoff` runs gave their verdicts. So the whole target has not yet
-ended from a clean checkout, and `make release` has not been run on such a
-build.
+configurations. Run 017 (`runs/017_clean_checkout.rst`) ran `make
+signoff` and `make release` from a clean clone, in two parts: it was
+stopped once in the sign-off steps and restarted at commit 28cc35d in the
+same build folder, where make rebuilt no finished stage. The 1.0 database
+came out in 4 hours 20 minutes with run 015's netlist and DEF bytes, the
+ECO's with run 016's, and the 1.1 views with the committed checksums but
+for the GDS and SPEF. Both `signoff` runs ended SIGNOFF PASS (29 and 31
+passed), every own check and netlist simulation passed on both final
+netlists, and `make release` passed on both (29 of 30 mutants under the
+release bars). One uninterrupted `make signoff` takes about 6 hours 53
+minutes from its step times, more than the six hours planned.
 
 Open, with reasons in `doc/release_1.1.rst`:
 
+- A clean `make signoff` takes about 6 hours 53 minutes on 15 cores,
+  not six: the 1.0 stages and the ECO's routing run at the thread counts
+  that repeat their bytes, and the 1.1 shift audit at SS takes 75 minutes.
 - The hold margin is thin: +1.4 ps in shift at FF.
 - Capture through the group clocks is simulated on the RTL only.
 - The count that catches the held invalidation counter's bit 19 takes
@@ -127,7 +132,7 @@ Other targets:
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, the repair after routing, and threshold-flavour swaps on the routed design, each in a session of its own; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and route again |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | rebuilds 1.0 to the GDS, then runs side by side `make signoff-1.0` (the whole `signoff` run of 1.0 on 5 cores, then the own layout, IR and netlist checks below and `make views`) and `make signoff-1.1` in groups (the ECO's stages beside the patched synthesis; the views and hand-off copies; the whole `signoff` run on 7 cores beside the ECO's layout check, netlist simulations and shift activity; then its IR check); every step prints its start and end, and the target fails if any step fails (outside CI; the 1.0 database took 4 hours 20 minutes from a clean checkout in run 017 on 15 cores, the ECO's stages 67 minutes, and each `signoff` run about an hour, most of it the shift-mode timing audit) |
+| `make signoff` | rebuilds 1.0 to the GDS, then runs side by side `make signoff-1.0` (the whole `signoff` run of 1.0 on 5 cores, then the own layout, IR and netlist checks below and `make views`) and `make signoff-1.1` in groups (the ECO's stages beside the patched synthesis; the views and hand-off copies; the whole `signoff` run on 7 cores beside the ECO's layout check, netlist simulations and shift activity; then its IR check); every step prints its start and end, and the target fails if any step fails (outside CI; in run 017 on 15 cores the 1.0 database took 4 hours 20 minutes from a clean checkout, the ECO's stages and views 70 minutes, the 1.1 `signoff` run 77 and the 1.0 one 100, most of each the shift-mode timing audit at SS; about 6 hours 53 minutes in all) |
 | `make release` | `signoff run --release` on both configurations, side by side, on the databases that `make signoff` left |
 | `make eco-src`, `eco-synth`, `eco-patch`, `eco-edit`, `eco-flow` | the ECO's stages: the patched copy of the RTL and bench, the synthesis of the patched RTL (the netlist that sign-off's `equiv` compares with), the patch cells, the edit of the 1.0 database with routing of the changed nets, and the repair round, finish and GDS into `build/eco/flow`; each is redone only when its inputs' content changes |
 | `make eco-bench`, `eco-coverage`, `eco-mutants` | the 1.1 bench, coverage and mutants on the patched copy |
