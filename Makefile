@@ -6,9 +6,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/mussel_hpt.toml
 
-.PHONY: all ci ci-bench ci-eco-bench ci-flow ci-checks bench mutants coverage model signoff signoff-run \
-	signoff-1.0 signoff-1.1 release release-1.0 release-1.1 clean check-clock-groups check-four-state \
-	image image-final
+.PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model signoff signoff-run \
+	handoff-build shift-activity release clean check-clock-groups check-four-state image image-final
 
 all: signoff
 
@@ -17,7 +16,6 @@ include flow/backend.mk
 include flow/views.mk
 include flow/netsim.mk
 include flow/layout_checks.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -62,16 +60,13 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The benches of both releases and the flow through placement run side by
-# side.
+# The bench with coverage and mutants, the own simulations and the flow
+# through placement run side by side.
 ci:
-	$(MAKE) -j4 --output-sync=target ci-bench ci-eco-bench ci-flow ci-checks
+	$(MAKE) -j3 --output-sync=target ci-bench ci-flow ci-checks
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
-
-ci-eco-bench: $(ECO_BUILD)/src/patched
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_bench
 
 ci-checks: check-clock-groups check-four-state
 
@@ -85,46 +80,30 @@ ci-flow:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole run rebuilds every stage of 1.0 whose inputs changed, up to
-# the GDS, then signs off 1.0 and builds and signs off the 1.1 ECO side by
-# side. The ECO's build is the longer side, so the 1.0 side runs its steps
-# one after the other with signoff on 5 cores, beside the ECO's routing on 8
-# and 12 threads. The 1.1 side runs in groups, the steps of a group side by
-# side: the ECO's stages beside the synthesis of the patched RTL; the views,
-# four sessions at a time; signoff on 7 cores beside the own checks and
-# netlist simulations of the ECO's netlist and its shift activity; last the
-# IR check, which reads signoff's report. Every step runs even after a
-# failure, but the groups after the ECO's stages run only once these have
-# built the database, so that no two steps ever build a stage at the same
-# time. The target fails if any step did. Clock slew is judged by signoff,
-# so check-clock-slew is a report outside these lists.
-SIGNOFF_JOBS    ?= 7
-SIGNOFF_JOBS_10 ?= 5
+# The whole run rebuilds every stage whose inputs changed, up to the GDS,
+# then runs the sign-off steps in groups, the steps of a group side by side:
+# the views and the hand-off copies that signoff's rebuilt check reads,
+# beside the shift activity of the final netlist and its four-state reset
+# simulation; then signoff on SIGNOFF_JOBS cores beside the own layout
+# checks and the scan and BIST simulations of the final netlist; last the IR
+# check, which reads signoff's report, and the netlist negative runs. Every
+# step runs even after a failure, and the target fails if any step did.
+# Clock slew is judged by signoff, so check-clock-slew is a report outside
+# these lists.
+SIGNOFF_JOBS ?= 10
 
-SIGNOFF_STEPS = signoff-run check-layout check-layout-negative check-ir \
-	check-netlist-scan check-netlist-bist check-netlist-four-state check-netlist-negative views
+# The run whose final database the committed hand-off views come from; the
+# views' first lines name it, and a rebuild must give the same lines
+HANDOFF_RUN := 018
 
-# Groups of the 1.1 side, their steps joined by +
-ECO_SIGNOFF_GROUPS = eco-flow+eco-synth eco-handoff-build \
-	eco-signoff-run+eco-check-layout+eco-check-netlist-scan+eco-check-netlist-bist+eco-check-netlist-four-state+eco-shift-activity \
-	eco-check-ir
+SIGNOFF_GROUPS = handoff-build+shift-activity+check-netlist-four-state \
+	signoff-run+check-layout+check-layout-negative+check-netlist-scan+check-netlist-bist \
+	check-ir+check-netlist-negative
 
-RUN_STEPS = failed=""; \
-	for step in $(1); do \
-		echo "make $(2): $$step started at $$(date +%T)"; \
-		$(MAKE) --no-print-directory $(3) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make $(2): failed:$$failed"; exit 1; fi; \
-	echo "make $(2): every step passed"
-
-# Each step of a group is a make of its own in the background; the group
-# ends when all have ended. After a failed first group the others are not
-# started, and the target fails.
-RUN_GROUPS = failed=""; notrun=""; first=1; \
+# Each step of a group is a make of its own in the background, which takes
+# the final database as it is (-o); the group ends when all have ended
+RUN_GROUPS = failed=""; \
 	for group in $(1); do \
-		if [ $$first = 0 ] && [ -n "$$failed" ] && [ "$$built" = 0 ]; then \
-			notrun="$$notrun $${group//+/ }"; continue; \
-		fi; \
 		unset steps; declare -A steps; \
 		for step in $${group//+/ }; do \
 			echo "make $(2): $$step started at $$(date +%T)"; \
@@ -134,39 +113,31 @@ RUN_GROUPS = failed=""; notrun=""; first=1; \
 			if wait -n -p ended; then echo "make $(2): $${steps[$$ended]} ended at $$(date +%T)"; \
 			else failed="$$failed $${steps[$$ended]}"; echo "make $(2): $${steps[$$ended]} failed at $$(date +%T)"; fi; \
 		done; \
-		if [ $$first = 1 ]; then built=$$([ -z "$$failed" ] && echo 1 || echo 0); first=0; fi; \
 	done; \
-	if [ -n "$$notrun" ]; then echo "make $(2): not run:$$notrun"; fi; \
 	if [ -n "$$failed" ]; then echo "make $(2): failed:$$failed"; exit 1; fi; \
 	echo "make $(2): every step passed"
 
+FINAL_AS_IS = -o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.gds
+
 signoff: $(FLOW_BUILD)/6_final.gds
-	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-1.0 signoff-1.1 || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
-
-signoff-1.0: $(FLOW_BUILD)/6_final.gds
-	@$(call RUN_STEPS,$(SIGNOFF_STEPS),signoff-1.0,SIGNOFF_JOBS=$(SIGNOFF_JOBS_10))
-
-# The 1.1 side takes the finished 1.0 database as it is (-o), so that the
-# two sides never check the 1.0 stages' hashes at the same time
-signoff-1.1: $(FLOW_BUILD)/6_final.gds
-	@$(call RUN_GROUPS,$(ECO_SIGNOFF_GROUPS),signoff-1.1,-o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.gds)
+	@$(call RUN_GROUPS,$(SIGNOFF_GROUPS),signoff,$(FINAL_AS_IS))
 
 signoff-run: $(FLOW_BUILD)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mussel_hpt
 
-# The release bars of both configurations, on the databases that make
-# signoff left, side by side
-release:
-	$(MAKE) --no-print-directory -j2 release-1.0 release-1.1
+# The hand-off copies as signoff's rebuilt check reads them, beside the
+# committed ones; the views are written four sessions at a time
+handoff-build: $(FLOW_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory $(FINAL_AS_IS) -j4 views
+	$(MAKE) --no-print-directory $(FINAL_AS_IS) handoff HANDOFF_DIR=build/handoff RUN=$(HANDOFF_RUN)
 
-release-1.0: $(FLOW_BUILD)/6_final.gds
-	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1.0
+# The shift activity that check-ir and check-layout-negative read
+shift-activity: $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory $(FINAL_AS_IS) $(SHIFT_VCD)
 
-release-1.1: $(ECO_FLOW)/6_final.gds eco-handoff-build
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release_1.1
+# The release bars, on the database that make signoff left
+release: $(FLOW_BUILD)/6_final.gds handoff-build
+	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 clean:
-	rm -rf build/flow build/eco build/signoff build/ci build/views build/netsim build/layout_checks
+	rm -rf build/flow build/handoff build/signoff build/ci build/views build/netsim build/layout_checks

@@ -2,6 +2,11 @@
 # eco.mk : release 1.1 ECO on the final 1.0 database
 # ==============================================================================
 
+# Not part of the build since the block is implemented from the merged RTL
+# (rtl/ holds the 1.1 change). These stages, eco/* and the configuration
+# eco/mussel_hpt_eco.toml (then signoff/mussel_hpt_eco.toml) run at commit
+# e0a2fee, whose Makefile includes this file.
+#
 # Included after the flow's makefiles. The 1.0 RTL, bench, constraints and
 # flow scripts are read as they are; the ECO's own files are eco/*.
 

@@ -25,6 +25,7 @@ module ahb_registers (
     output reg          config_prefetch_enable,
     output wire [51:19] config_table_base,
     output reg  [5:0]   config_table_size,
+    output reg  [3:0]   config_retry_limit,
     output reg          config_changed,
     input  wire         count_accepted,
     input  wire         count_group_hit,
@@ -61,6 +62,7 @@ module ahb_registers (
     localparam [5:0]  SIZE_RESET   = 6'd12;
     localparam [5:0]  SIZE_MINIMUM = 6'd12;
     localparam [5:0]  SIZE_MAXIMUM = 6'd33;
+    localparam [3:0]  LIMIT_RESET  = 4'd3;
 
     localparam [1:0] TRANS_NONSEQ = 2'b10;
     localparam [1:0] TRANS_SEQ    = 2'b11;
@@ -240,6 +242,7 @@ module ahb_registers (
 
     reg         lookup_enable;
     reg         prefetch_enable;
+    reg  [3:0]  retry_limit;
     reg  [51:19] table_base;
     reg  [5:0]  table_size;
     reg  [15:0] seed_low;
@@ -260,16 +263,22 @@ module ahb_registers (
                        | (write_base_high & (merged_data[19:0] != table_base[51:32]))
                        | (write_size & (merged_data[5:0] != table_size));
 
+    // The retry limit is written from hwdata and read back outside
+    // register_value, so that the byte-lane merge of every other register
+    // stays the function that release 1.0 has.
     always @(posedge bus_clock[0]) begin
         if (bus_reset) begin
             lookup_enable   <= 1'b0;
             prefetch_enable <= 1'b0;
+            retry_limit     <= LIMIT_RESET;
             table_size      <= SIZE_RESET;
         end else begin
             if (write_control) begin
                 lookup_enable   <= merged_data[0];
                 prefetch_enable <= merged_data[1];
             end
+            if (write_control & access_lanes[0])
+                retry_limit <= hwdata[7:4];
             if (write_size)
                 table_size <= merged_data[5:0];
         end
@@ -313,6 +322,7 @@ module ahb_registers (
     reg          config_in_effect;
     reg          hold_lookup_enable;
     reg          hold_prefetch_enable;
+    reg  [3:0]   hold_retry_limit;
     reg  [5:0]   hold_table_size;
     reg          hold_table_changed;
     reg  [51:19] hold_table_base;
@@ -376,6 +386,7 @@ module ahb_registers (
         if (config_load) begin
             hold_lookup_enable   <= lookup_enable;
             hold_prefetch_enable <= prefetch_enable;
+            hold_retry_limit     <= retry_limit;
             hold_table_size      <= table_size;
             hold_table_changed   <= table_written;
         end
@@ -573,9 +584,11 @@ module ahb_registers (
     // Read data
     // -------------------------------------------------------------------------
 
-    wire [2:0] count_select;
+    wire [2:0]  count_select;
+    wire [31:0] control_field;
 
-    assign count_select = access_word[2:0] - WORD_COUNT_FIRST[2:0];
+    assign count_select  = access_word[2:0] - WORD_COUNT_FIRST[2:0];
+    assign control_field = (access_word == WORD_CONTROL) ? {24'd0, retry_limit, 4'd0} : 32'd0;
 
     always @(*) begin
         case (access_word)
@@ -598,7 +611,7 @@ module ahb_registers (
     // hrdata bit is launched by group 0 alone and is timed against its strobe.
     always @(posedge bus_clock[0]) begin
         if (read_done_next)
-            hrdata <= register_value;
+            hrdata <= register_value | control_field;
         else
             hrdata <= 32'd0;
     end
@@ -633,6 +646,7 @@ module ahb_registers (
             config_changed         <= 1'b0;
             config_lookup_enable   <= 1'b0;
             config_prefetch_enable <= 1'b0;
+            config_retry_limit     <= LIMIT_RESET;
             config_table_size      <= SIZE_RESET;
         end else begin
             if (!config_request_seen)
@@ -644,6 +658,7 @@ module ahb_registers (
                 config_valid           <= 1'b1;
                 config_lookup_enable   <= hold_lookup_enable;
                 config_prefetch_enable <= hold_prefetch_enable;
+                config_retry_limit     <= hold_retry_limit;
                 config_table_size      <= hold_table_size;
             end
         end

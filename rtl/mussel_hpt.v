@@ -94,6 +94,7 @@ module mussel_hpt #(
     wire         config_prefetch_enable;
     wire [51:19] config_table_base;
     wire [5:0]   config_table_size;
+    wire [3:0]   config_retry_limit;
     wire         config_changed;
 
     wire         count_accepted;
@@ -133,6 +134,7 @@ module mussel_hpt #(
         .config_prefetch_enable (config_prefetch_enable),
         .config_table_base      (config_table_base),
         .config_table_size      (config_table_size),
+        .config_retry_limit     (config_retry_limit),
         .config_changed         (config_changed),
         .count_accepted         (count_accepted),
         .count_group_hit        (count_group_hit),
@@ -685,6 +687,7 @@ module mussel_hpt #(
         .test_enable                      (scan_enable),
         .config_table_base                (active_table_base),
         .config_table_size                (active_table_size),
+        .config_retry_limit               (config_retry_limit),
         .l2_req_valid                     (l2_req_valid),
         .l2_req_addr                      (l2_req_addr),
         .l2_req_id                        (l2_req_id),

@@ -10,6 +10,7 @@ module probe_engine (
     // Configuration
     input  wire [51:19]  config_table_base,
     input  wire [5:0]    config_table_size,
+    input  wire [3:0]    config_retry_limit,
 
     // L2 request
     output wire          l2_req_valid,
@@ -93,8 +94,6 @@ module probe_engine (
     localparam [1:0] STATUS_FOUND     = 2'b00;
     localparam [1:0] STATUS_NOT_FOUND = 2'b01;
     localparam [1:0] STATUS_RETRY     = 2'b10;
-
-    localparam [1:0] LOCK_RETRIES = 2'd3;
 
     genvar slot_index;
     genvar buffer_index;
@@ -633,7 +632,7 @@ module probe_engine (
             reg         drop;
             reg         phase;
             reg         need_secondary;
-            reg  [1:0]  retries;
+            reg  [3:0]  retries;
             reg  [7:0]  tag;
             reg  [49:0] vsid;
             reg  [15:0] page_index;
@@ -705,7 +704,9 @@ module probe_engine (
             // Line end
             assign decide = beat_last & beat_slot_q[slot_index] & (state == SLOT_WAIT);
             assign retire = decide & ~drop & ~remove;
-            assign read_again = retire & ~line_found_next & line_locked_next & (retries != LOCK_RETRIES);
+            // The limit in force at the line end applies, also to a probe
+            // that started under another one
+            assign read_again = retire & ~line_found_next & line_locked_next & (retries < config_retry_limit);
             assign read_secondary = retire & ~line_found_next & ~line_locked_next & ~phase & need_secondary;
             assign finish = retire & ~read_again & ~read_secondary;
 
@@ -716,14 +717,14 @@ module probe_engine (
                     drop <= 1'b0;
                     phase <= 1'b0;
                     need_secondary <= 1'b0;
-                    retries <= 2'd0;
+                    retries <= 4'd0;
                 end else if (allocate) begin
                     state <= SLOT_PENDING;
                     kind <= ~demand;
                     drop <= 1'b0;
                     phase <= demand & ~miss_need_primary & miss_need_secondary;
                     need_secondary <= ~demand | miss_need_secondary;
-                    retries <= 2'd0;
+                    retries <= 4'd0;
                 end else if (state == SLOT_PENDING) begin
                     if (granted) begin
                         state <= SLOT_WAIT;
@@ -734,11 +735,11 @@ module probe_engine (
                 end else if (decide) begin
                     if (read_again) begin
                         state <= SLOT_PENDING;
-                        retries <= retries + 2'd1;
+                        retries <= retries + 4'd1;
                     end else if (read_secondary) begin
                         state <= SLOT_PENDING;
                         phase <= 1'b1;
-                        retries <= 2'd0;
+                        retries <= 4'd0;
                     end else begin
                         state <= SLOT_IDLE;
                         drop <= 1'b0;

@@ -116,15 +116,31 @@ reason = "Configuration, counter snapshot and BIST each cross as a four-phase re
 # Held words, hclk to core_clk
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_registers.hold_lookup_enable*", "u_ahb_registers.hold_prefetch_enable*", "u_ahb_registers.hold_table_size*",
+from   = ["u_ahb_registers.hold_lookup_enable*", "u_ahb_registers.hold_prefetch_enable*", "u_ahb_registers.hold_retry_limit*", "u_ahb_registers.hold_table_size*",
           "u_ahb_registers.hold_table_changed*", "u_ahb_registers.hold_table_base*", "u_ahb_registers.hold_seed*"]
-reason = "The hold registers change only while their request is low and stay unchanged until the acknowledge has been seen low. The config_* registers load only on config_capture, which follows u_config_request_sync, and bist_seed_low and bist_seed_high only on bist_launch, which follows u_bist_request_sync."
+reason = "The hold registers change only while their request is low and stay unchanged until the acknowledge has been seen low. The config_* registers, config_retry_limit among them, load only on config_capture, which follows u_config_request_sync, and bist_seed_low and bist_seed_high only on bist_launch, which follows u_bist_request_sync."
 
 # Held counts and BIST results, core_clk to hclk
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_registers.event_counter*held*", "u_ahb_registers.bist_result_hold*", "u_ahb_registers.bist_abandoned_hold*"]
 reason = "The held counts are written one cycle before snapshot_acknowledge rises and stay unchanged until the next request. The copied registers are clocked through u_count_gate_0 to u_count_gate_3, whose enable follows u_snapshot_acknowledge_sync. bist_result_hold and bist_abandoned_hold are written before bist_acknowledge rises and are read in the hclk domain only by bist_report, which follows u_bist_acknowledge_sync."
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/mussel_hpt.lef"
+built     = "build/handoff/mussel_hpt.lef"
+
+[[rebuilt]]
+committed = "handoff/mussel_hpt_pins.txt"
+built     = "build/handoff/mussel_hpt_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/mussel_hpt_*.sdc"
+built     = "build/handoff/mussel_hpt_*.sdc"
 
 # ------------------------------------------------------------------------------
 # Power and static IR drop

@@ -324,6 +324,192 @@ package hpt_reference_model;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Lock-retry limit
+  // ---------------------------------------------------------------------------
+
+  localparam int LIMIT_RESET = 3;
+
+  // One value of the limit in the core domain. It comes into force at some
+  // cycle from earliest to latest, and never ahead of a value logged before
+  // it, so an old value cannot return once a newer one has been used.
+  typedef struct {
+    int     value;
+    longint earliest;
+    longint latest;
+  } limit_record;
+
+  // One group read of a probe, with the cycle of its fourth beat and the
+  // page's first match in the line
+  typedef struct {
+    bit         secondary;
+    longint     ended;
+    lookup_kind seen;
+  } probe_line;
+
+  limit_record limit_log [$];
+
+  function automatic void limit_clear(int value, longint now);
+    limit_log.delete();
+    limit_log.push_back('{value, now, now});
+  endfunction
+
+  function automatic void limit_written(int value, longint now);
+    limit_log.push_back('{value, now, FOREVER});
+  endfunction
+
+  // STATUS bit 0 read as 1 by a read issued at start, so every value
+  // written before that read is in force
+  function automatic void limit_confirmed(longint start, longint now);
+    foreach (limit_log[index])
+      if (limit_log[index].earliest <= start && limit_log[index].latest > now)
+        limit_log[index].latest = now;
+  endfunction
+
+  // A reset of the hclk domain puts the reset value in force in the core
+  // domain by the end of the synchronizer, and the register holds it too
+  function automatic void limit_reset(longint start, longint settled);
+    limit_log.push_back('{LIMIT_RESET, start, settled});
+  endfunction
+
+  // First and last record that may be in force at a line end
+  function automatic void limit_range(longint moment, int margin, output int lowest,
+                                      output int highest);
+    lowest  = 0;
+    highest = 0;
+    foreach (limit_log[index]) begin
+      if (limit_log[index].latest < moment - margin)
+        lowest = index;
+      if (limit_log[index].earliest <= moment + margin)
+        highest = index;
+    end
+  endfunction
+
+  // What the page's first match in one group is, for a line read now
+  function automatic lookup_kind group_lookup(logic [44:0] group, logic [49:0] vsid,
+                                              logic [63:0] ea, logic [1:0] size, bit secondary);
+    for (int entry = 0; entry < 8; entry++)
+      if (entry_matches(read_word(group, entry, 0), vsid, ea, size, secondary))
+        return read_word(group, entry, 0)[3] ? LOOKUP_LOCKED : LOOKUP_FOUND;
+    return LOOKUP_NOT_FOUND;
+  endfunction
+
+  // Reads and answer of one probe. seen[k] is what read k of a group finds,
+  // and limits[j] the limit in force at line end j of the probe, the last
+  // element of each holding from there on. The answer is found, not found,
+  // or locked, which is a retry for a demand probe and no write for a
+  // prefetch probe.
+  function automatic lookup_kind probe_predict(lookup_kind primary_seen [$],
+                                               lookup_kind secondary_seen [$], bit need_primary,
+                                               bit need_secondary, int limits [$],
+                                               output int reads [2]);
+    bit         secondary;
+    int         count;
+    int         line;
+    lookup_kind seen;
+    reads     = '{0, 0};
+    secondary = !need_primary;
+    count     = 0;
+    line      = 0;
+    forever begin
+      if (secondary)
+        seen = secondary_seen[reads[1] < secondary_seen.size() ? reads[1] : secondary_seen.size() - 1];
+      else
+        seen = primary_seen[reads[0] < primary_seen.size() ? reads[0] : primary_seen.size() - 1];
+      reads[secondary]++;
+      case (seen)
+        LOOKUP_FOUND:
+          return LOOKUP_FOUND;
+        LOOKUP_NOT_FOUND: begin
+          if (secondary || !need_secondary)
+            return LOOKUP_NOT_FOUND;
+          secondary = 1;
+          count     = 0;
+        end
+        default: begin
+          if (count >= limits[line < limits.size() ? line : limits.size() - 1])
+            return LOOKUP_LOCKED;
+          count++;
+        end
+      endcase
+      line++;
+    end
+  endfunction
+
+  // Checks the reads of one probe, in order, against every limit that may
+  // have been in force at each line end. Greedy choice of the earliest
+  // record that fits keeps the most room for the later line ends.
+  function automatic bit probe_allowed(probe_line lines [$], bit need_secondary, int margin,
+                                       output lookup_kind answer, output string reason);
+    int lowest;
+    int highest;
+    int record;
+    int count;
+    int chosen;
+    answer = LOOKUP_NOT_FOUND;
+    reason = "";
+    record = 0;
+    count  = 0;
+    if (lines.size() == 0) begin
+      reason = "no group read";
+      return 0;
+    end
+    foreach (lines[line]) begin
+      bit last;
+      last = line == lines.size() - 1;
+      if (line > 0 && lines[line].secondary == lines[line - 1].secondary)
+        count++;
+      else
+        count = 0;
+      answer = lines[line].seen;
+      case (lines[line].seen)
+        LOOKUP_FOUND:
+          if (!last) begin
+            reason = $sformatf("read %0d found an unlocked match and the probe went on", line + 1);
+            return 0;
+          end
+        LOOKUP_NOT_FOUND:
+          if (!lines[line].secondary && need_secondary) begin
+            if (last || !lines[line + 1].secondary) begin
+              reason = $sformatf("read %0d found no match and the secondary group was not read next",
+                                 line + 1);
+              return 0;
+            end
+          end else if (!last) begin
+            reason = $sformatf("read %0d found no match and the probe went on", line + 1);
+            return 0;
+          end
+        default: begin
+          limit_range(lines[line].ended, margin, lowest, highest);
+          if (lowest < record)
+            lowest = record;
+          chosen = -1;
+          for (int index = lowest; index <= highest && chosen < 0; index++)
+            if (last ? count >= limit_log[index].value : count < limit_log[index].value)
+              chosen = index;
+          if (chosen < 0) begin
+            if (last)
+              reason = $sformatf("read %0d, locked after %0d re-reads, ended the probe with limits",
+                                 line + 1, count);
+            else
+              reason = $sformatf("read %0d, locked after %0d re-reads, was read again with limits",
+                                 line + 1, count);
+            for (int index = lowest; index <= highest; index++)
+              reason = {reason, $sformatf(" %0d", limit_log[index].value)};
+            reason = {reason, " possible"};
+            return 0;
+          end
+          if (!last && lines[line + 1].secondary != lines[line].secondary) begin
+            reason = $sformatf("read %0d was locked and its group was not read again", line + 1);
+            return 0;
+          end
+          record = chosen;
+        end
+      endcase
+    end
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Allowed outcome of a translate
   // ---------------------------------------------------------------------------
 
