@@ -33,6 +33,7 @@ module core_port (
     input  wire        release_unused,
     input  wire        completion_extra,
     output wire [3:0]  response_credits,
+    output wire        response_skid_empty,
 
     // Invalidation marking
     input  wire        mark_valid,
@@ -373,6 +374,7 @@ module core_port (
     end
 
     assign response_credits = credits;
+    assign response_skid_empty = fifo_empty;
 
     // ------------------------------------------------------------------------------
     // Answer counters

@@ -19,6 +19,7 @@ module lookup_pipeline (
     input  wire         head_valid,
     input  wire [79:0]  head_data,
     input  wire [3:0]   response_credits,
+    input  wire         response_skid_empty,
     input  wire         request_idle,
     output wire         accept_enable,
     output wire         issue,
@@ -558,7 +559,10 @@ module lookup_pipeline (
 
     // A completion takes the place of a miss handed to the probe engine and
     // inherits its credit. In a slot with no op it needs a spare credit
-    // beyond the one that an issue in the same cycle may use.
+    // beyond the one that an issue in the same cycle may use. It enters only
+    // while the skid entries of the response buffer are empty, so that after
+    // a response stall it never queues ahead of the hits behind it; the
+    // completion bubble bounds its wait.
     wire slot_empty;
 
     assign slot_empty = ~stage7_valid | miss_handed;
@@ -585,7 +589,7 @@ module lookup_pipeline (
     assign fills_awaited = completion_appears ? ((fill_step != FILL_IDLE) ? 2'd2 : {1'b0, fill_valid}) : completion_fills;
     assign fills_left = fills_awaited - {1'b0, fill_done & (fills_awaited != 2'd0)};
 
-    assign completion_take = completion_valid & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
+    assign completion_take = completion_valid & response_skid_empty & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
 
     always @(posedge clock[0]) begin
         if (reset | completion_take) begin

@@ -242,6 +242,7 @@ module mussel_hpt #(
     wire        release_unused;
     wire        completion_extra;
     wire [3:0]  response_credits;
+    wire        response_skid_empty;
 
     wire        invalidate_valid;
     wire [67:0] invalidation_key;
@@ -273,6 +274,7 @@ module mussel_hpt #(
         .release_unused    (release_unused),
         .completion_extra  (completion_extra),
         .response_credits  (response_credits),
+        .response_skid_empty (response_skid_empty),
         .mark_valid        (invalidate_valid),
         .mark_key          (invalidation_key),
         .response_hold     (response_hold),
@@ -565,6 +567,7 @@ module mussel_hpt #(
         .head_valid                   (head_valid),
         .head_data                    (head_data),
         .response_credits             (response_credits),
+        .response_skid_empty          (response_skid_empty),
         .request_idle                 (request_idle),
         .accept_enable                (accept_enable),
         .issue                        (issue),

@@ -185,8 +185,10 @@ module stream_predictor #(
     wire [STREAMS-1:0] victim;
     wire [STREAMS-1:0] target;
     wire [STREAMS-1:0] last_enable;
+    wire [STREAMS-1:0] stale;
     wire               active;
     wire               covered;
+    wire               fresh;
     wire               advance;
     wire               duplicate_1;
     wire               duplicate_2;
@@ -220,8 +222,15 @@ module stream_predictor #(
     assign segment_1 = next_inside_1_q;
     assign segment_2 = next_inside_2_q;
 
-    assign launch_1 = active & (next_demand_q | covered) & segment_1 & ~duplicate_1 & ~ahead_1;
-    assign launch_2 = active & (next_demand_q | covered) & segment_2 & ~duplicate_2 & ~ahead_2;
+    // A demand miss that no stream covers is fresh. It launches its next
+    // pages even inside the launched range of a live stream: that range is
+    // stale, since the miss shows that its pages are no longer at hand, and
+    // every stream that holds one of the two pages ends.
+    assign fresh = active & next_demand_q & ~covered;
+    assign stale = {STREAMS{fresh}} & stream_same & (stream_holds_1 | stream_holds_2);
+
+    assign launch_1 = active & segment_1 & (fresh | (covered & ~duplicate_1 & ~ahead_1));
+    assign launch_2 = active & segment_2 & (fresh | (covered & ~duplicate_2 & ~ahead_2));
 
     // Victim: an empty stream, else the least recently used one. A rank update
     // is one cycle late, so the stream touched last cycle is passed over.
@@ -229,7 +238,7 @@ module stream_predictor #(
 
     // A demand miss that launches nothing claims no stream, so that every
     // stream holds at least one launched page
-    assign claim = active & next_demand_q & ~covered & (launch_1 | launch_2);
+    assign claim = fresh & (launch_1 | launch_2);
     assign covering_first = lowest_stream(covering);
     assign target = covering_first | (victim & {STREAMS{claim}});
 
@@ -319,6 +328,8 @@ module stream_predictor #(
                     valid <= 1'b0;
                 end else if (target[stream_index]) begin
                     valid <= 1'b1;
+                end else if (stale[stream_index]) begin
+                    valid <= 1'b0;
                 end
             end
 
