@@ -288,7 +288,12 @@ has been replaced or invalidated since. The completion waits for at most two
 fills, the one running when it appears and the one offered behind it. A
 completion that has waited 32 cycles asks for one bubble, which carries a
 place for it. A completion never takes a place from a hit, so no hit waits
-behind one.
+behind one. A completion enters only while the skid entries of the response
+buffer are empty. After a response stall they hold answers while the hits
+behind them reach stage 7, and a completion entering then would be queued
+ahead of those hits and delay each of them by a cycle, so it waits. With a
+request in every cycle the skid count stays as the stall left it, and each
+completion bubble drains one entry, so the wait ends within 8 bubbles.
 
 2.7 Bubbles
 -----------
@@ -535,15 +540,19 @@ prefetch-buffer hit. The launch rules are:
 
 * The candidates are P + 1 and P + 2. A candidate beyond the end of the
   segment (65,536, 4,096 or 16 pages) is not launched.
-* A candidate inside the range of any stream of the same VSID and page size is
-  not launched, so no page is launched twice while its stream lives.
-* A covering stream launches only pages beyond its last page and then moves
-  its last page forward. A prefetch-buffer hit on P therefore launches P + 2,
-  and also P + 1 when the last launch was P.
+* A covering stream launches only candidates beyond its last page that lie
+  outside the range of every stream of the same VSID and page size, and then
+  moves its last page forward. A prefetch-buffer hit on P therefore launches
+  P + 2, and also P + 1 when the last launch was P.
 * A prefetch-buffer hit that no stream covers launches nothing.
-* A demand miss that no stream covers claims an empty stream, else the least
-  recently used one, and launches from it the candidates that the rules above
-  allow. A demand miss that launches nothing claims no stream.
+* A demand miss that no stream covers launches both candidates, also one
+  inside the range of a stream: that range is stale, since the miss shows
+  that the pages launched into it are no longer at hand. Every stream of the
+  same VSID and page size whose range holds a candidate ends, and the miss
+  claims an empty stream, else the least recently used one, for its
+  launches. A demand miss that launches nothing claims no stream.
+* So no page is launched twice while its stream lives, and a walk that runs
+  again over pages launched before starts a stream at its first demand miss.
 * Launches wait in a 4-entry launch queue. A launch that finds the queue full
   is dropped and still counts as launched.
 * The probe engine takes the head of the queue only while at least 3 slots are
