@@ -183,27 +183,27 @@ Liberty (the clock-gate latches are written by hand) and the project's macro
 models. Every cell has zero delay, and flops and macros update in the
 nonblocking region, so clock-tree skew cannot cause a race.
 
-==============================  =====================================================================
-Target                          Check
-==============================  =====================================================================
-``make check-netlist-scan``     each chain is traced from ``scan_in[c]`` to ``scan_out[c]`` through
-                                buffers and inverters, which gives its length and inversion parity
-                                and fails on a broken hop or a scan flop on no chain. With
-                                ``test_mode`` and ``scan_enable`` raised while the clocks are
-                                stopped, 2L + 8 shifts of four ``test_clk`` edges are made through
-                                all 16 chains. Each chain's input holds its bit only before its own
-                                group's edge, and every output must match the pattern after L shifts
-``make check-netlist-bist``     BIST is started through the AHB-Lite registers after reset and table
-                                set-up and must report done without a failing macro within 50,000
-                                core cycles, with ``core_req_ready`` rising again afterwards
+=================================  =====================================================================
+Target                             Check
+=================================  =====================================================================
+``make check-netlist-scan``        each chain is traced from ``scan_in[c]`` to ``scan_out[c]`` through
+                                   buffers and inverters, which gives its length and inversion parity
+                                   and fails on a broken hop or a scan flop on no chain. With
+                                   ``test_mode`` and ``scan_enable`` raised while the clocks are
+                                   stopped, 2L + 8 shifts of four ``test_clk`` edges are made through
+                                   all 16 chains. Each chain's input holds its bit only before its own
+                                   group's edge, and every output must match the pattern after L shifts
+``make check-netlist-bist``        BIST is started through the AHB-Lite registers after reset and table
+                                   set-up and must report done without a failing macro within 50,000
+                                   core cycles, with ``core_req_ready`` rising again afterwards
 ``make check-netlist-four-state``  no control output (``core_req_ready``, ``core_rsp_valid``,
-                                ``l2_req_valid``, ``l2_fill_credit``, ``inv_ack``, ``hreadyout``,
-                                ``hresp``) is unknown after each reset: power-up, core alone, bus
-                                alone and both, each at its minimum length
-``make check-netlist-negative`` runs a broken scan hop, a scan enable tied low, a stuck macro bit
-                                and a reset synchronizer tied high, and passes only if every check
-                                fails
-==============================  =====================================================================
+                                   ``l2_req_valid``, ``l2_fill_credit``, ``inv_ack``, ``hreadyout``,
+                                   ``hresp``) is unknown after each reset: power-up, core alone, bus
+                                   alone and both, each at its minimum length
+``make check-netlist-negative``    runs a broken scan hop, a scan enable tied low, a stuck macro bit
+                                   and a reset synchronizer tied high, and passes only if every check
+                                   fails
+=================================  =====================================================================
 
 The scan simulation shifts only. Capture through the group clocks is
 simulated on the RTL by ``scripts/run_clock_groups.sh`` (load, capture and
@@ -214,7 +214,6 @@ has not been traced.
 
 
 5 Power
-=======
 =======
 
 The block takes VDD and VSS from bumps at a 50 um pitch per rail, landing on
