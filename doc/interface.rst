@@ -168,9 +168,11 @@ An entry matches a translate when V = 1, its page size equals the segment's, H
 is 0 in the primary group or 1 in the secondary group, and the AVPN equals
 {VSID, EA[27:23]}. For 16 MB pages AVPN bit 0 (EA[23]) is not compared. If
 several entries of a group pair match, the first match in the order primary
-entries 0 to 7, then secondary entries 0 to 7, decides. If that match has
-lock = 1 it is never used, and its group is read again even when a later entry
-matches unlocked (section 4).
+entries 0 to 7, then secondary entries 0 to 7, decides. The first match is
+taken over the cached groups, so with only the secondary group cached its match
+is used, and a page with matching entries in both groups can be answered from
+either. If the first match has lock = 1 it is never used, and its group is read
+again even when a later entry matches unlocked (section 4).
 
 2.5 Invalidation
 ----------------
@@ -210,10 +212,13 @@ Offset  Name                      Access  Reset         Fields
 0x014   ``STATUS``                RO                    0 configuration taken by the core domain, 1 BIST busy,
                                                         2 BIST done, 3 BIST fail, 4 core domain in reset
 0x018   ``BIST_CONTROL``          RW      0             0 start, reads 1 until the run has been reported
+                                                        or a reset has aborted it
 0x01C   ``BIST_SEED``             RW      0             seed of the base word
 0x020   ``BIST_RESULT``           RO      0             11:0 failing macro mask of the last completed run
-0x024   ``COUNTER_SNAPSHOT``      WO                    any write copies all counters to the ``COUNT_*`` registers
-0x028   ``COUNT_ACCEPTED``        RO      0             requests accepted, all ops
+0x024   ``COUNTER_SNAPSHOT``      WO                    any write copies all counters to the ``COUNT_*``
+                                                        registers, reads 0
+0x028   ``COUNT_ACCEPTED``        RO      0             requests accepted, all ops, counted as they leave
+                                                        the request skid buffer
 0x02C   ``COUNT_GROUP_HIT``       RO      0             group-buffer hits not marked in stages 5 and 6
 0x030   ``COUNT_PREFETCH_HIT``    RO      0             prefetch-buffer hits not marked in stages 5 and 6
 0x034   ``COUNT_SEGMENT_MISS``    RO      0             translates answered segment miss
@@ -226,20 +231,25 @@ Offset  Name                      Access  Reset         Fields
 The rules for the registers are:
 
 * A ``TABLE_SIZE`` write outside 12 to 33 is answered ERROR and the value is
-  kept. Base bits below 7 + n are ignored by the hash, and an unaligned base is
-  not rejected.
+  kept. The range check applies to bits 5:0 after the byte lanes are merged,
+  so a write that leaves them unchanged is accepted. Bits 31:6 of
+  ``TABLE_SIZE`` read 0, are ignored by writes and are not checked. Base bits
+  below 7 + n are ignored by the hash, and an unaligned base is not rejected.
 * ``STATUS`` bit 0 falls on each write to ``CONTROL`` or ``TABLE_BASE_*`` and on
   each accepted ``TABLE_SIZE`` write. It rises when a crossing handshake that
   carried the values written has been acknowledged by the core domain, which
-  happens when the core domain takes them. A new base or size is then applied
-  behind a drain and the start-up clear (specification, section 10.4), with
-  ``core_req_ready`` low, and translates accepted after ``core_req_ready``
-  rises again use it.
+  happens when the core domain takes them. With the core domain out of reset
+  this is at most 15 ``hclk`` cycles after the end of the last such write's
+  data phase. A new base or size is then applied behind a drain and the
+  start-up clear (specification, section 10.4), with ``core_req_ready`` low,
+  and translates accepted after ``core_req_ready`` rises again use it.
 * A write of 1 to ``BIST_CONTROL`` starts a run only when ``STATUS`` bit 1 is 0,
-  and is otherwise ignored. Bit 1 stays high until the run has been reported,
-  and ``BIST_CONTROL`` bit 0 reads 0 from then on. ``STATUS`` bit 2 rises when
-  the run has been reported, bit 3 with it when the mask is not 0, and both
-  fall at the next accepted start and at ``hresetn``.
+  and is otherwise ignored. ``BIST_CONTROL`` bit 0 reads 1 until the run has
+  been reported or a reset has aborted it. ``STATUS`` bit 2 rises when the run
+  is reported, and bit 3 with it when the mask is not 0. Bit 1 falls 4
+  ``hclk`` cycles after bit 2 rises, or when a reset aborts the run. Bits 2
+  and 3 both fall at each start written while bit 1 is 0, one that a core
+  reset drops included, and at ``hresetn``.
 * The counters count in the core domain, wrap at 32 bits and are cleared by a
   core reset. The ``COUNT_*`` registers hold the last snapshot and are cleared
   by ``hresetn``. A snapshot taken while the block is idle is exact. Under
@@ -247,9 +257,9 @@ The rules for the registers are:
   acknowledge.
 * ``COUNT_NOT_FOUND`` and ``COUNT_RETRY`` count answers as the core takes them,
   so an answer that a broadcast turns into retry counts as a retry.
-  ``COUNT_GROUP_HIT`` and ``COUNT_PREFETCH_HIT`` count in stage 7. A hit marked
-  later, in stage 7 or in the response buffer, is therefore counted both as a
-  hit and as a retry.
+  ``COUNT_GROUP_HIT``, ``COUNT_PREFETCH_HIT`` and ``COUNT_SEGMENT_MISS`` count
+  in stage 7. A hit marked later, in stage 7 or in the response buffer, is
+  therefore counted both as a hit and as a retry.
 * ``LOCK_RETRY_LIMIT`` (``CONTROL`` bits 7:4) is the number of times a probe
   reads a group again while its first match is locked. Every value is legal,
   and 0 ends such a probe after its first read of that group. ``hresetn`` sets
@@ -263,7 +273,7 @@ The rules for the registers are:
   phase and the next rise of ``STATUS`` bit 0 can use either value, and later
   ones use the new value. A write while the core domain is in reset is kept
   and is carried when the core domain leaves reset.
-* Bits 31:8 and 3:2 of ``CONTROL`` read 0 and ignore writes.
+* Bits outside the listed fields read 0 and ignore writes.
 * Reads of unused offsets return 0, and writes to them or to read-only
   registers are ignored, all with OKAY.
 * A write narrower than a word (``hsize`` 0 or 1) changes only its byte lanes.
@@ -394,37 +404,41 @@ follows for it, so the sender must not wait for ``inv_ack`` across a core reset.
 ------------
 
 The slave follows AHB-Lite. A transfer is taken in its address phase when
-``hsel``, ``htrans[1]`` and ``hready`` are high. Writes take no wait state, and
-every read takes one. The read data are loaded into the ``hrdata`` flops at the
-end of the read's last wait state, so ``hrdata`` is valid in the cycle in which
-``hreadyout`` is high and is 0 in every other cycle. The flops are clocked by
-``group_clk 0`` in shift, because a combinational ``hrdata`` was reached from
-flops of all four groups and could meet no single group's output budget.
+``hsel``, ``htrans[1]`` and ``hready`` are high. The slave is little-endian:
+byte lane k (bits 8k + 7:8k of ``hwdata`` and ``hrdata``) carries the byte at
+``haddr[1:0]`` = k. Writes take no wait state, and every read takes one. The
+read data are loaded into the ``hrdata`` flops at the end of the read's last
+wait state, so ``hrdata`` is valid in the cycle in which ``hreadyout`` is high
+and is 0 in every other cycle. The flops are clocked by ``group_clk 0`` in
+shift, because a combinational ``hrdata`` was reached from flops of all four
+groups and could meet no single group's output budget.
 
 The wait states of each transfer are listed below. A wait state is a cycle of
 the data phase with ``hreadyout`` low.
 
-==================================  ===========  ==============================================
-Transfer                            Wait states  Response
-==================================  ===========  ==============================================
-Write                               0            OKAY
-``TABLE_SIZE`` write, accepted      1            OKAY, after the check of ``hwdata``
-``TABLE_SIZE`` write, rejected      2            ERROR, whose first cycle is the second wait
-                                                 state (``hresp`` high)
-Read                                1            OKAY
-``COUNT_*`` read during a snapshot  about 6      OKAY, with the counts of the new snapshot
-==================================  ===========  ==============================================
+============================================  ===========  ==============================================
+Transfer                                      Wait states  Response
+============================================  ===========  ==============================================
+Write                                         0            OKAY
+``TABLE_SIZE`` write, accepted                1            OKAY, after the check of ``hwdata``
+``TABLE_SIZE`` write, rejected                2            ERROR, whose first cycle is the second wait
+                                                           state (``hresp`` high)
+Read                                          1            OKAY
+``COUNT_*`` read directly behind a snapshot   6 or 7       OKAY, with the counts of the new snapshot
+============================================  ===========  ==============================================
 
 A ``COUNT_*`` read taken while a snapshot is being copied waits until the copy
 has ended, takes its data in the last wait state and completes in the next
-cycle. Directly behind the ``COUNTER_SNAPSHOT`` write it completes about 7
-``hclk`` cycles after the write, and a read taken after the copy has its one
-wait state only.
+cycle. Directly behind the ``COUNTER_SNAPSHOT`` write it completes 7 or 8
+``hclk`` cycles after the end of the write's data phase, depending on the
+phase between ``hclk`` and ``core_clk``. A read taken after the copy has its
+one wait state only.
 
 A transfer whose address phase falls in the two ``hclk`` cycles after
-``hresetn`` rises, while the slave is still in its internal reset, gets wait
-states (about 2) and then completes as listed. A read among them takes its data
-in the last of these wait states and needs none of its own.
+``hresetn`` rises, while the slave is still in its internal reset, gets 1 or 2
+wait states (2 in the first of these cycles) and then completes as listed. A
+read among them takes its data in the last of these wait states and needs none
+of its own.
 
 A legal transfer is never answered ERROR because of a reset. ``hreadyout`` is
 high from the third ``hclk`` edge of a reset. The master must keep ``htrans``
@@ -442,7 +456,9 @@ section 5.5. ``core_req_ready`` is low until the start-up clear and the
 configuration fetch have finished (specification, section 10.4), so the core
 needs no such rule. With lookups enabled it rises within 200 core cycles after
 the later reset ends. After an ``hresetn`` lookups are disabled, and it stays
-low until ``CONTROL`` bit 0 is written.
+low until ``CONTROL`` bit 0 is written. With nothing in flight and the table
+base and size left at their reset values, it then rises at most 135 core
+cycles after the end of that write's data phase.
 
 
 6 Ordering Where Requests Meet
@@ -496,7 +512,8 @@ The cases between requests, fills and probes are listed below.
        sees its effect, and one accepted before it does not
    * - A translate and a locked first match
      - the group is read again up to ``LOCK_RETRY_LIMIT`` times, then retry, even when a
-       later entry of the pair matches unlocked
+       later entry of the pair matches unlocked. The first match is taken over the cached
+       groups (section 2.4)
    * - Two completions waiting
      - each leaves in a later free place, in either order
    * - Two lines from the L2
@@ -617,7 +634,8 @@ below.
        the cycle in which the core domain sees the reset. The block then drains, takes the reset
        configuration with the start-up clear, and keeps ``core_req_ready`` low until
        lookups are enabled again. The segments are kept. A BIST run in progress is
-       aborted, and the segment valid bits are then cleared too
+       aborted, and the segment valid bits are then cleared too. A run is in progress
+       from its grant after the drain
    * - Both resets together
      - all state is cleared, and the block starts as after power-up
    * - A reset in any cycle of a crossing handshake

@@ -259,13 +259,15 @@ free slots and force bubbles in the prefetch window.
 
 The select stage decides each translate that reached the group buffer. The
 first matching entry in the order primary entries 0 to 7, then secondary
-entries 0 to 7, decides. An unlocked first match is a hit. If both candidate
-groups are cached and neither holds a match, the translate is answered not
-found from the pipeline. Otherwise it is a demand miss. A locked first match
-is a miss even when a later entry matches unlocked, and its group is read
-again. The miss carries ``need_primary`` when the primary group is not cached
-or holds the locked match, and ``need_secondary`` likewise for the secondary
-group.
+entries 0 to 7, decides. The first match is taken over the cached groups, so
+with only the secondary group cached its match is used, and a page with
+matching entries in both groups can be answered from either. An unlocked first
+match is a hit. If both candidate groups are cached and neither holds a match,
+the translate is answered not found from the pipeline. Otherwise it is a demand
+miss. A locked first match is a miss even when a later entry matches unlocked,
+and its group is read again. The miss carries ``need_primary`` when the primary
+group is not cached or holds the locked match, and ``need_secondary`` likewise
+for the secondary group.
 
 The miss is handed to the probe engine in cycle 7. The probe engine shows a
 free slot through a registered flag (``miss_slot_free``), which is high when at
@@ -553,18 +555,21 @@ prefetch-buffer hit. The launch rules are:
   launches. A demand miss that launches nothing claims no stream.
 * So no page is launched twice while its stream lives, and a walk that runs
   again over pages launched before starts a stream at its first demand miss.
-* Launches wait in a 4-entry launch queue. A launch that finds the queue full
-  is dropped and still counts as launched.
-* The probe engine takes the head of the queue only while at least 3 slots are
-  free, so prefetches never take the last slots from demand misses.
+* Launches wait in a 4-entry launch queue and then in a request register in
+  front of the probe engine, so up to five wait. A launch that finds the queue
+  full is dropped and still counts as launched.
+* The probe engine takes the launch in the request register only while at
+  least 3 slots are free, so prefetches never take the last slots from demand
+  misses.
 * A prefetch probe reads the primary group first and the secondary group after
   a primary miss, as a demand probe does.
 
-Because the age ranks are updated one cycle late, the stream touched in the
-previous cycle is passed over when the least recently used one is chosen.
-Pages of the reserved page size never trigger. ``CONTROL`` bit 1 enables the
-predictor, and clearing it empties the streams and the launch queue, as the
-flush (``flush``) in each start-up clear does. Which stream is claimed and when
+A stream is used when it is claimed or covers a trigger. Because the age ranks
+are updated one cycle late, the stream used in the previous cycle is passed
+over when the least recently used one is chosen. Pages of the reserved page
+size never trigger. ``CONTROL`` bit 1 enables the predictor, and clearing it
+empties the streams, the launch queue and the request register, as the flush
+(``flush``) in each start-up clear does. Which stream is claimed and when
 a launch is sent are visible only as L2 reads and prefetch-buffer hits, and
 translations do not depend on them.
 
@@ -758,7 +763,8 @@ The fail flags form the 12-bit mask of ``BIST_RESULT``. Bits 0 and 1 are
 7 ``u_first_0_0``, ``u_first_0_1``, ``u_first_1_0`` and ``u_first_1_1`` (way 0
 half 0, way 0 half 1, way 1 half 0, way 1 half 1), and bits 8 to 11
 ``u_second_0`` to ``u_second_3``. A run passes when the mask is 0.
-``BIST_CONTROL`` bit 0 reads 0 once the run has been reported.
+``BIST_CONTROL`` bit 0 reads 0 once the run has been reported or a reset has
+aborted it.
 
 The project's macro models take ``+fakeram_stuck_bit=N``, which holds read bit N
 (modulo the word width) at 1, so that a failing run can be shown. The bench
@@ -909,7 +915,8 @@ drains and takes the reset configuration, which it applies with the start-up
 clear as after a table move. Because lookups are disabled, ``core_req_ready``
 stays low until ``CONTROL`` bit 0 is written again. The segments are kept. A
 BIST run in progress is aborted, and the clear then also drops the segment
-valid bits, as at the end of a run.
+valid bits, as at the end of a run. A run is in progress from its grant after
+the drain.
 
 10.3 Minimum Reset Lengths
 --------------------------
