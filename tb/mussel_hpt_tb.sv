@@ -2943,6 +2943,7 @@ module mussel_hpt_tb;
       replacement_order();
       shared_groups();
       held_line_broadcast();
+      response_stall_hits();
     endtask
 
     // -------------------------------------------------------------------------
@@ -5012,6 +5013,179 @@ module mussel_hpt_tb;
         expect_true(group_reads(group) == reads + 1,
                     $sformatf("page %h read %0d times after a broadcast of %s freed its held line, expected 1",
                               page_ea[held], group_reads(group) - reads, named));
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: hits and completions after a response stall
+    // -------------------------------------------------------------------------
+
+    // Handshakes after the stall, in cycles from the first miss
+    static int stall_plan [10] = '{108, 110, 113, 114, 115, 118, 121, 123, 125, 127};
+
+    // With a request in every cycle the skid entries stay as the stall left
+    // them, and each completion bubble drains one. A completion therefore
+    // waits at most eight bubbles of 32 cycles, plus the pipeline.
+    localparam int COMPLETION_WAIT = 8 * 32 + 16;
+
+    // Pops the answered hits at the head and checks the bound on those
+    // accepted 9 or more cycles after the last cycle with core_rsp_ready low
+    static function automatic void stall_hits_answered(ref int pending [$], input longint last_low,
+                                                      input string what, ref int checked,
+                                                      ref int longest);
+      while (pending.size() > 0 && tag_answered[pending[0]]) begin
+        int tag;
+        int latency;
+        tag     = pending.pop_front();
+        latency = int'(tag_response_time[tag] - tag_request_time[tag]);
+        if (tag_request_time[tag] >= last_low + 9) begin
+          checked++;
+          if (latency > longest)
+            longest = latency;
+          expect_true(latency <= 9,
+                      $sformatf("%s: hit tag %0d ea %h accepted %0d cycles after the last cycle with core_rsp_ready low answered %0d cycles after its handshake, expected 9 at most",
+                                what, tag, tag_request[tag][63:0],
+                                tag_request_time[tag] - last_low, latency));
+        end
+      end
+    endfunction
+
+    // Seven demand misses and eight hits back to back, core_rsp_ready low
+    // from cycle 12 to 107 of the case, and hits after it, spaced by the plan
+    // and then by 0 to 2 idle cycles, or offered in every cycle (steady)
+    static task automatic stall_round(int misses [7], int cached [14], bit steady, bit planned,
+                                      string what);
+      int     miss_tags [7];
+      int     pending [$];
+      int     tag;
+      int     checked;
+      int     longest;
+      longint first;
+      longint last_low;
+      longint wait_start;
+      longint answers [$];
+      longint stop_time;
+      bit     lines_in;
+
+      checked = 0;
+      longest = 0;
+      for (int step = 0; step < 7; step++) begin
+        issue_translate(page_ea[misses[step]], miss_tags[step]);
+        tag_expect_status[miss_tags[step]] = STATUS_FOUND;
+      end
+      for (int step = 0; step < 8; step++) begin
+        issue_translate(page_ea[cached[step]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+      end
+      wait_accepted(miss_tags[0], 100);
+      first = tag_request_time[miss_tags[0]];
+      hold_until(first + 12);
+      ready_hold = 1;
+      hold_until(first + 15);
+      expect_true(tag_inflight[tag] && tag_request_time[tag] == first + 14,
+                  $sformatf("%s: the fifteen requests before the stall were not taken back to back",
+                            what));
+
+      // Every line in well before the stall ends
+      hold_until(first + 100);
+      lines_in = 1;
+      for (int id = 0; id < 8; id++)
+        if (l2_outstanding[id])
+          lines_in = 0;
+      for (int step = 0; step < 7; step++)
+        if (!group_read_since(miss_tags[step]))
+          lines_in = 0;
+      expect_true(lines_in, $sformatf("%s: the seven demand lines had not all arrived by cycle 99",
+                                      what));
+      hold_until(first + 108);
+      ready_hold = 0;
+      last_low   = response_stall_time;
+
+      // Hits after the stall
+      if (steady) begin
+        stop_time = first + 108 + 7 * COMPLETION_WAIT;
+        while (cycle < stop_time) begin
+          bit done;
+          while (request_queue.size() < 2) begin
+            issue_translate(page_ea[cached[random_range(0, 13)]], tag);
+            tag_expect_status[tag] = STATUS_FOUND;
+            pending.push_back(tag);
+          end
+          @(posedge core_clk);
+          stall_hits_answered(pending, last_low, what, checked, longest);
+          done = 1;
+          for (int step = 0; step < 7; step++)
+            if (!tag_answered[miss_tags[step]])
+              done = 0;
+          if (done && stop_time > cycle + 64)
+            stop_time = cycle + 64;
+        end
+      end else begin
+        longint moment;
+        moment = first + 108;
+        for (int step = 0; step < 160; step++) begin
+          if (planned && step < 10)
+            moment = first + stall_plan[step];
+          hold_until(moment);
+          issue_translate(page_ea[cached[random_range(0, 13)]], tag);
+          tag_expect_status[tag] = STATUS_FOUND;
+          pending.push_back(tag);
+          stall_hits_answered(pending, last_low, what, checked, longest);
+          moment = cycle + 1 + random_range(0, 2);
+        end
+      end
+      wait_quiet(3000);
+      stall_hits_answered(pending, last_low, what, checked, longest);
+
+      // Each completion once, and under steady requests within its bound,
+      // taken in the order of the answers
+      for (int step = 0; step < 7; step++) begin
+        expect_true(tag_answered[miss_tags[step]] && tag_status[miss_tags[step]] == STATUS_FOUND,
+                    $sformatf("%s: demand miss tag %0d not answered found", what,
+                              miss_tags[step]));
+        answers.push_back(tag_response_time[miss_tags[step]]);
+      end
+      answers.sort();
+      wait_start = last_low + 1;
+      if (steady)
+        foreach (answers[step]) begin
+          expect_true(answers[step] - wait_start <= COMPLETION_WAIT,
+                      $sformatf("%s: completion %0d of 7 answered in cycle %0d, %0d cycles after its wait began, expected %0d at most",
+                                what, step + 1, answers[step], answers[step] - wait_start,
+                                COMPLETION_WAIT));
+          wait_start = answers[step];
+        end
+      $display("%s: %0d hits checked after the stall, longest %0d cycles; completions answered %0d to %0d cycles after core_rsp_ready rose",
+               what, checked, longest, answers[0] - last_low - 1, answers[6] - last_low - 1);
+    endtask
+
+    // One segment of 4 KB pages, every entry in its primary group. Fourteen
+    // pages in sets 0 to 13 are cached, and each round misses on seven new
+    // pages in sets 32 to 59. Round 0 follows the plan, round 1 random gaps,
+    // and rounds 2 and 3 offer a request in every cycle after the stall.
+    static task automatic response_stall_hits();
+      int cached [14];
+      int misses [7];
+
+      restart(52'h0_0000_0900_0000, 16, CONTROL_LOOKUP);
+      define_segment(0, 36'h0_0000_0071, 50'h1_6E6F_7071_0000, SIZE_4K);
+      segment_total = 1;
+      for (int step = 0; step < 14; step++) begin
+        cached[step] = page_for_set(0, 6'(step), 100 + 64 * step, 0);
+        warm_page(cached[step]);
+      end
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 30;
+      for (int round = 0; round < 4; round++) begin
+        for (int step = 0; step < 7; step++)
+          misses[step] = page_for_set(0, 6'(32 + 7 * round + step), 3000 + 64 * (7 * round + step),
+                                      0);
+        wait_quiet(3000);
+        wait_cycles(100);
+        stall_round(misses, cached, round >= 2, round == 0,
+                    $sformatf("response stall, round %0d", round));
       end
       l2_latency_minimum = 4;
       l2_latency_maximum = 20;
