@@ -3978,6 +3978,105 @@ module mussel_hpt_tb;
       l2_latency_maximum = 20;
     endtask
 
+    // One translate at a time, each 60 cycles after the answer before. The
+    // first page must miss and launch its next two pages, and every later
+    // page must be answered from the prefetch buffer within 9 cycles and
+    // without a read of its own group.
+    static task automatic walk_pages(int pages [$], int from, int to, string what);
+      int          tag;
+      int          strays;
+      int          stray_page;
+      int          stray_latency;
+      int          stray_reads;
+      int          longest;
+      int          reads [3];
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+
+      strays  = 0;
+      longest = 0;
+      prefetch_hits(hits_before);
+      for (int index = from; index <= to; index++) begin
+        int latency;
+        int own;
+        for (int ahead = 0; ahead < 3; ahead++)
+          if (index + ahead < pages.size())
+            reads[ahead] = group_reads(page_candidate(pages[index + ahead], 0));
+        issue_translate(page_ea[pages[index]], tag);
+        tag_expect_status[tag] = STATUS_FOUND;
+        wait_quiet(3000);
+        wait_cycles(60);
+        latency = int'(tag_response_time[tag] - tag_request_time[tag]);
+        own     = group_reads(page_candidate(pages[index], 0)) - reads[0];
+
+        // First page: demand miss and two launches
+        if (index == from) begin
+          expect_true(own == 1,
+                      $sformatf("%s: first page %h read its group %0d times, expected a demand miss",
+                                what, page_ea[pages[index]], own));
+          for (int ahead = 1; ahead < 3; ahead++)
+            expect_true(group_reads(page_candidate(pages[index + ahead], 0)) > reads[ahead],
+                        $sformatf("%s: demand miss on page %h launched no read of page %h",
+                                  what, page_ea[pages[index]], page_ea[pages[index + ahead]]));
+          continue;
+        end
+
+        // Later pages: prefetch-buffer hits
+        if (latency > longest)
+          longest = latency;
+        if (own > 0 || latency > 9) begin
+          if (strays == 0) begin
+            stray_page    = pages[index];
+            stray_latency = latency;
+            stray_reads   = own;
+          end
+          strays++;
+        end
+      end
+      prefetch_hits(hits_after);
+      expect_true(strays == 0,
+                  $sformatf("%s: %0d of %0d pages after the first were not answered from the prefetch buffer, the first being page %h after %0d cycles with %0d reads of its group",
+                            what, strays, to - from, page_ea[stray_page], stray_latency,
+                            stray_reads));
+      expect_true(hits_after - hits_before == to - from,
+                  $sformatf("%s: %0d prefetch-buffer hits, expected %0d", what,
+                            hits_after - hits_before, to - from));
+      $display("%s: pages %0d to %0d, %0d prefetch-buffer hits, longest %0d cycles", what, from, to,
+               hits_after - hits_before, longest);
+    endtask
+
+    // A walk that runs again over pages launched before, once they have left
+    // the prefetch buffer, misses on its first page only. Its stream starts
+    // there even though the earlier stream's range holds both candidates.
+    // The 4 KB walks leave pages P + 26 to P + 41 in the buffer. In the
+    // 16 MB case a walk over a second segment replaces all of segment A but
+    // its page 15.
+    static task automatic second_walks();
+      int small_pages [$];
+      int large_pages [$];
+
+      restart(52'h0_0000_0C00_0000, 16, CONTROL_LOOKUP | CONTROL_PREFETCH);
+      define_segment(0, 36'h0_0000_0081, 50'h2_3141_5926_0000, SIZE_4K);
+      define_segment(1, 36'h0_0000_0082, 50'h1_2718_2818_0200, SIZE_16M);
+      define_segment(2, 36'h0_0000_0083, 50'h3_1618_0339_0500, SIZE_16M);
+      segment_total = 3;
+      l2_latency_minimum = 4;
+      l2_latency_maximum = 20;
+      for (int index = 0; index < 42; index++)
+        small_pages.push_back(fresh_page(0, 6000 + index, 0));
+      for (int segment = 1; segment < 3; segment++)
+        for (int index = 0; index < 16; index++)
+          large_pages.push_back(fresh_page(segment, index, 0));
+      wait_quiet(3000);
+
+      walk_pages(small_pages, 0, 39, "4 KB pages, first walk");
+      walk_pages(small_pages, 1, 19, "4 KB pages, second walk");
+
+      walk_pages(large_pages, 0, 15, "16 MB pages, first walk of segment A");
+      walk_pages(large_pages, 16, 31, "16 MB pages, walk of segment B");
+      walk_pages(large_pages, 1, 15, "16 MB pages, second walk of segment A");
+    endtask
+
     static task automatic stream_cases();
       stream_set(52'h0_0000_0D00_0000, 16, 0, 6);
       stream_set(52'h0_0080_0000_0000, 32, 3, 4);
@@ -3986,6 +4085,7 @@ module mussel_hpt_tb;
       prefetch_discard_by_group();
       stream_ages();
       stream_edges();
+      second_walks();
     endtask
 
     // -------------------------------------------------------------------------
