@@ -4047,10 +4047,11 @@ module mussel_hpt_tb;
 
     // A walk that runs again over pages launched before, once they have left
     // the prefetch buffer, misses on its first page only. Its stream starts
-    // there even though the earlier stream's range holds both candidates.
-    // The 4 KB walks leave pages P + 26 to P + 41 in the buffer. In the
-    // 16 MB case a walk over a second segment replaces all of segment A but
-    // its page 15.
+    // there even though the earlier stream's range holds both candidates,
+    // and that stream must end, or it would block the launches further on.
+    // The first 4 KB walk leaves pages P + 26 to P + 41 in the buffer. In
+    // the 16 MB case a walk over segment B replaces all of segment A but its
+    // page 15.
     static task automatic second_walks();
       int small_pages [$];
       int large_pages [$];
