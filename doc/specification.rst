@@ -288,14 +288,17 @@ A completion leaves only after its own line's fill has written the tag (step
 4), so a translate accepted after the answer hits the group, unless the group
 has been replaced or invalidated since. The completion waits for at most two
 fills, the one running when it appears and the one offered behind it. A
-completion that has waited 32 cycles asks for one bubble, which carries a
-place for it. A completion never takes a place from a hit, so no hit waits
-behind one. A completion enters only while the skid entries of the response
-buffer are empty. After a response stall they hold answers while the hits
-behind them reach stage 7, and a completion entering then would be queued
-ahead of those hits and delay each of them by a cycle, so it waits. With a
-request in every cycle the skid count stays as the stall left it, and each
-completion bubble drains one entry, so the wait ends within 8 bubbles.
+completion never takes a place from a hit, so no hit waits behind one. It
+enters only while the skid entries of the response buffer are empty. After a
+response stall they hold answers while the hits behind them reach stage 7,
+and a completion entering then would be queued ahead of those hits and delay
+each of them by a cycle, so it waits.
+
+A completion that has waited 32 cycles asks for one bubble. The bubble's
+stage-7 cycle holds no op, so the completion enters then if the skid entries
+are empty, and otherwise the cycle drains one entry. With a request in every
+cycle the skid count stays as the stall left it, so the wait ends within 8
+bubbles.
 
 2.7 Bubbles
 -----------
@@ -315,7 +318,8 @@ Source            Asked for when                                   Used for
 ================  ===============================================  ===============================
 Invalidation      a broadcast has been registered and hashed       the tag clear in stage 4
 Fill              a fill step has waited 16 cycles                 that fill step
-Completion        a completion has waited 32 cycles                that completion's place
+Completion        a completion has waited 32 cycles                that completion's place, or one
+                                                                   skid entry drained
 ================  ===============================================  ===============================
 
 Fill and completion bubbles are also taken during a drain. During the start-up
