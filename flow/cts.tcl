@@ -53,7 +53,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # afterwards by clock_balance.tcl. Clusters of 16 sinks within 30 um keep
 # the leaf slews down (30 within 60 um left 382 clock pins over 60 ps at the
 # typical corner). The default non-default rule on the root nets stops
-# later repair with ODB-0445, so none is applied.
+# later repair with ODB-0445, so none is applied. The builder's own repair
+# of the clock nets (-repair_clock_nets) stopped with RSZ-0086, a negative
+# wire length, on the placement of release 1.2, so the nets are repaired by
+# a command of their own after the build.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
@@ -61,8 +64,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 30 \
-    -repair_clock_nets \
     -apply_ndr none
+repair_clock_nets
 
 # A clock gate drives its subtree's first buffers over long wires, which at
 # ICGx2 gave the slowest clock-pin slews of the first tree
