@@ -172,7 +172,7 @@ writes 1 to ``BIST_CONTROL`` and polls ``STATUS`` until bit 2 is set, and reads
 the failing macro mask in ``BIST_RESULT``. Bit 1 falls 4 ``hclk`` cycles after
 bit 2 rises, and a new start waits until bit 1 reads 0, since a start written
 while it is 1 is ignored. The block stops accepting requests for the run,
-which took 29,811 core cycles from the start write to done in the RTL
+which took 29,827 core cycles from the start write to done in the RTL
 testbench, and afterwards answers segment miss until the segments are written
 again.
 

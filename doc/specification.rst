@@ -373,7 +373,7 @@ Figure                     Window         Meaning                               
 ``compared_per_kcycle``    hit            group-buffer compares per 1,000 cycles      1,000      1,000
 ``hit_latency_cycles``     timed pass     longest handshake-to-handshake latency of   9 at most  8
                            and hit        a hit on both buffers
-``bist_cycles``            BIST run       core cycles from the start write to done    under      29,811
+``bist_cycles``            BIST run       core cycles from the start write to done    under      29,827
                                           (section 8.3)                               50,000
 =========================  =============  ==========================================  =========  ========
 
@@ -739,7 +739,7 @@ Total                                             29,760
 
 The limit is under 50,000 cycles. Running each vector as a separate
 background, instead of as one half of a pair, would double the count to 59,520
-and miss the limit. The testbench (``test=bist``) measures 29,811 core cycles on
+and miss the limit. The testbench (``test=bist``) measures 29,827 core cycles on
 the RTL from the data phase of the start write to the ``STATUS`` read that shows
 done, so the figure adds the start and done crossings and the polling of
 ``STATUS`` to the March count. The run on the final netlist has not been made

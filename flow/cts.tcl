@@ -54,9 +54,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the leaf slews down (30 within 60 um left 382 clock pins over 60 ps at the
 # typical corner). The default non-default rule on the root nets stops
 # later repair with ODB-0445, so none is applied. The builder's own repair
-# of the clock nets (-repair_clock_nets) stopped with RSZ-0086, a negative
-# wire length, on the placement of release 1.2, so the nets are repaired by
-# a command of their own after the build.
+# of the clock nets (-repair_clock_nets) stopped with RSZ-0086 on the
+# placement of release 1.2: it had put buffers up to 1.5 um below the south
+# edge of the die, and a buffer inserted at their mean got a negative
+# location. The tree is therefore legalized first and its nets repaired
+# after that.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
@@ -65,6 +67,7 @@ clock_tree_synthesis \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 30 \
     -apply_ndr none
+detailed_placement
 repair_clock_nets
 
 # A clock gate drives its subtree's first buffers over long wires, which at

@@ -115,14 +115,10 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
-on both configurations (`signoff/mussel_hpt.toml` for 1.0 and
-`signoff/mussel_hpt_eco.toml` for 1.1, on the patched copy of the RTL and
-bench in `build/eco/src`), the project's own group-clock and
-four-state reset simulations, and the flow through global placement followed
-by the floorplan and scan target check, its negative test and `signoff run
---early` on the placed database. The last clean-clone run took 28 minutes
-with run 014's final ECO beside it on the same machine (23 minutes alone
-in an earlier run), most of it synthesis and placement.
+on `signoff/mussel_hpt.toml`, the project's own group-clock and four-state
+reset simulations, and the flow through global placement followed by the
+floorplan and scan target check, its negative test and `signoff run --early`
+on the placed database. @@CI_TIME@@
 
 Other targets:
 
@@ -132,12 +128,8 @@ Other targets:
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, the repair after routing, and threshold-flavour swaps on the routed design, each in a session of its own; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and route again |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | rebuilds 1.0 to the GDS, then runs side by side `make signoff-1.0` (the whole `signoff` run of 1.0 on 5 cores, then the own layout, IR and netlist checks below and `make views`) and `make signoff-1.1` in groups (the ECO's stages beside the patched synthesis; the views and hand-off copies; the whole `signoff` run on 7 cores beside the ECO's layout check, netlist simulations and shift activity; then its IR check); every step prints its start and end, and the target fails if any step fails (outside CI; in run 017 on 15 cores the 1.0 database took 4 hours 20 minutes from a clean checkout, the ECO's stages and views 70 minutes, the 1.1 `signoff` run 77 and the 1.0 one 100, most of each the shift-mode timing audit at SS; about 6 hours 53 minutes in all) |
-| `make release` | `signoff run --release` on both configurations, side by side, on the databases that `make signoff` left |
-| `make eco-src`, `eco-synth`, `eco-patch`, `eco-edit`, `eco-flow` | the ECO's stages: the patched copy of the RTL and bench, the synthesis of the patched RTL (the netlist that sign-off's `equiv` compares with), the patch cells, the edit of the 1.0 database with routing of the changed nets, and the repair round, finish and GDS into `build/eco/flow`; each is redone only when its inputs' content changes |
-| `make eco-bench`, `eco-coverage`, `eco-mutants` | the 1.1 bench, coverage and mutants on the patched copy |
-| `make eco-check-layout`, `eco-check-ir`, `eco-check-netlist-scan`, `-bist`, `-four-state` | the own checks below on the ECO's final database and netlist |
-| `make eco-views`, `eco-handoff`, `eco-image` | the ECO's views into `build/eco/views`, their small copies into `handoff/`, and its layout picture with the added cells highlighted |
+| `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs the sign-off steps in three groups, the steps of a group side by side: the views with the hand-off copies that `signoff`'s `rebuilt` check reads (`build/handoff`), the shift activity and the four-state netlist simulation; the whole `signoff` run on 10 cores (`SIGNOFF_JOBS`) beside the own layout checks and the scan and BIST netlist simulations; the IR check, which reads the `signoff` report, and the netlist negative runs. Every step prints its start and end, and the target fails if any step fails (outside CI; @@SIGNOFF_TIME@@) |
+| `make release` | `signoff run --release` on the database that `make signoff` left |
 | `make check-layout`, `check-layout-negative` | SLVT share, hold-buffer area, outline, pin sides, scan balance and group share on the final database, and a spoiled copy that must fail |
 | `make check-clock-slew` | report of the slew at every clock-tree pin at each corner and mode against 60 ps at the typical corner, failing only when it cannot measure (`signoff` judges clock slew) |
 | `make check-ir` | static IR drop per rail of the scan shift load at 1.25 times against 3%, with the activity of an alternating shift through all 16 chains of the final netlist, and the workload drop quoted from the `signoff` report |
@@ -166,8 +158,8 @@ checks. Where `signoff` cannot serve the design, the item stays open in
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review table, ECO plan, release notes |
-| `eco/` | the release 1.1 ECO: RTL and bench patches, the netlist patch, its edit script and make stages |
+| `doc/` | specification, interface, integration notes, design review table, release notes, the plan of the release 1.1 ECO |
+| `eco/` | the release 1.1 ECO on release 1.0's layout: RTL and bench patches, netlist patch, edit script, make stages and sign-off configuration; outside the build and CI, they run at commit e0a2fee |
 | `rtl/` | Verilog RTL, one module per file |
 | `models/` | plain-write behavioural models of the four macro kinds |
 | `tb/` | self-checking testbench and reference model |
@@ -178,6 +170,6 @@ checks. Where `signoff` cannot serve the design, the item stays open in
 | `constraints/` | SDC for the modes func, bist, shift and capture |
 | `flow/` | synthesis settings and the own floorplan, power, scan, placement, clock-tree, routing and final stages |
 | `scripts/` | own checks, netlist simulations, views and the layout pictures |
-| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
-| `handoff/` | hand-off notes, small views and checksums of release 1.1 (run 016) |
+| `handoff/` | hand-off notes, small views and checksums of release 1.2 (run 018) |
