@@ -294,11 +294,13 @@ response stall they hold answers while the hits behind them reach stage 7,
 and a completion entering then would be queued ahead of those hits and delay
 each of them by a cycle, so it waits.
 
-A completion that has waited 32 cycles asks for one bubble. The bubble's
-stage-7 cycle holds no op, so the completion enters then if the skid entries
-are empty, and otherwise the cycle drains one entry. With a request in every
-cycle the skid count stays as the stall left it, so the wait ends within 8
-bubbles.
+A completion that has waited 32 cycles asks for one bubble, which carries a
+place for it: the completion enters in the bubble's stage-7 cycle whatever
+the skid entries hold, once its fill has written the tag. A core that keeps
+the skid entries from draining, for example by dropping ``core_rsp_ready``
+for a cycle now and then under a request in every cycle, therefore cannot
+starve a completion. Entering in its own bubble's place, the completion
+leaves the hits behind it where they would have been without the bubble.
 
 2.7 Bubbles
 -----------
@@ -318,8 +320,7 @@ Source            Asked for when                                   Used for
 ================  ===============================================  ===============================
 Invalidation      a broadcast has been registered and hashed       the tag clear in stage 4
 Fill              a fill step has waited 16 cycles                 that fill step
-Completion        a completion has waited 32 cycles                that completion's place, or one
-                                                                   skid entry drained
+Completion        a completion has waited 32 cycles                that completion's place
 ================  ===============================================  ===============================
 
 Fill and completion bubbles are also taken during a drain. During the start-up

@@ -561,11 +561,23 @@ module lookup_pipeline (
     // inherits its credit. In a slot with no op it needs a spare credit
     // beyond the one that an issue in the same cycle may use. It enters only
     // while the skid entries of the response buffer are empty, so that after
-    // a response stall it never queues ahead of the hits behind it; the
-    // completion bubble bounds its wait.
-    wire slot_empty;
+    // a response stall it never queues ahead of the hits behind it, or in
+    // the stage-7 cycle of its own bubble, so that a core that keeps the
+    // skid from draining cannot starve it.
+    wire       slot_empty;
+    wire       place_open;
+    reg  [7:2] completion_bubble_stage;
 
     assign slot_empty = ~stage7_valid | miss_handed;
+    assign place_open = response_skid_empty | completion_bubble_stage[7];
+
+    always @(posedge clock[3]) begin
+        if (reset) begin
+            completion_bubble_stage <= 6'd0;
+        end else begin
+            completion_bubble_stage <= {completion_bubble_stage[6:2], completion_bubble_grant};
+        end
+    end
 
     // ------------------------------------------------------------------------------
     // Completion behind its fill
@@ -589,7 +601,7 @@ module lookup_pipeline (
     assign fills_awaited = completion_appears ? ((fill_step != FILL_IDLE) ? 2'd2 : {1'b0, fill_valid}) : completion_fills;
     assign fills_left = fills_awaited - {1'b0, fill_done & (fills_awaited != 2'd0)};
 
-    assign completion_take = completion_valid & response_skid_empty & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
+    assign completion_take = completion_valid & place_open & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
 
     always @(posedge clock[0]) begin
         if (reset | completion_take) begin
