@@ -46,6 +46,12 @@
 -- core reset and table moves are left to invalidation_messages.m and the
 -- testbench.
 --
+-- A waiting completion holds one of the two tags, so at most one other answer
+-- is queued and the skid entries are always empty when a completion could
+-- enter. The rule that holds a completion behind full skid entries is only
+-- reached with a third tag and a third place, a size that does not finish
+-- within the run limit.
+--
 -- The design needs 8 response-buffer entries (the response register and 7
 -- skid entries) for one hit per cycle. A request takes its place when it
 -- leaves the request skid buffer for stage 1 and frees it in the cycle after
@@ -528,6 +534,7 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     stage4_use : boolean;
     stage6_use : boolean;
     credit     : boolean;
+    skid_empty : boolean;
     moved      : boolean;
     performed  : boolean;
     started    : boolean;
@@ -550,6 +557,10 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     acknowledge := false;
 
     credit := Credit();
+
+    -- The skid entries are the places behind the head. Their state is taken
+    -- from the count registered before this cycle's take, as in the RTL.
+    skid_empty := response_count <= 1;
 
     -- Core takes the head of the response buffer
     taken := false;
@@ -577,12 +588,14 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     end;
 
     -- Stage 7 into the response buffer
+    -- A completion enters only behind empty skid entries, so that it never
+    -- queues ahead of hits; otherwise the miss or bubble place is returned.
     leaving := stage[7];
     if leaving.kind = Translate & leaving.result = Miss
        | leaving.kind = CompletionBubble then
       found := false;
       for s : Slot do
-        if !found & completion[s].valid then
+        if !found & skid_empty & completion[s].valid then
           found := true;
           chosen := s;
         end;
