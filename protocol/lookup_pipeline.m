@@ -588,14 +588,15 @@ ruleset offer : RequestInput; offer_tag : Tag; ready : boolean;
     end;
 
     -- Stage 7 into the response buffer
-    -- A completion enters only behind empty skid entries, so that it never
-    -- queues ahead of hits; otherwise the miss or bubble place is returned.
+    -- A completion enters a miss's place only behind empty skid entries, so
+    -- that it never queues ahead of hits, and its own bubble's place always;
+    -- otherwise the place is returned.
     leaving := stage[7];
     if leaving.kind = Translate & leaving.result = Miss
        | leaving.kind = CompletionBubble then
       found := false;
       for s : Slot do
-        if !found & skid_empty & completion[s].valid then
+        if !found & (skid_empty | leaving.kind = CompletionBubble) & completion[s].valid then
           found := true;
           chosen := s;
         end;
