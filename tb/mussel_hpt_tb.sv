@@ -2944,6 +2944,7 @@ module mussel_hpt_tb;
       shared_groups();
       held_line_broadcast();
       response_stall_hits();
+      short_stall_completions();
     endtask
 
     // -------------------------------------------------------------------------
@@ -5290,6 +5291,208 @@ module mussel_hpt_tb;
       end
       l2_latency_minimum = 4;
       l2_latency_maximum = 20;
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Directed cases: completions under short response stalls
+    // -------------------------------------------------------------------------
+
+    // A completion's fill has ended by the second line credit after both its
+    // line and the answer before it, and the completion then enters at its
+    // next bubble's stage 7: 32 cycles of wait, 8 for the bubble request and
+    // its issue behind the request skid and a fill bubble, 6 stages and 8
+    // places of the response buffer ahead make 54, the rest covers the drops.
+    localparam int SHORT_STALL_BOUND  = 64;
+    localparam int SHORT_STALL_MISSES = 3;
+
+    // Drop periods of the rounds, 0 for a new one before each drop
+    static int short_stall_periods [6] = '{16, 17, 24, 32, 0, 0};
+
+    // Pops the answered hits at the head. A hit whose handshake falls 9 or
+    // more cycles after a drop, with no drop in the 9 cycles after it, must
+    // be answered within 9 cycles.
+    static function automatic void short_stall_hits(ref int pending [$], ref longint drop_times [$],
+                                                    input string what, ref int answered,
+                                                    ref int checked);
+      while (pending.size() > 0 && tag_answered[pending[0]]) begin
+        int     tag;
+        longint handshake;
+        longint latency;
+        bit     quiet;
+        tag       = pending.pop_front();
+        handshake = tag_request_time[tag];
+        latency   = tag_response_time[tag] - handshake;
+        quiet     = 1;
+        foreach (drop_times[index])
+          if (drop_times[index] > handshake - 9 && drop_times[index] <= handshake + 9)
+            quiet = 0;
+        answered++;
+        if (quiet) begin
+          checked++;
+          expect_true(latency <= 9,
+                      $sformatf("%s: hit tag %0d ea %h accepted in cycle %0d answered %0d cycles after its handshake, expected 9 at most",
+                                what, tag, tag_request[tag][63:0], handshake, latency));
+        end
+      end
+    endfunction
+
+    // Three demand misses, then hits offered in every cycle while
+    // core_rsp_ready falls for one cycle every period cycles (0 for a new
+    // period of 16 to 32 cycles before each drop)
+    static task automatic short_stall_round(int misses [SHORT_STALL_MISSES], int cached [14],
+                                            int period, string what);
+      int     miss_tags     [SHORT_STALL_MISSES];
+      longint line_time     [SHORT_STALL_MISSES];
+      longint answer_time   [SHORT_STALL_MISSES];
+      int     answer_status [SHORT_STALL_MISSES];
+      int     answer_order  [$];
+      longint credit_times  [$];
+      longint drop_times    [$];
+      int     pending       [$];
+      int     tag;
+      int     step;
+      int     fills;
+      int     answered;
+      int     checked;
+      int     accepted_before;
+      int     responses_before;
+      longint first;
+      longint next_drop;
+      longint stop_time;
+      longint previous;
+      longint start;
+      longint ready;
+      bit     done;
+
+      accepted_before  = accepted_count;
+      responses_before = response_count;
+      answered         = 0;
+      checked          = 0;
+      for (int index = 0; index < SHORT_STALL_MISSES; index++) begin
+        issue_translate(page_ea[misses[index]], miss_tags[index]);
+        tag_expect_status[miss_tags[index]] = STATUS_FOUND;
+        line_time[index]   = -1;
+        answer_time[index] = -1;
+      end
+      wait_accepted(miss_tags[0], 100);
+      first     = tag_request_time[miss_tags[0]];
+      next_drop = first + 4;
+      stop_time = first + 1000;
+
+      // Hits in every cycle under the drops
+      while (cycle < stop_time) begin
+        while (request_queue.size() < 2) begin
+          issue_translate(page_ea[cached[random_range(0, 13)]], tag);
+          tag_expect_status[tag] = STATUS_FOUND;
+          pending.push_back(tag);
+        end
+        ready_hold = 0;
+        if (cycle >= next_drop) begin
+          ready_hold = 1;
+          drop_times.push_back(cycle);
+          next_drop = cycle + (period > 0 ? period : random_range(16, 32));
+        end
+        @(posedge core_clk);
+
+        // Lines and line credits
+        for (int index = 0; index < SHORT_STALL_MISSES; index++)
+          if (line_time[index] < 0)
+            for (int id = 0; id < 8; id++)
+              if (l2_address[id] == page_group[misses[index]] && !l2_outstanding[id]
+                  && l2_issue_time[id] >= first && l2_done_time[id] >= l2_issue_time[id])
+                line_time[index] = l2_done_time[id];
+        if (l2_fill_credit === 1'b1)
+          credit_times.push_back(cycle);
+
+        // Each answer is read in its own cycle, because the hits take its
+        // tag again once the tags have come round
+        done = 1;
+        for (int index = 0; index < SHORT_STALL_MISSES; index++) begin
+          if (answer_time[index] < 0 && tag_answered[miss_tags[index]]) begin
+            answer_time[index]   = tag_response_time[miss_tags[index]];
+            answer_status[index] = int'(tag_status[miss_tags[index]]);
+            answer_order.push_back(index);
+          end
+          if (answer_time[index] < 0)
+            done = 0;
+        end
+        if (done && stop_time > cycle + 64)
+          stop_time = cycle + 64;
+        short_stall_hits(pending, drop_times, what, answered, checked);
+      end
+      ready_hold = 0;
+      wait_quiet(3000);
+      short_stall_hits(pending, drop_times, what, answered, checked);
+
+      // Demand misses answered found
+      for (int index = 0; index < SHORT_STALL_MISSES; index++)
+        if (answer_time[index] < 0)
+          fail($sformatf("%s: demand miss tag %0d ea %h, line in cycle %0d, not answered in %0d cycles of hits under %0d drops of core_rsp_ready",
+                         what, miss_tags[index], page_ea[misses[index]], line_time[index] - first,
+                         stop_time - first, drop_times.size()));
+        else
+          expect_true(answer_status[index] == STATUS_FOUND,
+                      $sformatf("%s: demand miss tag %0d answered status %02b, expected found",
+                                what, miss_tags[index], answer_status[index][1:0]));
+
+      // Bound, in the order of the answers
+      previous = first;
+      foreach (answer_order[rank]) begin
+        step  = answer_order[rank];
+        start = line_time[step] > previous ? line_time[step] : previous;
+        ready = start;
+        fills = 0;
+        foreach (credit_times[index])
+          if (credit_times[index] > start && fills < 2) begin
+            ready = credit_times[index];
+            fills++;
+          end
+        expect_true(answer_time[step] - ready <= SHORT_STALL_BOUND,
+                    $sformatf("%s: demand miss tag %0d, line in cycle %0d, ready by cycle %0d, answered in cycle %0d, %0d cycles later, expected %0d at most",
+                              what, miss_tags[step], line_time[step] - first, ready - first,
+                              answer_time[step] - first, answer_time[step] - ready,
+                              SHORT_STALL_BOUND));
+        previous = answer_time[step];
+      end
+
+      // Nothing lost or repeated
+      expect_true(accepted_count - accepted_before == response_count - responses_before,
+                  $sformatf("%s: %0d requests accepted and %0d answers taken", what,
+                            accepted_count - accepted_before, response_count - responses_before));
+      $display("%s: %0d drops, %0d hits answered, %0d timed; %0d of %0d demand misses answered, the last in cycle %0d",
+               what, drop_times.size(), answered, checked, answer_order.size(), SHORT_STALL_MISSES,
+               previous - first);
+    endtask
+
+    // One segment of 4 KB pages, every entry in its primary group. Fourteen
+    // pages in sets 0 to 13 are cached, and each round misses on three new
+    // pages in sets 32 to 49. Seventeen cycles is half the period of the
+    // completion bubbles (32 cycles of wait and 2 of request), so every
+    // bubble meets the drops at the same offset.
+    static task automatic short_stall_completions();
+      int    cached [14];
+      int    misses [SHORT_STALL_MISSES];
+      string what;
+
+      restart(52'h0_0000_0A00_0000, 16, CONTROL_LOOKUP);
+      define_segment(0, 36'h0_0000_0072, 50'h1_6E6F_7072_0000, SIZE_4K);
+      segment_total = 1;
+      for (int step = 0; step < 14; step++) begin
+        cached[step] = page_for_set(0, 6'(step), 100 + 64 * step, 0);
+        warm_page(cached[step]);
+      end
+      foreach (short_stall_periods[round]) begin
+        for (int step = 0; step < SHORT_STALL_MISSES; step++)
+          misses[step] = page_for_set(0, 6'(32 + 3 * round + step), 3000 + 64 * (3 * round + step),
+                                      0);
+        wait_quiet(3000);
+        wait_cycles(100);
+        if (short_stall_periods[round] > 0)
+          what = $sformatf("short stalls every %0d cycles", short_stall_periods[round]);
+        else
+          what = $sformatf("short stalls every 16 to 32 cycles, round %0d", round);
+        short_stall_round(misses, cached, short_stall_periods[round], what);
+      end
     endtask
 
   endclass
