@@ -32,6 +32,7 @@ module core_port (
     input  wire        incoming_wildcard,
     input  wire        release_unused,
     input  wire        completion_extra,
+    input  wire        completion_reserve,
     output wire [3:0]  response_credits,
     output wire        response_skid_empty,
 
@@ -361,7 +362,7 @@ module core_port (
 
     wire [3:0] credits_base;
 
-    assign credits_base = credits - {3'd0, issue} + {3'd0, release_unused} - {3'd0, completion_extra};
+    assign credits_base = credits - {3'd0, issue} - {3'd0, completion_reserve} + {3'd0, release_unused} - {3'd0, completion_extra};
 
     always @(posedge clock[3]) begin
         if (reset) begin

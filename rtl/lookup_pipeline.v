@@ -30,6 +30,7 @@ module lookup_pipeline (
     output wire         incoming_wildcard,
     output wire         release_unused,
     output wire         completion_extra,
+    output wire         completion_reserve,
 
     // Segment buffer, stages 1 to 3
     output wire         segment_compare_valid,
@@ -196,6 +197,8 @@ module lookup_pipeline (
     wire completion_bubble_request;
     wire any_request;
     wire any_bubble;
+    wire completion_only;
+    wire bubble_waits;
     wire fill_bubble_grant;
     wire completion_bubble_grant;
     wire issue_allowed;
@@ -205,10 +208,14 @@ module lookup_pipeline (
     // A bubble is announced by holding core_req_ready low for one cycle and
     // is issued two cycles later, in the gap that this leaves at the head,
     // so that no accepted request waits behind it. Requests left in the skid
-    // buffer by a response stall are issued first, with ready held low.
+    // buffer by a response stall are issued first, with ready held low. A
+    // completion bubble takes a place in the response buffer, so it also
+    // waits, with ready held low, until a place is free.
     assign any_request = invalidation_request | fill_bubble_request | completion_bubble_request;
-    assign any_bubble = (bubble_phase == 2'd2) & ~head_valid;
-    assign accept_hold = ((bubble_phase == 2'd0) & any_request) | ((bubble_phase == 2'd2) & head_valid);
+    assign completion_only = completion_bubble_request & ~invalidation_request & ~fill_bubble_request;
+    assign bubble_waits = head_valid | (completion_only & (response_credits == 4'd0));
+    assign any_bubble = (bubble_phase == 2'd2) & ~bubble_waits;
+    assign accept_hold = ((bubble_phase == 2'd0) & any_request) | ((bubble_phase == 2'd2) & bubble_waits);
 
     always @(posedge clock[3]) begin
         if (reset) begin
@@ -220,7 +227,7 @@ module lookup_pipeline (
 
     assign invalidation_grant = any_bubble & invalidation_request;
     assign fill_bubble_grant = any_bubble & fill_bubble_request & ~invalidation_request;
-    assign completion_bubble_grant = any_bubble & completion_bubble_request & ~invalidation_request & ~fill_bubble_request;
+    assign completion_bubble_grant = any_bubble & completion_only;
 
     assign issue_allowed = (mode == MODE_RUN) | (mode == MODE_DRAIN);
     assign issue = issue_allowed & head_valid & (response_credits != 4'd0) & ~any_bubble;
@@ -561,23 +568,31 @@ module lookup_pipeline (
     // inherits its credit. In a slot with no op it needs a spare credit
     // beyond the one that an issue in the same cycle may use. It enters only
     // while the skid entries of the response buffer are empty, so that after
-    // a response stall it never queues ahead of the hits behind it, or in
-    // the stage-7 cycle of its own bubble, so that a core that keeps the
-    // skid from draining cannot starve it.
+    // a response stall it never queues ahead of the hits behind it.
+    //
+    // A completion bubble takes a place when it issues, and the completion
+    // enters that place in the bubble's stage-7 cycle whatever the skid
+    // entries hold. Without it a core that drops core_rsp_ready now and then
+    // keeps the spare credit or the empty skid from ever meeting the bubble,
+    // and the completion starves.
     wire       slot_empty;
+    wire       bubble_place;
     wire       place_open;
     reg  [7:2] completion_bubble_stage;
 
-    assign slot_empty = ~stage7_valid | miss_handed;
-    assign place_open = response_skid_empty | completion_bubble_stage[7];
+    assign completion_reserve = completion_bubble_grant;
 
     always @(posedge clock[3]) begin
         if (reset) begin
             completion_bubble_stage <= 6'd0;
         end else begin
-            completion_bubble_stage <= {completion_bubble_stage[6:2], completion_bubble_grant};
+            completion_bubble_stage <= {completion_bubble_stage[6:2], completion_reserve};
         end
     end
+
+    assign bubble_place = completion_bubble_stage[7];
+    assign slot_empty = ~stage7_valid | miss_handed;
+    assign place_open = response_skid_empty | bubble_place;
 
     // ------------------------------------------------------------------------------
     // Completion behind its fill
@@ -601,7 +616,7 @@ module lookup_pipeline (
     assign fills_awaited = completion_appears ? ((fill_step != FILL_IDLE) ? 2'd2 : {1'b0, fill_valid}) : completion_fills;
     assign fills_left = fills_awaited - {1'b0, fill_done & (fills_awaited != 2'd0)};
 
-    assign completion_take = completion_valid & place_open & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | (response_credits > 4'd1));
+    assign completion_take = completion_valid & place_open & slot_empty & ((fills_left == 2'd0) | ~fill_pending) & (stage7_valid | bubble_place | (response_credits > 4'd1));
 
     always @(posedge clock[0]) begin
         if (reset | completion_take) begin
@@ -614,8 +629,8 @@ module lookup_pipeline (
     end
 
     assign completion_taken = completion_take;
-    assign completion_extra = completion_take & ~stage7_valid;
-    assign release_unused = miss_handed & ~completion_take;
+    assign completion_extra = completion_take & ~stage7_valid & ~bubble_place;
+    assign release_unused = (miss_handed | bubble_place) & ~completion_take;
 
     assign incoming_valid = (stage7_valid & ~miss_handed) | completion_take;
     assign incoming_data = completion_take ? {completion_tag, completion_status, completion_data} : {stage7_tag, response_status, response_data};

@@ -241,6 +241,7 @@ module mussel_hpt #(
     wire        incoming_wildcard;
     wire        release_unused;
     wire        completion_extra;
+    wire        completion_reserve;
     wire [3:0]  response_credits;
     wire        response_skid_empty;
 
@@ -273,6 +274,7 @@ module mussel_hpt #(
         .incoming_wildcard (incoming_wildcard),
         .release_unused    (release_unused),
         .completion_extra  (completion_extra),
+        .completion_reserve (completion_reserve),
         .response_credits  (response_credits),
         .response_skid_empty (response_skid_empty),
         .mark_valid        (invalidate_valid),
@@ -578,6 +580,7 @@ module mussel_hpt #(
         .incoming_wildcard            (incoming_wildcard),
         .release_unused               (release_unused),
         .completion_extra             (completion_extra),
+        .completion_reserve           (completion_reserve),
         .segment_compare_valid        (segment_compare_valid),
         .segment_compare_esid         (segment_compare_esid),
         .segment_tag_write            (segment_tag_write),
