@@ -338,7 +338,8 @@ A request is transferred in a cycle with ``core_req_valid`` and
 comes from a flop and can fall in any cycle, and a request accepted in the
 cycle before it falls is still taken. It is low while lookups are disabled,
 during a drain, the start-up clear and a BIST run, and for one cycle for each
-bubble.
+bubble, longer for a completion bubble that waits for a free response place
+(specification, section 2.7).
 
 A response is transferred in a cycle with ``core_rsp_valid`` and
 ``core_rsp_ready`` both high, at up to one per cycle. ``core_rsp_ready`` may

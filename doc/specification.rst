@@ -157,8 +157,8 @@ port flops, and a two-entry skid buffer behind them takes the request in the
 port flops and the one accepted in the cycle before ``core_req_ready`` falls.
 ``core_req_ready`` is raised only while the skid buffer can take both without
 an issue. It stays low while ``CONTROL`` bit 0 (lookup enable) is 0, during a
-drain, the start-up clear and a BIST run, and for one cycle for each bubble
-(section 2.7). After an op leaves the skid buffer it never stalls, so no macro
+drain, the start-up clear and a BIST run, and for one cycle for each bubble,
+longer for a completion bubble that waits for a place (section 2.7). After an op leaves the skid buffer it never stalls, so no macro
 read is lost and no stage waits between a macro read and the register that
 takes its data.
 
@@ -295,11 +295,13 @@ and a completion entering then would be queued ahead of those hits and delay
 each of them by a cycle, so it waits.
 
 A completion that has waited 32 cycles asks for one bubble, which carries a
-place for it: the completion enters in the bubble's stage-7 cycle whatever
-the skid entries hold, once its fill has written the tag. A core that keeps
-the skid entries from draining, for example by dropping ``core_rsp_ready``
-for a cycle now and then under a request in every cycle, therefore cannot
-starve a completion. Entering in its own bubble's place, the completion
+place for it. The bubble waits at the head, with ``core_req_ready`` low,
+until a place in the response buffer is free, and takes that place when it
+issues. The completion enters it in the bubble's stage-7 cycle whatever the
+skid entries hold, once its fill has written the tag, and otherwise the
+place goes back. A core that drops ``core_rsp_ready`` for a cycle now and
+then under a request in every cycle therefore cannot starve a completion.
+Entering in its own bubble's place, the completion
 leaves the hits behind it where they would have been without the bubble.
 
 2.7 Bubbles
@@ -312,7 +314,8 @@ invalidation bubble is the tag clear. When a source asks for a bubble,
 later into the gap that this leaves at the head of the request path. If the
 skid buffer still holds requests after a response stall, they are issued
 first with ``core_req_ready`` held low, and the bubble follows once the skid
-buffer is empty. One bubble is taken at a time. The source is chosen when the
+buffer is empty. A completion bubble also waits, with ``core_req_ready``
+held low, until a place in the response buffer is free. One bubble is taken at a time. The source is chosen when the
 bubble issues, in the order of priority below.
 
 ================  ===============================================  ===============================
