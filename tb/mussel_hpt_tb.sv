@@ -5127,10 +5127,13 @@ module mussel_hpt_tb;
     // Handshakes after the stall, in cycles from the first miss
     static int stall_plan [10] = '{108, 110, 113, 114, 115, 118, 121, 123, 125, 127};
 
-    // With a request in every cycle the skid entries stay as the stall left
-    // them, and each completion bubble drains one. A completion therefore
-    // waits at most eight bubbles of 32 cycles, plus the pipeline.
-    localparam int COMPLETION_WAIT = 8 * 32 + 16;
+    // Under a request in every cycle a completion waits for at most two
+    // fills of four fill bubbles, each bubble within 28 cycles of the one
+    // before (16 of wait, 5 to issue behind the request skid, 5 stages, 2
+    // for the sequencer), and then for its own bubble's place (32 cycles of
+    // wait, 8 to issue, 6 stages, 8 places ahead). Completions are offered
+    // one at a time, so each wait begins at the answer before it.
+    localparam int COMPLETION_WAIT = 2 * 4 * 28 + 32 + 8 + 6 + 8;
 
     // Pops the answered hits at the head and checks the bound on those
     // accepted 9 or more cycles after the last cycle with core_rsp_ready low
@@ -5154,28 +5157,53 @@ module mussel_hpt_tb;
       end
     endfunction
 
+    // Reads each demand-miss answer in the cycle it arrives, because the hits
+    // take its tag again once the tags have come round
+    static function automatic void stall_misses_answered(const ref int miss_tags [7],
+                                                         const ref longint miss_times [7],
+                                                         ref longint answer_time [7],
+                                                         ref int answer_status [7],
+                                                         input string what);
+      for (int step = 0; step < 7; step++) begin
+        int tag;
+        tag = miss_tags[step];
+        if (answer_time[step] < 0 && tag_answered[tag]) begin
+          expect_true(tag_request_time[tag] == miss_times[step],
+                      $sformatf("%s: demand miss tag %0d accepted in cycle %0d was taken again in cycle %0d before its answer was read",
+                                what, tag, miss_times[step], tag_request_time[tag]));
+          answer_time[step]   = tag_response_time[tag];
+          answer_status[step] = int'(tag_status[tag]);
+        end
+      end
+    endfunction
+
     // Seven demand misses and eight hits back to back, core_rsp_ready low
     // from cycle 12 to 107 of the case, and hits after it, spaced by the plan
     // and then by 0 to 2 idle cycles, or offered in every cycle (steady)
     static task automatic stall_round(int misses [7], int cached [14], bit steady, bit planned,
                                       string what);
-      int     miss_tags [7];
-      int     pending [$];
+      int     miss_tags     [7];
+      longint miss_times    [7];
+      longint answer_time   [7];
+      int     answer_status [7];
+      int     pending       [$];
       int     tag;
       int     checked;
       int     longest;
       longint first;
       longint last_low;
       longint wait_start;
-      longint answers [$];
+      longint answers       [$];
       longint stop_time;
       bit     lines_in;
+      string  times;
 
       checked = 0;
       longest = 0;
       for (int step = 0; step < 7; step++) begin
         issue_translate(page_ea[misses[step]], miss_tags[step]);
         tag_expect_status[miss_tags[step]] = STATUS_FOUND;
+        answer_time[step] = -1;
       end
       for (int step = 0; step < 8; step++) begin
         issue_translate(page_ea[cached[step]], tag);
@@ -5189,6 +5217,8 @@ module mussel_hpt_tb;
       expect_true(tag_inflight[tag] && tag_request_time[tag] == first + 14,
                   $sformatf("%s: the fifteen requests before the stall were not taken back to back",
                             what));
+      for (int step = 0; step < 7; step++)
+        miss_times[step] = tag_request_time[miss_tags[step]];
 
       // Every line in well before the stall ends
       hold_until(first + 100);
@@ -5216,10 +5246,11 @@ module mussel_hpt_tb;
             pending.push_back(tag);
           end
           @(posedge core_clk);
+          stall_misses_answered(miss_tags, miss_times, answer_time, answer_status, what);
           stall_hits_answered(pending, last_low, what, checked, longest);
           done = 1;
           for (int step = 0; step < 7; step++)
-            if (!tag_answered[miss_tags[step]])
+            if (answer_time[step] < 0)
               done = 0;
           if (done && stop_time > cycle + 64)
             stop_time = cycle + 64;
@@ -5230,7 +5261,10 @@ module mussel_hpt_tb;
         for (int step = 0; step < 160; step++) begin
           if (planned && step < 10)
             moment = first + stall_plan[step];
-          hold_until(moment);
+          while (cycle < moment) begin
+            @(posedge core_clk);
+            stall_misses_answered(miss_tags, miss_times, answer_time, answer_status, what);
+          end
           issue_translate(page_ea[cached[random_range(0, 13)]], tag);
           tag_expect_status[tag] = STATUS_FOUND;
           pending.push_back(tag);
@@ -5239,15 +5273,17 @@ module mussel_hpt_tb;
         end
       end
       wait_quiet(3000);
+      stall_misses_answered(miss_tags, miss_times, answer_time, answer_status, what);
       stall_hits_answered(pending, last_low, what, checked, longest);
 
       // Each completion once, and under steady requests within its bound,
       // taken in the order of the answers
       for (int step = 0; step < 7; step++) begin
-        expect_true(tag_answered[miss_tags[step]] && tag_status[miss_tags[step]] == STATUS_FOUND,
+        expect_true(answer_time[step] >= 0 && answer_status[step] == STATUS_FOUND,
                     $sformatf("%s: demand miss tag %0d not answered found", what,
                               miss_tags[step]));
-        answers.push_back(tag_response_time[miss_tags[step]]);
+        if (answer_time[step] >= 0)
+          answers.push_back(answer_time[step]);
       end
       answers.sort();
       wait_start = last_low + 1;
@@ -5259,8 +5295,14 @@ module mussel_hpt_tb;
                                 COMPLETION_WAIT));
           wait_start = answers[step];
         end
-      $display("%s: %0d hits checked after the stall, longest %0d cycles; completions answered %0d to %0d cycles after core_rsp_ready rose",
-               what, checked, longest, answers[0] - last_low - 1, answers[6] - last_low - 1);
+      times = "";
+      foreach (answers[step]) begin
+        if (step > 0)
+          times = {times, " "};
+        times = {times, $sformatf("%0d", answers[step] - last_low - 1)};
+      end
+      $display("%s: %0d hits checked after the stall, longest %0d cycles; completions answered %s cycles after core_rsp_ready rose",
+               what, checked, longest, times);
     endtask
 
     // One segment of 4 KB pages, every entry in its primary group. Fourteen
