@@ -27,3 +27,6 @@ core, a flat ASAP7 block at 1.0 GHz. Its documents are:
   sign-off and its targets.
 * `Release 1.1 notes <release_1.1.rst>`_, what release 1.1 adds, its
   sign-off result, open items and the checksums of its views.
+* `Release 1.2 notes <release_1.2.rst>`_, the RTL faults that release 1.2
+  mends, its implementation from the merged RTL, its sign-off state and
+  open items.

@@ -1,0 +1,146 @@
+..
+   =============================================================================
+   release_1.2.rst : release notes of Mussel-HPT 1.2
+   =============================================================================
+
+============================
+Mussel-HPT 1.2 Release Notes
+============================
+
+Release 1.2 mends two faults of the RTL of release 1.1 and is implemented
+anew from its RTL by the whole flow. A completion no longer enters the
+response buffer ahead of hits that are still in the pipeline after a
+response stall, and a demand miss inside a range that a live stream once
+launched starts a new stream, and a completion can no longer be starved by
+a core that drops ``core_rsp_ready`` now and then. The RTL of release 1.1, which was added to
+release 1.0's layout as a functional ECO, is merged into ``rtl/``, so the
+``LOCK_RETRY_LIMIT`` field is part of the RTL that the flow reads. The
+layout is run 018 (``runs/018_release_1_2.rst``).
+
+
+1 Changes
+=========
+
+The RTL changes are listed below with the tests that fail on the RTL of
+release 1.1 (commit 51d51ee, the merged RTL before the changes) and pass on
+release 1.2. Each test is part of the main bench.
+
+=============================  ============================================  ==========================================
+Change                         Rule (specification)                          Test
+=============================  ============================================  ==========================================
+Completion entry               A completion enters only while the skid       ``+test=latency``, response stall: every
+(``lookup_pipeline.v``,        entries of the response buffer are empty,     hit accepted 9 or more cycles after the
+``core_port.v``)               or in its own bubble's place (section 2.6)    last cycle with ``core_rsp_ready`` low is
+                                                                             answered within 9 cycles
+Completion bubble place        A completion bubble waits with                ``+test=latency``, short stalls: with
+(``lookup_pipeline.v``,        ``core_req_ready`` low until a response       ``core_rsp_ready`` low for one cycle every
+``core_port.v``)               place is free and takes it when it issues     16 to 32 cycles under a hit in every
+                               (sections 2.6 and 2.7)                        cycle, every demand miss is answered
+                                                                             within 64 cycles of its fill
+Fresh demand miss              A demand miss that no stream covers           ``+test=model``, second walks: a walk over
+(``stream_predictor.v``)       launches both candidates, also inside a       4 KB pages P + 1 to P + 19 after one over
+                               stream's range, and every stream whose        P to P + 39, and a 16 MB segment walked
+                               range holds one of them ends (section 6.2)    again, miss on their first page only
+=============================  ============================================  ==========================================
+
+On the RTL of release 1.1 the stall test answered the hit accepted in
+cycle 118 of its first round 10 cycles after its handshake, the walk test
+found no launch after the first miss of either second walk (18 of 18 and
+13 of 14 pages missed), and under a drop of ``core_rsp_ready`` every 17
+cycles one demand miss was not answered in 1,000 cycles of hits. The last
+fault was found while the first was mended: the completion bubble took no
+place, so in its stage-7 cycle the completion still needed a spare place,
+which a request in every cycle seldom leaves. The pipeline model
+(``protocol/lookup_pipeline.m``) already gave the completion bubble a
+place, as the specification did.
+
+The interface, integration and hand-off notes also state four behaviours
+of the block as the RTL has them and settle twelve open points (``STATUS``
+bits at the end of a BIST run and after a dropped start, when
+``COUNT_ACCEPTED`` and ``COUNT_SEGMENT_MISS`` count, the launches waiting
+in the predictor, the first match with one group cached, reserved and
+narrow register writes, byte lanes, the time to ``STATUS`` bit 0 and to
+``core_req_ready`` after lookups are enabled, stream use, a BIST run at an
+``hresetn`` and exact wait states). No RTL changed for them.
+
+
+2 Implementation
+================
+
+Run 018 is ``make`` of every stage from synthesis to the GDS on the
+merged RTL, with the flow of release 1.0 (run 015) and one change to the
+clock-tree stage. On this placement the tree builder put eight buffers
+and loads up to 1.5 um below the die's south edge, and its own repair of
+the clock nets then asked for a negative location (RSZ-0086). The tree is
+now legalized right after it is built, and its nets are repaired by
+``repair_clock_nets`` after that (``flow/cts.tcl``). The outline, the
+floorplan, the macro places and the power grid are those of release 1.0,
+and the pins are placed by the same scripts.
+
+Run 018 built the stages up to the detailed route (0 markers) and was
+stopped in its ECO stage after routing. Global routing left no overflow,
+and the repair after it ended at -41.5 ps setup at SS on the
+``core_rsp_ready`` capture registers, which the final ECO clocks later, as
+in run 015. The run record gives the stage times.
+
+The ECO stages of release 1.1 (``eco/``, with its configuration
+``eco/mussel_hpt_eco.toml``) are kept in the tree but are no longer part of
+the build or CI. They run at commit e0a2fee.
+
+
+3 Sign-Off Result
+=================
+
+Release 1.2 has not been signed off. Its final database, ``signoff run``
+in every mode, own checks, netlist simulations and views are still to be
+made by ``make signoff``.
+
+
+4 Own Checks and Netlist Simulations
+====================================
+
+On the RTL, ``make ci`` on a clean clone of commit 59a3ad2 passed: bench,
+coverage (lines 99.0%, branches 99.1%), mutants (30 of 30, 29 by the main
+bench, 20 of 20 in control logic), the group-clock and four-state
+simulations and the flow through placement with its checks. The review
+draws catch 28 of 30 (``--seed 2``, the lost resets of ``stage3_valid``
+and ``trigger_valid_q`` survive, as on release 1.1) and 27 of 30
+(``--seed 3``, mutants 11, 26 and 28 of release 1.1's table survive). The
+pipeline model passes at 2 and 1 response places with the mended rule.
+Nothing has been run on a release 1.2 netlist.
+
+
+5 Open Items and Known Limits
+=============================
+
+``signoff/pending`` is empty. The limits and weaknesses that stay, each
+with its reason:
+
+* **Layout and sign-off.** Run 018 stopped in its ECO stage after
+  routing. The final ECO, finish, the whole ``signoff`` run in every mode,
+  the own layout checks, IR, netlist simulations and views of release 1.2
+  are open.
+* **Start-up clear twice.** The first configuration capture after a reset
+  raises ``config_changed`` in the cycle of ``clear_start``, so a second
+  64-cycle clear follows every reset, where section 10.4 describes one.
+  ``core_req_ready`` still rises within the reset bound (simulated, not
+  changed).
+* **Model coverage of the skid rule.** With its two tags the pipeline
+  model never holds a completion behind full skid entries. A run with
+  three tags and three places did not finish in 300 s, so it is
+  undecided. The model's completion wait bound is reset when the bubble
+  is taken, not when the completion enters.
+* **Untested case.** No test has one demand miss end two streams at once.
+* **Mutant survivors.** The survivors of the review draws are argued in
+  ``doc/release_1.1.rst``, section 5, and not proved.
+* **Capture on the netlist** is simulated on the RTL only, the **long
+  count** runs as an extra bench outside the release bars, the **SRAM
+  macros** have typical views only, and **LVS** is traced to the cells'
+  pins, as in release 1.1.
+
+
+6 View Checksums
+================
+
+No views of release 1.2 have been written. ``handoff/`` holds release
+1.1's (run 016), whose checksums ``doc/release_1.1.rst`` lists.

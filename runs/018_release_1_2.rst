@@ -1,0 +1,96 @@
+..
+   =============================================================================
+   018_release_1_2.rst : run 018, implementation of release 1.2
+   =============================================================================
+
+Run 018: Implementation of Release 1.2
+======================================
+
+Run 018 is ``make build/flow/6_final.gds`` on the merged RTL of release 1.2
+(``doc/release_1.2.rst``), in a clone of the repository (``/work/run018``)
+with ``build/`` a link to an empty cache folder, on 28 December. Its flow is
+release 1.0's with the clock-tree change below, at the thread counts of
+``flow/flow.mk`` and ``flow/backend.mk`` (8, clock trees 8, detailed
+routing and the ECO rounds 15). The last start, at commit 982556a, began
+at 21:07 and built every stage from synthesis.
+
+Earlier starts
+--------------
+
+Four earlier starts were stopped:
+
+* At commit 597c753 the clock-tree stage stopped at 20:20 with
+  ``[ERROR RSZ-0086] metersToDbu(-6.542499983481776e-07) cannot convert
+  negative distances`` inside ``clock_tree_synthesis -repair_clock_nets``.
+  With the repair as a command of its own (commit 7426c14) the stage
+  stopped with the same figure in the split of wide clock nets. A session
+  on the built tree listed eight buffers and loads of the tree placed up
+  to 1.5 um below the die's south edge, for example::
+
+      OUT clkbuf_3_0_0_u_ahb_registers.u_bist_acknowledge_sync.clock_regs BUFx12_ASAP7_75t_L 155273 -1436 PLACED
+
+  The split buffer at the mean of such loads got the negative location.
+  ``flow/cts.tcl`` now legalizes the tree right after it is built and
+  repairs its nets after that (commit 8079de4); a trial session on the
+  same placement left no cell outside the die and repaired the nets.
+* The starts at commits 8079de4 and 32863ef were stopped in their
+  clock-tree stage because the completion rule of the RTL changed again
+  (``doc/release_1.2.rst``, section 1).
+
+Placed picture
+--------------
+
+``runs/images/place.png`` is run 018's placed database
+(``build/flow/3_place.odb``), drawn by ``scripts/layout_image.tcl`` with
+the command of ``make image``. The macros keep release 1.0's places, and
+the standard cells fill the west band, the south band and the east band as
+in run 015.
+
+Stages
+------
+
+From the time stamps of the stage databases and logs:
+
+==========================================  ========  =======  ========
+Stage                                       Ended     Minutes  Run 015
+==========================================  ========  =======  ========
+synthesis                                   21:10     3        4
+floorplan                                   21:10     0.4      0.5
+placement with scan                         21:21     11       11
+clock tree                                  21:52     31       17
+global route and repair                     22:40     48       33
+capture- and shift-mode hold stages         23:29     49       27
+detailed route                              01:13     104      38
+==========================================  ========  =======  ========
+
+Two mutant draws (``--seed 2`` and ``--seed 3``, 4 cores) and a bench run
+beside the stages from 22:31 to about 23:20, and the clean-clone CI check
+from 21:40 to 22:08, shared the 15 cores with them; the detailed route ran
+on 15 threads. The ECO stage after routing started at 01:13.
+
+Results so far
+--------------
+
+Global routing left no overflow (``Total ... 0 / 0 / 0``, 860,048 um of
+wire). The repair after it, from ``reports/5_route_slack.txt``::
+
+    global route, before repair
+    slow  setup wns    -73.1 tns   -14011.4   hold wns    -33.1 tns     -129.6
+    fast  setup wns    117.7 tns        0.0   hold wns    -28.9 tns     -421.9
+    global route, after repair
+    slow  setup wns    -41.5 tns    -2591.6   hold wns    -23.5 tns      -23.5
+    fast  setup wns    113.8 tns        0.0   hold wns    -18.9 tns    -1117.7
+
+The worst setup ends were the ``core_rsp_ready`` capture registers
+(``u_core_port.output_side``), which the final ECO clocks later as in run
+015. The detailed route ended with 0 markers (``Number of violations =
+0``).
+
+Not run
+-------
+
+The run was stopped in its ECO stage after routing when the session's
+time ran out. The ECO stage, the final ECO, finish and GDS, and every
+sign-off step (``signoff run``, own layout checks, IR, netlist
+simulations, views and hand-off) have not been run on release 1.2. The
+next run is ``make signoff`` from a clean checkout.

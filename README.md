@@ -12,63 +12,64 @@ clocks and a March C- memory BIST.
 ![Layout of release 1.1](runs/images/eco.png)
 
 The picture shows the final database of release 1.1 (run 016,
-`build/eco/flow/6_final.odb`, drawn by `scripts/layout_image.tcl` with the
-command of `make eco-image`) without wires or power grid, and the 245 cells
-that the ECO added to release 1.0's layout in green: the new registers and
-the patch logic lie near the south edge, beside the AHB registers and the
-probe slots that they extend (x 143 to 185 um, y 9 to 37 um). The
-second-doubleword macros sit in a 2x2 block beside the west band, the
-first-doubleword macros around the compare channel, the tag macros at the
-channel's south mouth and the VSID macros in the west band. Run 015's
-routed picture is `runs/images/final.png`.
+`build/eco/flow/6_final.odb` at commit e0a2fee, drawn by
+`scripts/layout_image.tcl` with the command of `make eco-image`), the last
+layout signed off, without wires or power grid, and the 245 cells that the
+ECO added to release 1.0's layout in green. The second-doubleword macros
+sit in a 2x2 block beside the west band, the first-doubleword macros around
+the compare channel, the tag macros at the channel's south mouth and the
+VSID macros in the west band. Run 018's placed database of release 1.2 is
+`runs/images/place.png`.
 
 ## Status
 
-**Release 1.1** (`doc/release_1.1.rst`) adds the `LOCK_RETRY_LIMIT` field
-(`CONTROL` bits 7:4, reset value 3) as a functional ECO on the final
-database of release 1.0 (`doc/eco_retry_limit.rst`): 28 scan flops and 193
-patch cells added, every 1.0 cell in its place, pins, pin order and outline
-unchanged. Run 016 built it with the stages of `eco/eco.mk`, and its whole
-`signoff run signoff/mussel_hpt_eco.toml` ends `SIGNOFF PASS
-mussel_hpt_eco: 30 passed` (antenna, levels and faults not applicable;
-record written then), with `signoff/pending` empty. The ECO's `frozen`
-figures are 245 cells added, 0 removed, 5 resized, 0 moved and 643 nets
-rerouted, within the plan's bounds. Setup at SS is +11.1 ps, hold at FF
-+1.4 ps in shift (the `core_rsp_ready` port path of 1.0, 0.7 ps less than
-in run 015). Run 016's own checks and netlist simulations (layout targets,
-scan shift through all 16 chains, BIST, four-state reset) pass on its final
-netlist.
+**Release 1.2** (`doc/release_1.2.rst`) mends three faults of the RTL of
+release 1.1 and implements the block anew from its RTL. A completion
+enters the response buffer only while the skid entries are empty or in its
+own bubble's place, so hits after a response stall are again answered
+within 9 cycles; the completion bubble carries a response place, so a core
+that drops `core_rsp_ready` now and then cannot starve a completion; and a
+demand miss that no stream covers starts a stream even inside a range that
+a live stream once launched, so a second walk over launched pages runs
+from the prefetch buffer again. Each fault has a bench test that fails on
+release 1.1's RTL and passes now (`+test=latency`, `+test=model`). The
+RTL of release 1.1 is merged into `rtl/`, and the interface, integration
+and hand-off notes state the register, BIST, counter, bus and predictor
+behaviour as the RTL has it.
 
-**Release 1.0** (`doc/release_1.0.rst`) is commit 935104f, signed off by run
-015, `make signoff` from a clean clone. Its RTL, constraints, flow and
-sign-off configuration are unchanged here apart from the extra bench of the
-long count (below), so `make signoff-1.0` (or `make finish` and the GDS
-rule) rebuilds its database, which is run 015's: the ECO's stages start from
-it.
+On the RTL of release 1.2 the bench, coverage and mutants pass: accepted
+and compared 1,000 per 1,000 cycles, hit latency 8, BIST 29,827 cycles,
+lines 99.0% and branches 99.1%, 30 of 30 mutants (29 by the main bench
+alone) and 20 of 20 in control logic. The pipeline model passes with the
+mended rule at 2 and 1 response places.
 
-`signoff run --release` passes on both configurations at commit a56e609:
-`SIGNOFF PASS mussel_hpt: 29 passed` on run 015's database and `SIGNOFF
-PASS mussel_hpt_eco: 31 passed` on run 016's (`doc/release_1.1.rst`,
-section 7). `make signoff` rebuilds 1.0, signs it off, and builds and signs
-off the 1.1 ECO beside it; `make release` applies the release bars to both
-configurations. Run 017 (`runs/017_clean_checkout.rst`) ran `make
-signoff` and `make release` from a clean clone, in two parts: it was
-stopped once in the sign-off steps and restarted at commit 28cc35d in the
-same build folder, where make rebuilt no finished stage. The 1.0 database
-came out in 4 hours 20 minutes with run 015's netlist and DEF bytes, the
-ECO's with run 016's, and the 1.1 views with the committed checksums but
-for the GDS and SPEF. Both `signoff` runs ended SIGNOFF PASS (29 and 31
-passed), every own check and netlist simulation passed on both final
-netlists, and `make release` passed on both (29 of 30 mutants under the
-release bars). One uninterrupted `make signoff` takes about 6 hours 53
-minutes from its step times, more than the six hours planned.
+**Not yet signed off.** Release 1.2's layout is run 018
+(`runs/018_release_1_2.rst`), the whole flow on the merged RTL with one
+change to the clock-tree stage. Global routing left no overflow, the
+repair after it ended at -41.5 ps setup at SS (the `core_rsp_ready`
+capture registers, which the final ECO clocks later), and the detailed
+route ended with 0 markers; the run was stopped in its ECO stage after
+routing. Its `signoff run`, own checks,
+netlist simulations and views have not been run, and `handoff/` still
+holds release 1.1's views (run 016).
 
-Open, with reasons in `doc/release_1.1.rst`:
+**Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
+`LOCK_RETRY_LIMIT` field as a functional ECO on release 1.0's layout, run
+016, `SIGNOFF PASS mussel_hpt_eco: 30 passed`, and signed off again from
+a clean checkout by run 017. Its ECO stages, patches and configuration
+stay in `eco/`, outside the build and CI; they run at commit e0a2fee,
+whose Makefile includes `eco/eco.mk`. **Release 1.0**
+(`doc/release_1.0.rst`) is commit 935104f, run 015.
 
-- A clean `make signoff` takes about 6 hours 53 minutes on 15 cores,
-  not six: the 1.0 stages and the ECO's routing run at the thread counts
-  that repeat their bytes, and the 1.1 shift audit at SS takes 75 minutes.
-- The hold margin is thin: +1.4 ps in shift at FF.
+Open, with reasons in `doc/release_1.2.rst`:
+
+- Release 1.2's layout, its whole `signoff` run in every mode, its own
+  checks and netlist simulations and its hand-off views.
+- The start-up clear runs twice after each reset, where the specification
+  (section 10.4) describes one; `core_req_ready` still rises within the
+  reset bound.
+- The pipeline model does not reach the skid rule with its two tags; a run
+  with three tags and places did not finish in 300 s.
 - Capture through the group clocks is simulated on the RTL only.
 - The count that catches the held invalidation counter's bit 19 takes
   over a minute, so it runs as an extra bench, which counts for mutants
@@ -80,20 +81,23 @@ needed.
 
 ## Targets and results
 
-The table gives each target of the specification against what was measured
-on release 1.1, with the run and commit that measured it: run 016's whole
-`signoff run` of the ECO configuration (commit 8ee4309 for its bench) and
-its own checks on the ECO's final database and netlist.
+The table gives each target of the specification against what was
+measured, with the run and commit that measured it. The function rows are
+release 1.2's, from `make ci` on a clean clone of commit 59a3ad2 (the RTL
+and bench of release 1.2). The layout rows are still release 1.1's, from
+run 016's whole `signoff run` of the ECO configuration (commit 8ee4309 for
+its bench) and its own checks, since release 1.2's layout is not yet
+signed off.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 016 | 8ee4309 |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, run 016 | 8ee4309 |
-| Hit latency, both buffers | 9 cycles at most | 8 | signoff bench test=workload, run 016 | 8ee4309 |
-| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL), 29,792 (final netlist) | signoff bench test=bist and eco-check-netlist-bist, run 016 | 8ee4309 |
-| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, run 016 | 8ee4309 |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, run 016 | 8ee4309 |
-| Line and branch coverage | 90% | 98.9% and 99.0% | signoff coverage, run 016 | 8ee4309 |
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 59a3ad2 |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 59a3ad2 |
+| Hit latency, both buffers | 9 cycles at most | 8 in the workload; within 9 after a response stall once its places are back (test=latency) | signoff bench, make ci | 59a3ad2 |
+| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL of 1.2); 29,792 on release 1.1's final netlist | signoff bench test=bist, make ci; eco-check-netlist-bist, run 016 | 59a3ad2, 8ee4309 |
+| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, make ci | 59a3ad2 |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, make ci | 59a3ad2 |
+| Line and branch coverage | 90% | 99.0% and 99.1% by the main bench | signoff coverage, make ci | 59a3ad2 |
 | Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,147 in sign-off's count of the patched RTL's synthesis, 72,100 placed | signoff size, run 016 | 8ee4309 |
 | Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 58.5% routed, unchanged by the ECO (`frozen`) | signoff goals and frozen, check-layout, run 016 | 8ee4309 |
 | Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 839 flops, spreads 1.31%, 1.11%, 0.49% and 0.25%, 25.6% largest group | eco-check-layout, run 016 | 8ee4309 |
@@ -118,7 +122,8 @@ It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 on `signoff/mussel_hpt.toml`, the project's own group-clock and four-state
 reset simulations, and the flow through global placement followed by the
 floorplan and scan target check, its negative test and `signoff run --early`
-on the placed database. @@CI_TIME@@
+on the placed database. The last clean-clone run (commit 59a3ad2, empty
+HOME) took 28 minutes beside run 018's flow on the same machine.
 
 Other targets:
 
@@ -128,7 +133,7 @@ Other targets:
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, the repair after routing, and threshold-flavour swaps on the routed design, each in a session of its own; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and route again |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
-| `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs the sign-off steps in three groups, the steps of a group side by side: the views with the hand-off copies that `signoff`'s `rebuilt` check reads (`build/handoff`), the shift activity and the four-state netlist simulation; the whole `signoff` run on 10 cores (`SIGNOFF_JOBS`) beside the own layout checks and the scan and BIST netlist simulations; the IR check, which reads the `signoff` report, and the netlist negative runs. Every step prints its start and end, and the target fails if any step fails (outside CI; @@SIGNOFF_TIME@@) |
+| `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs the sign-off steps in three groups, the steps of a group side by side: the views with the hand-off copies that `signoff`'s `rebuilt` check reads (`build/handoff`), the shift activity and the four-state netlist simulation; the whole `signoff` run on 10 cores (`SIGNOFF_JOBS`) beside the own layout checks and the scan and BIST netlist simulations; the IR check, which reads the `signoff` report, and the netlist negative runs. Every step prints its start and end, and the target fails if any step fails (outside CI; release 1.2 has not yet been through the whole target: run 018's flow reached the ECO stage after routing in 6 hours beside other jobs) |
 | `make release` | `signoff run --release` on the database that `make signoff` left |
 | `make check-layout`, `check-layout-negative` | SLVT share, hold-buffer area, outline, pin sides, scan balance and group share on the final database, and a spoiled copy that must fail |
 | `make check-clock-slew` | report of the slew at every clock-tree pin at each corner and mode against 60 ps at the typical corner, failing only when it cannot measure (`signoff` judges clock slew) |
