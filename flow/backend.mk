@@ -85,13 +85,27 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_HASHES)/detail_route.sha256
 # The parasitics are extracted in a session of their own, hold_recovery.tcl
 # lists the chain-hop delay cells that shift mode can spare,
 # hold_additions.tcl the delay cells that shift and capture hold still need,
-# then eco.tcl removes and inserts them, repairs, routes again and writes
-# 5_3_eco.odb, and vt_swap.tcl swaps threshold flavours on the setup paths
-# of the routed design and writes 5_route.odb
+# then eco.tcl removes and inserts them and repairs, eco_route.tcl routes
+# the changed nets again and writes 5_3_eco.odb, and vt_swap.tcl swaps
+# threshold flavours on the setup paths of the routed design and writes
+# 5_route.odb
 eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recovery.tcl \
-	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl flow/vt_swap.tcl \
-	flow/port_registers.tcl flow/corners.tcl flow/supply_blockage.tcl constraints/shift.sdc \
-	constraints/capture.sdc constraints/test_ports.sdc $(FLOW_SDC)
+	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl \
+	flow/route_access.tcl flow/vt_swap.tcl flow/port_registers.tcl flow/corners.tcl \
+	flow/supply_blockage.tcl constraints/shift.sdc constraints/capture.sdc constraints/test_ports.sdc \
+	$(FLOW_SDC)
+
+# eco_route.tcl stops when the router finds a pin without an access point
+# (DRT-1231) and lists it, and the next attempt takes out the wires around
+# the listed pins. After four such attempts, or any other stop, the router
+# routes every net again (ECO_ROUTE_FULL=1).
+ECO_ROUTE = ( for attempt in 1 2 3 4; do \
+		openroad -threads $(DRT_THREADS) -no_init -exit \
+			-log $(FLOW_LOGS)/eco_route_$$attempt.log flow/eco_route.tcl && exit 0; \
+		grep -q "DRT-1231" $(FLOW_LOGS)/eco_route_$$attempt.log || exit 1; \
+	done; exit 1 ) || \
+	ECO_ROUTE_FULL=1 openroad -threads $(DRT_THREADS) -no_init -exit \
+		-log $(FLOW_LOGS)/eco_route_full.log flow/eco_route.tcl
 
 # hold_additions.tcl runs once for each test mode, with a log of its own.
 # The three listing sessions read the same routed design and run side by
@@ -112,6 +126,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco.sha256
 	HOLD_MODE=capture $(call HOLD_ADDITIONS,capture) & capture=$$!; \
 	wait $$recovery && wait $$shift && wait $$capture
 	$(call BACKEND_STAGE,eco,$(DRT_THREADS))
+	$(ECO_ROUTE)
 	$(call BACKEND_STAGE,vt_swap,$(BACKEND_THREADS))
 
 # ------------------------------------------------------------------------------
@@ -129,7 +144,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco.sha256
 # 5_6_final_eco.odb. Each round routes in final_route.tcl sessions (below).
 final_eco_inputs = $(FLOW_BUILD)/5_route.odb flow/final_extract.tcl flow/final_setup.tcl \
 	flow/final_hold_list.tcl flow/final_eco.tcl flow/final_route.tcl flow/final_report.tcl flow/corners.tcl \
-	flow/supply_blockage.tcl \
+	flow/supply_blockage.tcl flow/route_access.tcl \
 	constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/capture.sdc \
 	constraints/test_ports.sdc $(FLOW_SDC)
 

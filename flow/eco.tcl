@@ -290,69 +290,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The router has no incremental mode from a database: the nets that the
-# global router routes again lose their wires, and every other net is read
-# and checked again in a full run of iterations.
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-# With the old wires kept, run 010's first attempt stopped in the first
-# iteration on a pin of an unchanged flop (DRT-1231, no access point on
-# the SE pin of u_prefetch_buffer.prefetch_entry[12].data[1]), beside the
-# delay cells that were removed or made smaller. Every signal and clock
-# wire is taken out, and the router routes the whole design again on the
-# global routes, as the detailed-routing stage does.
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed nets taken out before detailed routing"
+# The nets of every new or resized instance lose their wires. In run 018
+# the router, given every net again, still had 1,157 markers after 9
+# passes and 90 minutes, where the detailed-route stage had 152.
+source flow/route_access.tcl
+set route_summary [drop_changed_wires $block $masters_before]
+puts $route_summary
 
-detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -verbose 1
-remove_supply_blockage
-
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-# Each threshold flavour has its own implant, so each gets fill of its own
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${size}_ASAP7_75t_${flavour}
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $build/5_3_eco.odb
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco.spef
-}
-eco_report "after repair and routing" a
+eco_report "after repair, before routing (new and changed nets without wire)" a
 set report [open $summary a]
-puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] \n] "violation type*"]] markers"
 puts $report $recovery_summary
 puts $report $addition_summary
 puts $report $clock_summary
 puts $report "slew buffers on long two-pin nets: $slew_buffers"
+puts $report $route_summary
 close $report
-report_design_area >> $summary
-puts [exec cat $summary]
+
+# Detailed routing, fill and extraction follow in eco_route.tcl, in
+# sessions of their own: this database keeps the global router's guides.
+remove_supply_blockage
+file delete $build/reports/5_3_eco_access.txt
+write_db $build/5_3_eco_preroute.odb

@@ -304,31 +304,9 @@ check_placement -verbose
 
 global_route -end_incremental -congestion_report_file $build/reports/${stem}_final_eco_congestion.rpt
 
-# The nets of every new, resized or moved instance lose their wires (the
-# global router has taken out those of the nets it routed again)
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] &&
-        [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set rerouted [$net getName] $net
-        }
-    }
-}
-set destroyed 0
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-set route_summary [format "changed nets: wires of %d nets taken out (%d nets of changed instances)" \
-    $destroyed [dict size $rerouted]]
+# The nets of every new or resized instance lose their wires
+source flow/route_access.tcl
+set route_summary [drop_changed_wires $block $masters_before]
 puts $route_summary
 
 set report [open $summary a]
