@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG      := signoff/mussel_hpt.toml
 
-.PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model signoff signoff-run \
+.PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model proof signoff signoff-run \
 	handoff-build shift-activity release clean check-clock-groups check-four-state image image-final
 
 all: signoff
@@ -55,6 +55,21 @@ image-final: $(FLOW_BUILD)/6_final.odb
 # Protocol models run outside CI
 model:
 	$(MAKE) -C protocol
+
+# Stream range proof outside CI, on a copy of the predictor with its gate
+# enables as register enables. The copy with the deliberate fault must end
+# in a counterexample from reset that breaks the disjoint ranges.
+PROOF_BUILD := build/formal/stream_ranges
+
+proof:
+	formal/stream_ranges_rtl.sh $(PROOF_BUILD)/design
+	formal/stream_ranges_rtl.sh $(PROOF_BUILD)/mutant mutant
+	cd formal && sby -f -d ../$(PROOF_BUILD)/design_run stream_ranges.sby design
+	status=0; cd formal && sby -f -d ../$(PROOF_BUILD)/mutant_run stream_ranges.sby mutant || status=$$?; \
+		[ $$status = 2 ] || { echo "proof: mutant run ended with status $$status, not a counterexample"; exit 1; }
+	grep -q "returned FAIL for basecase" $(PROOF_BUILD)/mutant_run/logfile.txt
+	grep -q "failed assertion stream_ranges_top.u_stream_predictor.disjoint " $(PROOF_BUILD)/mutant_run/logfile.txt
+	@echo "proof: ranges proved disjoint, mutant caught"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -140,4 +155,4 @@ release: $(FLOW_BUILD)/6_final.gds handoff-build
 	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 clean:
-	rm -rf build/flow build/handoff build/signoff build/ci build/views build/netsim build/layout_checks
+	rm -rf build/flow build/handoff build/signoff build/ci build/views build/netsim build/layout_checks build/formal
