@@ -130,7 +130,19 @@ with its reason:
   three tags and three places did not finish in 300 s, so it is
   undecided. The model's completion wait bound is reset when the bubble
   is taken, not when the completion enters.
-* **Untested case.** No test has one demand miss end two streams at once.
+* **Stream ranges, proved at 4 streams.** No test has one demand miss end
+  two streams. ``make proof`` proves with SymbiYosys that the launched
+  ranges of the live streams of one VSID and page size are disjoint and
+  that a fresh demand miss ends at most one stream, from reset under any
+  inputs (k-induction, ``smtbmc`` with z3, depth 2, 257 s). It runs with
+  ``STREAMS`` = 4 on a copy of ``stream_predictor.v`` in which the gated
+  stream and queue registers take their gate enables as register enables,
+  under one clock with ``test_enable`` low. At the block's 8 streams the
+  proof is undecided. ``abc pdr`` proved the pipeline and rank invariants
+  and stopped at its 600 s limit without the range properties, and
+  k-induction with z3 stopped at the same limit in its induction step. A
+  copy with ``~duplicate_2`` taken out of ``launch_2`` fails the disjoint
+  ranges 6 cycles after reset.
 * **Mutant survivors.** The survivors of the review draws are argued in
   ``doc/release_1.1.rst``, section 5, and not proved.
 * **Capture on the netlist** is simulated on the RTL only, the **long

@@ -572,6 +572,12 @@ prefetch-buffer hit. The launch rules are:
 * A prefetch probe reads the primary group first and the secondary group after
   a primary miss, as a demand probe does.
 
+The ranges of the live streams of one VSID and page size are disjoint,
+because a covering stream launches no page inside another range and a claim
+ends every stream whose range holds a candidate. A stream that holds P + 1
+but not P + 2 ends at P + 1 and covers the trigger, so a fresh demand miss
+ends only the one stream, if any, whose range holds P + 2.
+
 A stream is used when it is claimed or covers a trigger. Because the age ranks
 are updated one cycle late, the stream used in the previous cycle is passed
 over when the least recently used one is chosen. Pages of the reserved page
