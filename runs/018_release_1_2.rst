@@ -86,6 +86,52 @@ The worst setup ends were the ``core_rsp_ready`` capture registers
 015. The detailed route ended with 0 markers (``Number of violations =
 0``).
 
+ECO stage, first attempt
+------------------------
+
+The ECO stage resumed at 03:27 on 29 December from the routed database, at
+commit 7ceedde. Its repair ran as in run 015: 3,469 chain-hop delay cells
+removed and 2,720 made smaller, 236 delay cells for shift and capture hold
+at 301 ends, 62 port registers moved to later clock leaves, 18 slew
+buffers, 925 cells resized and 10 hold buffers. The routed and extracted
+design read before the repair::
+
+    routed, extracted, before repair
+    slow  setup wns   -134.2 tns   -31588.9   hold wns    -20.5 tns      -31.9
+    fast  setup wns    103.6 tns        0.0   hold wns    -36.7 tns    -2593.6
+
+and the setup repair ended at -22.7 ps on ``u_core_port.output_side[100]``,
+a ``core_rsp_ready`` capture register that the final ECO clocks later.
+
+The stage then took out the wires of all 60,448 nets and routed the
+design again from its guides. The router did not converge. Its marker
+counts after each pass, against those of the detailed-route stage on the
+same placement:
+
+=====  ==========  ===========
+Pass   ECO stage   Detailed
+                   route
+=====  ==========  ===========
+0      36,811      35,149
+3      1,669       664
+5      1,249       366
+7      1,174       297
+8      1,157       152
+=====  ==========  ===========
+
+Each pass took 6 to 9 minutes, at a load average of 1 to 2 on 15 threads,
+so a few hard regions set the pace. The stage was stopped at 05:29 in the
+tenth pass (844 markers at 90%). After pass 7, 352 of the 1,174 markers
+were shorts and 528 end-of-line keep-outs, most on M2 to M4. Their places
+were not written, since the stage reports markers only at its end.
+
+The ECO stage now keeps the clean wires (commit cff0342). ``eco.tcl``
+takes out only the wires of the nets of new and resized cells, as the
+final ECO does, and writes ``5_3_eco_preroute.odb``. ``eco_route.tcl``
+routes, fills and extracts it in sessions of their own, with the final
+ECO's retries when the router finds a pin without an access point. The
+stage was started again at 05:31.
+
 Not run
 -------
 
