@@ -97,9 +97,10 @@ eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recov
 
 # eco_route.tcl stops when the router finds a pin without an access point
 # (DRT-1231) and lists it, and the next attempt takes out the wires around
-# the listed pins. After four such attempts, or any other stop, the router
-# routes every net again (ECO_ROUTE_FULL=1).
-ECO_ROUTE = ( for attempt in 1 2 3 4; do \
+# the listed pins. Each stop names one pin, and run 018 needed more than
+# four attempts. After twelve, or any other stop, the router routes every
+# net again (ECO_ROUTE_FULL=1), which in run 018 did not converge.
+ECO_ROUTE = ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		openroad -threads $(DRT_THREADS) -no_init -exit \
 			-log $(FLOW_LOGS)/eco_route_$$attempt.log flow/eco_route.tcl && exit 0; \
 		grep -q "DRT-1231" $(FLOW_LOGS)/eco_route_$$attempt.log || exit 1; \
@@ -151,11 +152,11 @@ final_eco_inputs = $(FLOW_BUILD)/5_route.odb flow/final_extract.tcl flow/final_s
 # A round: final_eco.tcl up to global routing, then final_route.tcl, which
 # stops when the router finds a pin without an access point (DRT-1231) and
 # lists it; the next attempt takes out the wires around the listed pins.
-# After four such attempts, or any other stop, the router routes every net
-# again (FINAL_ROUTE_FULL=1).
+# After twelve such attempts, as in the ECO stage, or any other stop, the
+# router routes every net again (FINAL_ROUTE_FULL=1).
 FINAL_ECO = FINAL_ROUND=$(1) openroad -threads $(DRT_THREADS) -no_init -exit \
 		-log $(FLOW_LOGS)/final_eco_$(1).log flow/final_eco.tcl && \
-	{ ( for attempt in 1 2 3 4; do \
+	{ ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		FINAL_ROUND=$(1) openroad -threads $(DRT_THREADS) -no_init -exit \
 			-log $(FLOW_LOGS)/final_route_$(1)_$$attempt.log flow/final_route.tcl && exit 0; \
 		grep -q "DRT-1231" $(FLOW_LOGS)/final_route_$(1)_$$attempt.log || exit 1; \
