@@ -67,8 +67,15 @@ proc drop_wires_for_route {block access_file full_route} {
 
 # detailed_route with its log copied to route_log. A DRT-1231 stop adds
 # the named pins to the access file and ends the session with an error.
+#
+# After run 018's ECO edits the router stopped with DRT-1231 in each
+# attempt at a pin of an unchanged flop next to changed cells, although
+# the database held an access point for it, computed before its
+# neighbours changed. pin_access first computes the access points of
+# every cell on the placement as it now is.
 proc route_with_access_list {drc_report route_log access_file full_route} {
     utl::teeFileBegin $route_log
+    pin_access
     set route_failed [catch {
         detailed_route \
             -output_drc $drc_report \
