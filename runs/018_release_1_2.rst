@@ -129,8 +129,36 @@ The ECO stage now keeps the clean wires (commit cff0342). ``eco.tcl``
 takes out only the wires of the nets of new and resized cells, as the
 final ECO does, and writes ``5_3_eco_preroute.odb``. ``eco_route.tcl``
 routes, fills and extracts it in sessions of their own, with the final
-ECO's retries when the router finds a pin without an access point. The
-stage was started again at 05:31.
+ECO's retries when the router finds a pin without an access point.
+
+ECO stage, second start
+-----------------------
+
+The stage was started again at 05:31 (commit cff0342). The repair gave
+the same cells as before and read, with the new and changed nets still
+without wires::
+
+    after repair, before routing (new and changed nets without wire)
+    slow  setup wns    -22.7 tns     -325.9   hold wns     -8.4 tns      -15.4
+    fast  setup wns    124.4 tns        0.0   hold wns    -28.2 tns     -133.0
+
+The global router had already taken out the wires of the 8,685 nets of
+new and resized cells. Each routing attempt then stopped with DRT-1231 at
+a pin of an unchanged flop next to changed cells::
+
+    [ERROR DRT-1231] Pin u_probe_engine.probe_slot\[5\].vsid\[12\]$_DFF_P_/SE does not have access point
+
+Attempts 1 and 2 stopped in the first pass, attempts 3 and 4 after two
+passes (23,498 and 3,081 markers, then 24,081 and 3,214), each at one or
+two new pins (SE, D and SI pins), although the wires around the pins of
+the earlier attempts had been taken out. A session on
+``5_3_eco_preroute.odb`` found a stored access point on each of the five
+pins, computed before their neighbours
+changed, and 1,855 of the 246,379 signal pins of the standard cells
+without one. After ``pin_access`` no signal pin was without an access
+point. The retries were stopped in attempt 5 at 07:03, and
+``route_access.tcl`` now runs ``pin_access`` for every cell ahead of
+``detailed_route`` (commit 0af94aa). The stage was started again at 07:07.
 
 Not run
 -------
