@@ -77,11 +77,17 @@ now legalized right after it is built, and its nets are repaired by
 floorplan, the macro places and the power grid are those of release 1.0,
 and the pins are placed by the same scripts.
 
-Run 018 built the stages up to the detailed route (0 markers) and was
-stopped in its ECO stage after routing. Global routing left no overflow,
-and the repair after it ended at -41.5 ps setup at SS on the
-``core_rsp_ready`` capture registers, which the final ECO clocks later, as
-in run 015. The run record gives the stage times.
+Run 018 built the stages up to the detailed route (0 markers). Global
+routing left no overflow, and the repair after it ended at -41.5 ps setup
+at SS on the ``core_rsp_ready`` capture registers, which the final ECO
+clocks later, as in run 015. The ECO stage after routing is not yet
+through. Its old way of routing every net again from the guides did not
+converge (1,157 markers after 9 passes, where the detailed-route stage had
+152), so it now routes only the nets of new and resized cells
+(``flow/eco_route.tcl``). That route stops with DRT-1231 at pins of
+unchanged flops beside changed cells, one or two new pins in each attempt,
+and computing every cell's access points first did not change this. The
+run record gives the attempts and stage times.
 
 The ECO stages of release 1.1 (``eco/``, with its configuration
 ``eco/mussel_hpt_eco.toml``) are kept in the tree but are no longer part of
@@ -116,10 +122,11 @@ Nothing has been run on a release 1.2 netlist.
 ``signoff/pending`` is empty. The limits and weaknesses that stay, each
 with its reason:
 
-* **Layout and sign-off.** Run 018 stopped in its ECO stage after
-  routing. The final ECO, finish, the whole ``signoff`` run in every mode,
-  the own layout checks, IR, netlist simulations and views of release 1.2
-  are open.
+* **Layout and sign-off.** Run 018 stopped in the routing of its ECO
+  stage (DRT-1231 at pins of unchanged flops, cause not yet found). The
+  final ECO, finish, the whole ``signoff`` run in every mode, the own
+  layout checks, IR, netlist simulations and views of release 1.2 are
+  open.
 * **Start-up clear twice.** The first configuration capture after a reset
   raises ``config_changed`` in the cycle of ``clear_start``, so a second
   64-cycle clear follows every reset, where section 10.4 describes one.

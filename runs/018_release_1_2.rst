@@ -160,11 +160,30 @@ point. The retries were stopped in attempt 5 at 07:03, and
 ``route_access.tcl`` now runs ``pin_access`` for every cell ahead of
 ``detailed_route`` (commit 0af94aa). The stage was started again at 07:07.
 
+ECO stage, third start
+----------------------
+
+The third start (commit 0af94aa) wrote ``5_3_eco_preroute.odb`` at
+07:25 with the same repair. ``pin_access`` ran ahead of each routing
+attempt, but the router stopped with DRT-1231 at the same pins in the same
+order as in the second start: attempt 1 at 07:39 on the SE pin of
+``u_probe_engine.probe_slot[5].vsid[12]``, attempt 2 at 07:57 on the SE
+pin of ``u_core_port.response_entry[2].word[23]``, attempt 3 at 08:23
+after two passes (23,498 and 3,081 markers) on two more. So recomputing
+the access points does not cure these stops, and the cause is not found.
+Attempt 4 was running when the session's time ran out, and the run was
+stopped there. The next step is to read the pins' access points and the
+changed cells beside them in a session on the preroute database, before
+any further attempt; taking ``pin_access`` out again is to be weighed
+then, since it did not help.
+
 Not run
 -------
 
-The run was stopped in its ECO stage after routing when the session's
-time ran out. The ECO stage, the final ECO, finish and GDS, and every
-sign-off step (``signoff run``, own layout checks, IR, netlist
+The run was stopped in attempt 4 of the ECO stage's routing when the
+session's time ran out. The ECO stage, the final ECO, finish and GDS, and
+every sign-off step (``signoff run``, own layout checks, IR, netlist
 simulations, views and hand-off) have not been run on release 1.2. The
-next run is ``make signoff`` from a clean checkout.
+stage databases up to ``5_2_detail_route.odb`` are kept in the run's
+build folder, and ``make signoff`` starts again there with the whole ECO
+stage.
