@@ -147,7 +147,9 @@ with its reason:
   under one clock with ``test_enable`` low. At the block's 8 streams the
   proof is undecided. ``abc pdr`` proved the pipeline and rank invariants
   and stopped at its 600 s limit without the range properties, and
-  k-induction with z3 stopped at the same limit in its induction step. A
+  k-induction with z3 stopped at the same limit in its induction step. An
+  ``abc pdr`` run of the ``block_pdr`` task with its limit raised to 3
+  hours also timed out, without a counterexample. A
   copy with ``~duplicate_2`` taken out of ``launch_2`` fails the disjoint
   ranges 6 cycles after reset.
 * **Mutant survivors.** The survivors of the review draws are argued in
