@@ -171,6 +171,16 @@ order as in the second start: attempt 1 at 07:39 on the SE pin of
 pin of ``u_core_port.response_entry[2].word[23]``, attempt 3 at 08:23
 after two passes (23,498 and 3,081 markers) on two more. So recomputing
 the access points does not cure these stops, and the cause is not found.
+A comparison of ``5_2_detail_route.odb`` with ``5_3_eco_preroute.odb``
+within 1 um of each of the five pins found, beside every one of them,
+chain-hop delay cells that the ECO made smaller in place (HB4xp67 to
+HB1xp67 at the same origin) or removed, for example beside
+``u_lookup_pipeline.stage2_index[3]``::
+
+    changed hold17022 HB1xp67_ASAP7_75t_R 25704 47250 was HB4xp67_ASAP7_75t_R 25704 47250
+    removed hold17175 HB4xp67_ASAP7_75t_R 23490 45630
+
+Whether the in-place swaps cause the stops has not been tested.
 Attempt 4 was running when the session's time ran out, and the run was
 stopped there. The next step is to read the pins' access points and the
 changed cells beside them in a session on the preroute database, before
