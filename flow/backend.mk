@@ -85,21 +85,25 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_HASHES)/detail_route.sha256
 # The parasitics are extracted in a session of their own, hold_recovery.tcl
 # lists the chain-hop delay cells that shift mode can spare,
 # hold_additions.tcl the delay cells that shift and capture hold still need,
-# then eco.tcl removes and inserts them and repairs, eco_route.tcl routes
-# the changed nets again and writes 5_3_eco.odb, and vt_swap.tcl swaps
+# and eco.tcl removes and inserts them, repairs, and writes
+# 5_3_eco_preroute.odb. In a stage of its own, eco_route.tcl routes the
+# changed nets again and writes 5_3_eco.odb, and vt_swap.tcl swaps
 # threshold flavours on the setup paths of the routed design and writes
-# 5_route.odb
+# 5_route.odb.
 eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recovery.tcl \
-	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl \
-	flow/route_access.tcl flow/vt_swap.tcl flow/port_registers.tcl flow/corners.tcl \
+	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl \
+	flow/route_access.tcl flow/port_registers.tcl flow/corners.tcl \
 	flow/supply_blockage.tcl constraints/shift.sdc constraints/capture.sdc constraints/test_ports.sdc \
 	$(FLOW_SDC)
 
+eco_route_inputs = $(FLOW_BUILD)/5_3_eco_preroute.odb flow/eco_route.tcl flow/split_wires.tcl \
+	flow/route_access.tcl flow/supply_blockage.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC)
+
 # eco_route.tcl stops when the router finds a pin without an access point
 # (DRT-1231) and lists it, and the next attempt takes out the wires around
-# the listed pins. Each stop names one pin, and run 018 needed more than
-# four attempts. After twelve, or any other stop, the router routes every
-# net again (ECO_ROUTE_FULL=1), which in run 018 did not converge.
+# the listed pins. After twelve attempts, or any other stop, the router
+# routes every net again (ECO_ROUTE_FULL=1), which in run 018 did not
+# converge.
 ECO_ROUTE = ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		openroad -threads $(DRT_THREADS) -no_init -exit \
 			-log $(FLOW_LOGS)/eco_route_$$attempt.log flow/eco_route.tcl && exit 0; \
@@ -114,12 +118,13 @@ ECO_ROUTE = ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 HOLD_ADDITIONS = openroad -threads 4 -no_init -exit -log $(FLOW_LOGS)/hold_additions_$(1).log \
 	flow/hold_additions.tcl
 
-.PHONY: eco
-eco: $(FLOW_BUILD)/5_route.odb
+.PHONY: eco eco_route
+eco: $(FLOW_BUILD)/5_3_eco_preroute.odb
+eco_route: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_HASHES)/eco.sha256: | $(FLOW_BUILD)/5_2_detail_route.odb
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco.sha256
+$(FLOW_BUILD)/5_3_eco_preroute.odb: $(FLOW_HASHES)/eco.sha256
 	@mkdir -p $(FLOW_LOGS)
 	$(call BACKEND_STAGE,extract,$(BACKEND_THREADS))
 	$(call BACKEND_STAGE,hold_recovery,4) & recovery=$$!; \
@@ -127,6 +132,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco.sha256
 	HOLD_MODE=capture $(call HOLD_ADDITIONS,capture) & capture=$$!; \
 	wait $$recovery && wait $$shift && wait $$capture
 	$(call BACKEND_STAGE,eco,$(DRT_THREADS))
+
+$(FLOW_HASHES)/eco_route.sha256: | $(FLOW_BUILD)/5_3_eco_preroute.odb
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco_route.sha256
+	@mkdir -p $(FLOW_LOGS)
+	rm -f $(FLOW_BUILD)/reports/5_3_eco_access.txt
 	$(ECO_ROUTE)
 	$(call BACKEND_STAGE,vt_swap,$(BACKEND_THREADS))
 

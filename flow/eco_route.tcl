@@ -10,6 +10,7 @@ set access_file $build/reports/5_3_eco_access.txt
 source flow/corners.tcl
 source flow/supply_blockage.tcl
 source flow/route_access.tcl
+source flow/split_wires.tcl
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -17,11 +18,15 @@ source flow/route_access.tcl
 
 # eco.tcl kept the global router's guides and took out the wires of the
 # changed nets. Every other wire stays, so the router repairs around the
-# clean wires of the detailed route instead of routing 60,000 nets again.
+# clean wires of the detailed route instead of routing 60,000 nets again,
+# except the wires that end on a pin away from its access point
+# (split_wires.tcl), which would stop it.
 read_db $build/5_3_eco_preroute.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+set split_line [expr {$full_route ? "split wires: not checked for a full route" : [drop_split_pin_wires $block]}]
+puts $split_line
 set route_line [drop_wires_for_route $block $access_file $full_route]
 puts $route_line
 
@@ -63,6 +68,7 @@ sta::redirect_string_begin
 report_check_types -scenes slow -max_slew -max_capacitance -violators
 puts $report [sta::redirect_string_end]
 puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] \n] "violation type*"]] markers"
+puts $report $split_line
 puts $report $route_line
 close $report
 report_design_area >> $summary
