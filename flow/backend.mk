@@ -156,7 +156,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco_route.sha256
 # 5_6_final_eco.odb. Each round routes in final_route.tcl sessions (below).
 final_eco_inputs = $(FLOW_BUILD)/5_route.odb flow/final_extract.tcl flow/final_setup.tcl \
 	flow/final_hold_list.tcl flow/final_eco.tcl flow/final_route.tcl flow/final_report.tcl flow/corners.tcl \
-	flow/supply_blockage.tcl flow/route_access.tcl \
+	flow/supply_blockage.tcl flow/route_access.tcl flow/split_wires.tcl \
 	constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/capture.sdc \
 	constraints/test_ports.sdc $(FLOW_SDC)
 

@@ -9,7 +9,11 @@
 # parasitics and the last lines of its report. A stop at a pin without an
 # access point is handled as route_access.tcl describes. With
 # FINAL_ROUTE_FULL=1 every signal and clock wire is taken out and the
-# router routes the whole design again (make's last resort).
+# router routes the whole design again (make's last resort). After a first
+# stop, each later attempt also takes out the wires that end on a pin away
+# from its access point (split_wires.tcl), as the ECO stage's route does
+# from its first attempt; a round changes too few nets to pay for that
+# when the router does not stop.
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set full_route [expr {[info exists ::env(FINAL_ROUTE_FULL)] && $::env(FINAL_ROUTE_FULL) eq "1"}]
@@ -25,10 +29,16 @@ source flow/corners.tcl
 source flow/final_report.tcl
 source flow/supply_blockage.tcl
 source flow/route_access.tcl
+source flow/split_wires.tcl
 read_db $build/${stem}_final_preroute.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+set split_line "split wires: not checked before a first stop"
+if {!$full_route && [file exists $access_file] && [file size $access_file] > 0} {
+    set split_line [drop_split_pin_wires $block]
+}
+puts $split_line
 set route_line [drop_wires_for_route $block $access_file $full_route]
 puts $route_line
 
@@ -66,6 +76,7 @@ sta::redirect_string_begin
 report_check_types -scenes {slow fast} -max_slew -max_capacitance -violators
 puts $report [sta::redirect_string_end]
 puts $report "detailed route: [llength [lsearch -all [split [exec cat $build/reports/${stem}_final_eco_drc.rpt] \n] "violation type*"]] markers"
+puts $report $split_line
 puts $report $route_line
 close $report
 puts [exec cat $summary]
