@@ -90,8 +90,15 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_HASHES)/detail_route.sha256
 # changed nets again and writes 5_3_eco.odb, and vt_swap.tcl swaps
 # threshold flavours on the setup paths of the routed design and writes
 # 5_route.odb.
+#
+# eco.tcl holds the cells of the regions where the detailed-route stage
+# was slow to converge as they are (flow/hard_regions.tcl), since in run
+# 018 resized cells there kept the ECO route at over 1,100 markers. The
+# resizer's buffer removal, gate cloning and pin swaps disconnect pins of
+# dont_touch cells and stop with ODB-0370, so its setup repair there runs
+# without those moves (sizing only).
 eco_inputs = $(FLOW_BUILD)/5_2_detail_route.odb flow/extract.tcl flow/hold_recovery.tcl \
-	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl \
+	flow/hold_additions.tcl flow/crossing_ends.tcl flow/eco.tcl flow/eco_clock.tcl flow/hard_regions.tcl \
 	flow/route_access.tcl flow/port_registers.tcl flow/corners.tcl \
 	flow/supply_blockage.tcl constraints/shift.sdc constraints/capture.sdc constraints/test_ports.sdc \
 	$(FLOW_SDC)

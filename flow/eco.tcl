@@ -58,6 +58,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
 source flow/supply_blockage.tcl
 add_supply_blockage
 global_route -start_incremental
@@ -189,6 +190,16 @@ source flow/eco_clock.tcl
 set clock_summary [eco_clock_moves $build/reports/5_3_eco_clock.txt]
 puts $clock_summary
 
+# The cells of the regions where the detailed route was slow to converge
+# stay as they are in the repairs below (hard_regions.tcl). The spare
+# delay cells, the delay cells for test-mode hold and the clock moves above
+# are made there too.
+source flow/hard_regions.tcl
+set hard_boxes [hard_region_boxes $build/reports/5_route_drc.rpt-5.rpt 20]
+set hard_held [hold_hard_regions [ord::get_db_block] $hard_boxes]
+set hard_summary "hard regions: [llength $hard_boxes] squares of 10 um, [llength $hard_held] cells held as they are"
+puts $hard_summary
+
 # Slew and load first, 10% inside the library limits, since the routed
 # wires are now known. Setup is then repaired by sizing only, and hold last,
 # with the setup guard of the earlier stages. In the other order the setup
@@ -221,6 +232,7 @@ foreach pin [slew_violators] {
     }
 }
 set slew_buffers 0
+set slew_held 0
 foreach name [dict keys $slew_nets] {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
@@ -235,6 +247,16 @@ foreach name [dict keys $slew_nets] {
         }
     }
     if {$driver eq ""} {
+        continue
+    }
+    # A net with a pin on a cell of a hard region keeps its wire
+    set held_pin 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} { set held_pin 1 }
+    }
+    if {$held_pin} {
+        puts "eco: no slew buffer on $name, which has a pin in a hard region"
+        incr slew_held
         continue
     }
     lassign [$driver getAvgXY] found dx dy
@@ -265,11 +287,14 @@ puts "eco: $slew_buffers slew buffers"
 # parasitics (new and changed nets timed without wire) and -38.9 ps once
 # routed again. The guard of 20 ps covers part of that loss, and
 # vt_swap.tcl takes back more on the routed design.
-repair_timing -setup -setup_margin 20 -repair_tns 50 -skip_buffering -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 50 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # In run 009 the setup guard of 40 ps left 50 core request port registers
 # 8 ps short of hold at FF: the parasitics are extracted here, so a guard
 # of 15 ps serves.
+# Hold buffers are new cells, which legalisation keeps out of the hard
+# regions, so the held cells are released for them
+release_hard_regions $hard_held
 repair_timing -hold -hold_margin 5 -setup_margin 15 -verbose
 
 # Only new and resized cells may move in legalisation
@@ -284,10 +309,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set hard_blockages [block_hard_regions $block $hard_boxes]
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+unblock_hard_regions $hard_blockages
+release_hard_regions $hard_held
 check_placement -verbose
 
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
@@ -301,10 +329,11 @@ puts $route_summary
 
 eco_report "after repair, before routing (new and changed nets without wire)" a
 set report [open $summary a]
+puts $report $hard_summary
 puts $report $recovery_summary
 puts $report $addition_summary
 puts $report $clock_summary
-puts $report "slew buffers on long two-pin nets: $slew_buffers"
+puts $report "slew buffers on long two-pin nets: $slew_buffers ($slew_held nets with a pin in a hard region left)"
 puts $report $route_summary
 close $report
 
