@@ -187,13 +187,109 @@ changed cells beside them in a session on the preroute database, before
 any further attempt; taking ``pin_access`` out again is to be weighed
 then, since it did not help.
 
+ECO stage, fourth start
+-----------------------
+
+On 29 December, from 15:15, the run went on in ``/work/main`` with
+``build/`` linked to the same cache folder, on the third start's
+``5_3_eco_preroute.odb``.
+
+A session on that database read, for each of the five pins, the pin's
+shapes, its preferred access point and the wires of its net (written out
+as DEF). Each net reached its pin with an M2 segment that ends on the pin
+without extension, at a point that is not the access point, for example
+at the D pin of ``u_lookup_pipeline.stage6_primary_group[9]`` (pin from
+x = 160.718 to 160.870 um, access point at 160.749)::
+
+    NEW M2 ( 160407 28737 ) ( 160740 * 0 )
+    NEW M2 ( 160740 28737 ) ( 160749 * 0 )
+
+The router writes a wire that crosses a worker's edge as two segments that
+end there without extension. Read back for an ECO route, a worker finds a
+pin through such an end and then takes only the pin's access points inside
+its own box; where there are none, it stops with DRT-1231
+(``initNet_term_helper`` in the router's ``FlexDR_init.cpp``). So the stops
+do not come from the in-place swaps of delay cells. ``flow/split_wires.tcl``
+now takes out, before the ECO route, the wires of every net with a segment
+end without extension on one of its pins away from the pin's preferred
+access point: 7,704 nets, at 10,380 pins, on this database (commit
+3268d3b). The ECO route is now a stage of its own, ``eco_route``, after
+``eco``, whose hash was written again for its shorter input list (the
+inputs that made the preroute database were unchanged), so the stage
+started from the kept database at 15:29.
+
+The route has not stopped with DRT-1231 since. Its marker counts at the
+end of each pass (``Number of violations``):
+
+=====  =======  ==========  ==============
+Pass   Markers  Full route  Detailed route
+                (start 1)   stage
+=====  =======  ==========  ==============
+0      41,684   36,811      35,149
+1      4,920    7,744       7,312
+2      3,198    6,803       5,663
+3      1,558    1,669       664
+5      1,216    1,249       366
+8      1,156    1,157       152
+11     904                  92
+16     394                  6
+=====  =======  ==========  ==============
+
+After pass 5 every one of the 1,216 markers lay in four 10 um squares at
+the west edge (x 4 to 16 um, y 75 to 86 um), beside the core request
+ports. The detailed-route stage had 358 of its 366 markers after pass 5 in
+the same squares and cleared them only in pass 29. There the ECO repair
+resized 103 cells (for example 11 buffers to BUFx12f, 17 AO21x1 to
+AO21x2, 15 OR3x1 to OR3x2), which moved in legalisation, so the region
+holds new and larger cells among kept wires. Passes there took 7 to over
+30 minutes, since the few workers of the region run one after another.
+This start was stopped at 19:21 in pass 17, after the fifth start below
+had passed its marker count.
+
+ECO stage, fifth start
+----------------------
+
+From 17:18 a second clone (``/work/run018b``, its ``build/`` a copy of the
+cache folder up to ``5_2_detail_route.odb``) ran ``make eco_route`` with
+``flow/hard_regions.tcl`` (commit f2317aa). The 10 um squares that hold
+20 or more of the detailed-route stage's markers after its pass 5 (four:
+x 0 to 20 um, y 70 to 90 um) keep their cells in the repairs (1,984 cells
+held as dont_touch), and a placement blockage keeps new and resized cells
+out of them in legalisation. The spare delay cells, the test-mode hold
+delay cells and the clock moves are still made there. Two tries stopped
+in ``eco.tcl``: the downsizing of spare delay cells (ODB-0368, a master
+change of a dont_touch cell, so the cells are now held after it) and the
+setup repair (ODB-0370, the resizer disconnecting a pin of a dont_touch
+cell), which now runs without buffer removal, gate cloning and pin swaps.
+The third try wrote ``5_3_eco_preroute.odb`` and read::
+
+    after repair, before routing (new and changed nets without wire)
+    slow  setup wns    -34.0 tns    -2025.4   hold wns     -6.0 tns      -11.0
+    fast  setup wns    117.6 tns        0.0   hold wns    -27.3 tns     -126.1
+
+against -22.7 ps and -325.9 ps of setup at SS in the fourth start, so
+the held region and the narrower setup repair cost 11 ps of worst slack.
+The route (split wires: 7,698 nets) then converged much faster:
+
+=====  ==========  ===========
+Pass   Fifth       Fourth
+       start       start
+=====  ==========  ===========
+0      39,128      41,684
+1      3,296       4,920
+3      336         1,558
+5      218         1,216
+7      204         1,187
+=====  ==========  ===========
+
+The markers stayed in the same four squares (218 after pass 5), and each
+pass took about 2.5 minutes.
+
 Not run
 -------
 
-The run was stopped in attempt 4 of the ECO stage's routing when the
-session's time ran out. The ECO stage, the final ECO, finish and GDS, and
-every sign-off step (``signoff run``, own layout checks, IR, netlist
-simulations, views and hand-off) have not been run on release 1.2. The
-stage databases up to ``5_2_detail_route.odb`` are kept in the run's
-build folder, and ``make signoff`` starts again there with the whole ECO
-stage.
+When this record was last written (19:30), the fifth start's ECO route
+was in its eighth pass, and ``make signoff`` was set to follow it in
+``/work/run018b``. The final ECO, finish and GDS, and every sign-off step
+(``signoff run``, own layout checks, IR, netlist simulations, views and
+hand-off) have not been run on release 1.2.
