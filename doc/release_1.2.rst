@@ -80,14 +80,29 @@ and the pins are placed by the same scripts.
 Run 018 built the stages up to the detailed route (0 markers). Global
 routing left no overflow, and the repair after it ended at -41.5 ps setup
 at SS on the ``core_rsp_ready`` capture registers, which the final ECO
-clocks later, as in run 015. The ECO stage after routing is not yet
-through. Its old way of routing every net again from the guides did not
-converge (1,157 markers after 9 passes, where the detailed-route stage had
-152), so it now routes only the nets of new and resized cells
-(``flow/eco_route.tcl``). That route stops with DRT-1231 at pins of
-unchanged flops beside changed cells, one or two new pins in each attempt,
-and computing every cell's access points first did not change this. The
-run record gives the attempts and stage times.
+clocks later, as in run 015. The ECO stage after routing took three
+changes to get through:
+
+* Routing every net again from the guides did not converge (1,157
+  markers after 9 passes, where the detailed-route stage had 152), so the
+  stage routes only the nets of new and resized cells
+  (``flow/eco_route.tcl``, a stage of its own, ``eco_route``).
+* That route stopped with DRT-1231 at pins of unchanged flops. The
+  router writes a wire that crosses a worker's edge as two segments that
+  end there without extension; read back, such an end on a pin makes a
+  worker that holds the end but none of the pin's access points stop.
+  ``flow/split_wires.tcl`` takes out those nets' wires first (7,698 nets
+  in run 018), and the final ECO does so after a first stop.
+* The markers then stayed in four 10 um squares beside the core request
+  ports, where the detailed-route stage had been slow too and the repair
+  had resized 103 cells. The repair now holds the cells of such squares
+  as they are (``flow/hard_regions.tcl``), and its setup repair runs
+  without buffer removal, gate cloning and pin swaps, which stop on held
+  cells. The route then converged in 17 passes with 0 markers.
+
+Routed and after the threshold-flavour swaps the design read -23.5 ps
+setup at SS (tns -851 ps) and -19.0 ps hold at FF (tns -425 ps), for the
+final ECO to repair. The run record gives the attempts and stage times.
 
 The ECO stages of release 1.1 (``eco/``, with its configuration
 ``eco/mussel_hpt_eco.toml``) are kept in the tree but are no longer part of

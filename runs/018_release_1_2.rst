@@ -283,7 +283,24 @@ Pass   Fifth       Fourth
 =====  ==========  ===========
 
 The markers stayed in the same four squares (218 after pass 5), and each
-pass took about 2.5 minutes.
+pass took about 2.5 minutes. Passes 8 to 16 read 89, 88, 34, 11, 7, 7, 1,
+1 and 0 markers: the route ended with 0 markers at 19:35, 57 minutes after
+it started, and wrote ``5_3_eco.odb``. Its report
+(``reports/5_3_eco.txt``) and that of the threshold-flavour swaps
+(``reports/5_4_vt_swap.txt``, 370 swaps kept), which wrote
+``5_route.odb`` at 19:40::
+
+    after repair and routing                        (5_3_eco.txt)
+    slow  setup wns    -50.7 tns    -1674.8   hold wns      0.2 tns        0.0
+    fast  setup wns    123.1 tns        0.0   hold wns    -20.2 tns     -433.8
+    after the flavour swaps                         (5_4_vt_swap.txt)
+    slow  setup wns    -23.5 tns     -851.1   hold wns      1.6 tns        0.0
+    fast  setup wns    121.6 tns        0.0   hold wns    -19.0 tns     -425.2
+
+The final ECO repairs these: its first round clocks the capture
+registers of short port paths later and repairs setup, and both rounds
+insert delay cells for hold in each sign-off mode. ``make signoff``
+started it at 19:42.
 
 Not run
 -------

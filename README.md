@@ -46,14 +46,16 @@ mended rule at 2 and 1 response places.
 **Not yet signed off.** Release 1.2's layout is run 018
 (`runs/018_release_1_2.rst`), the whole flow on the merged RTL with one
 change to the clock-tree stage. Global routing left no overflow, the
-repair after it ended at -41.5 ps setup at SS (the `core_rsp_ready`
-capture registers, which the final ECO clocks later), and the detailed
-route ended with 0 markers. The ECO stage after routing now routes only
-the changed nets, since routing every net again did not converge; that
-route stops at pins of unchanged flops without an access point
-(DRT-1231), and the run was stopped there. Its `signoff run`, own checks,
-netlist simulations and views have not been run, and `handoff/` still
-holds release 1.1's views (run 016).
+detailed route ended with 0 markers, and the ECO stage after routing is
+now through: its route takes out first the wires that end on a pin away
+from its access point (which had stopped it with DRT-1231), and the repair
+holds the cells of the four 10 um squares beside the core request ports
+where the detailed route was slow to converge (resized cells there had
+kept it at over 1,100 markers). Routed again with 0 markers and after the
+threshold-flavour swaps, the design reads -23.5 ps setup at SS and
+-19.0 ps hold at FF, for the final ECO to repair. The final ECO, finish,
+`signoff run`, own checks, netlist simulations and views have not been
+run, and `handoff/` still holds release 1.1's views (run 016).
 
 **Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
 `LOCK_RETRY_LIMIT` field as a functional ECO on release 1.0's layout, run
