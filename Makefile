@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 CONFIG      := signoff/mussel_hpt.toml
 
 .PHONY: all ci ci-bench ci-flow ci-checks bench mutants coverage model proof signoff signoff-run \
-	handoff-build shift-activity release clean check-clock-groups check-four-state image image-final
+	handoff-build shift-activity release clean check-clock-groups check-four-state image image-route image-final
 
 all: signoff
 
@@ -44,6 +44,14 @@ image: $(FLOW_BUILD)/3_place.odb
 	IMAGE_DB=$(FLOW_BUILD)/3_place.odb IMAGE_PNG=$(CURDIR)/build/image/place.png \
 		xvfb-run -a openroad -no_init scripts/layout_image.tcl
 	/usr/bin/convert build/image/place.png -resize 70% -colors 32 PNG8:runs/images/place.png
+
+# Layout picture of the routed database after the ECO stage, as committed
+# under runs/images
+image-route: $(FLOW_BUILD)/5_route.odb
+	@mkdir -p build/image
+	IMAGE_DB=$(FLOW_BUILD)/5_route.odb IMAGE_PNG=$(CURDIR)/build/image/route.png IMAGE_WIRES=1 \
+		xvfb-run -a openroad -no_init scripts/layout_image.tcl
+	/usr/bin/convert build/image/route.png -resize 70% -colors 64 PNG8:runs/images/route.png
 
 # Layout picture of the final database, as committed under runs/images
 image-final: $(FLOW_BUILD)/6_final.odb

@@ -297,6 +297,12 @@ it started, and wrote ``5_3_eco.odb``. Its report
     slow  setup wns    -23.5 tns     -851.1   hold wns      1.6 tns        0.0
     fast  setup wns    121.6 tns        0.0   hold wns    -19.0 tns     -425.2
 
+``runs/images/route.png`` is this ``5_route.odb``, drawn by
+``scripts/layout_image.tcl`` with the commands of ``make image-route``,
+run by hand beside the running ``make signoff``. Wires are drawn by layer;
+the west band beside the core request ports is where the four squares
+lie.
+
 The final ECO repairs these: its first round clocks the capture
 registers of short port paths later and repairs setup, and both rounds
 insert delay cells for hold in each sign-off mode. ``make signoff``
