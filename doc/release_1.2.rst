@@ -102,7 +102,9 @@ changes to get through:
 
 Routed and after the threshold-flavour swaps the design read -23.5 ps
 setup at SS (tns -851 ps) and -19.0 ps hold at FF (tns -425 ps), for the
-final ECO to repair. The run record gives the attempts and stage times.
+final ECO to repair. Its first round read +4.0 ps setup at SS before
+routing; the rest of the final ECO had not ended when the run was
+stopped. The run record gives the attempts and stage times.
 
 The ECO stages of release 1.1 (``eco/``, with its configuration
 ``eco/mussel_hpt_eco.toml``) are kept in the tree but are no longer part of

@@ -308,11 +308,34 @@ registers of short port paths later and repairs setup, and both rounds
 insert delay cells for hold in each sign-off mode. ``make signoff``
 started it at 19:42.
 
+Final ECO, first round
+----------------------
+
+The first round moved 113 port-path capture registers below 11 later
+clock buffers (7 back for the skew limit), resized 41 cells and put 573
+delay cells on 637 hold paths (62 paths without a pin where setup pays).
+Its report (``reports/5_5_final_eco.txt``), func mode, with the new and
+changed nets (1,252) still without wires::
+
+    after the hold cells (func; new and changed nets without wire)
+    slow   setup wns      4.0 ends short     0  hold wns    -19.8 ends short     2
+    fast   setup wns    140.2 ends short     0  hold wns    -25.6 ends short    10
+
+Its first routing attempt, from 19:49, stopped at 20:02 with DRT-1231 on
+the SE pin of ``u_probe_engine.line_buffer[1].beat_store[1].data[36]``, an
+unchanged flop. As ``flow/final_route.tcl`` provides, the second attempt
+took out the wires of 11,411 nets that end on a pin away from its access
+point (14,150 pins), and of 202 nets around the named pin, and routed
+again from 20:02.
+
 Not run
 -------
 
-When this record was last written (19:30), the fifth start's ECO route
-was in its eighth pass, and ``make signoff`` was set to follow it in
-``/work/run018b``. The final ECO, finish and GDS, and every sign-off step
-(``signoff run``, own layout checks, IR, netlist simulations, views and
-hand-off) have not been run on release 1.2.
+The first round's second routing attempt was running when the session's
+time for landing ran out, and the run ends with the session. The rest of
+the final ECO (this route and the second round), finish and GDS, and
+every sign-off step (``signoff run``, own layout checks, IR, netlist
+simulations, views and hand-off) have not been run on release 1.2. The
+stage databases up to ``5_route.odb`` are kept in the run's build folder
+(``/var/cache/mussel_hpt/build_run018b``), and ``make signoff`` there
+starts again with the final ECO.

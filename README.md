@@ -19,7 +19,8 @@ ECO added to release 1.0's layout in green. The second-doubleword macros
 sit in a 2x2 block beside the west band, the first-doubleword macros around
 the compare channel, the tag macros at the channel's south mouth and the
 VSID macros in the west band. Run 018's placed database of release 1.2 is
-`runs/images/place.png`.
+`runs/images/place.png`, and its routed database after the ECO stage
+(`5_route.odb`, `make image-route`) is `runs/images/route.png`.
 
 ## Status
 
@@ -53,9 +54,11 @@ holds the cells of the four 10 um squares beside the core request ports
 where the detailed route was slow to converge (resized cells there had
 kept it at over 1,100 markers). Routed again with 0 markers and after the
 threshold-flavour swaps, the design reads -23.5 ps setup at SS and
--19.0 ps hold at FF, for the final ECO to repair. The final ECO, finish,
-`signoff run`, own checks, netlist simulations and views have not been
-run, and `handoff/` still holds release 1.1's views (run 016).
+-19.0 ps hold at FF, for the final ECO to repair; its first round read
++4.0 ps setup at SS before routing, and its route was running when this
+was written. Finish, `signoff run`, own checks, netlist simulations and
+views have not been run, and `handoff/` still holds release 1.1's views
+(run 016).
 
 **Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
 `LOCK_RETRY_LIMIT` field as a functional ECO on release 1.0's layout, run
