@@ -328,6 +328,14 @@ took out the wires of 11,411 nets that end on a pin away from its access
 point (14,150 pins), and of 202 nets around the named pin, and routed
 again from 20:02.
 
+That route read 30,624, 3,280, 2,446, 1,094, 800 and 719 markers after
+passes 0 to 5, and all 719 after pass 5 lay in the same four squares
+beside the core request ports (399 in x 0 to 10 um, y 80 to 90 um).
+The final ECO does not hold those squares, and its second attempt took
+out the wires of the split nets there too; how many of its changed cells
+lie there was not counted. The final ECO is to get the ECO stage's
+treatment of the hard regions before it is started again.
+
 Not run
 -------
 
