@@ -117,7 +117,7 @@ SIGNOFF_JOBS ?= 10
 
 # The run whose final database the committed hand-off views come from; the
 # views' first lines name it, and a rebuild must give the same lines
-HANDOFF_RUN := 018
+HANDOFF_RUN := 021
 
 SIGNOFF_GROUPS = handoff-build+shift-activity+check-netlist-four-state \
 	signoff-run+check-layout+check-layout-negative+check-netlist-scan+check-netlist-bist \

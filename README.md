@@ -190,4 +190,4 @@ checks. Where `signoff` cannot serve the design, the item stays open in
 | `scripts/` | own checks, netlist simulations, views and the layout pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
-| `handoff/` | hand-off notes, small views and checksums of release 1.2 (run 018) |
+| `handoff/` | hand-off notes, small views and checksums of release 1.1 (run 016, commit e0a2fee); release 1.2 has no signed-off views yet |
