@@ -324,15 +324,21 @@ module core_port (
     // Response pointers
     // ------------------------------------------------------------------------------
 
+    // As for the credits, each next count and pointer is a kept net, so
+    // that core_rsp_ready only selects between them
     wire       taken_push;
     wire       held_push;
-    wire [2:0] taken_count;
-    wire [2:0] held_count;
+    (* keep *) wire [2:0] taken_count;
+    (* keep *) wire [2:0] held_count;
+    (* keep *) wire [2:0] taken_write_pointer;
+    (* keep *) wire [2:0] held_write_pointer;
 
     assign taken_push = incoming_valid & ~fifo_empty;
     assign held_push = incoming_valid & output_valid;
     assign taken_count = fifo_count - {2'd0, ~fifo_empty} + {2'd0, taken_push};
     assign held_count = fifo_count + {2'd0, held_push};
+    assign taken_write_pointer = taken_push ? write_pointer_next : write_pointer;
+    assign held_write_pointer = held_push ? write_pointer_next : write_pointer;
 
     always @(posedge clock[2]) begin
         if (reset) begin
@@ -350,9 +356,9 @@ module core_port (
         if (reset) begin
             write_pointer <= 3'd0;
         end else if (core_rsp_ready) begin
-            write_pointer <= taken_push ? write_pointer_next : write_pointer;
+            write_pointer <= taken_write_pointer;
         end else begin
-            write_pointer <= held_push ? write_pointer_next : write_pointer;
+            write_pointer <= held_write_pointer;
         end
     end
 
@@ -360,15 +366,20 @@ module core_port (
     // Response credits
     // ------------------------------------------------------------------------------
 
-    wire [3:0] credits_base;
+    // Both sums are kept as nets of their own, so that synthesis cannot
+    // fold core_rsp_ready into the adder: the port input, which arrives
+    // 650 ps into the cycle, then only selects between them.
+    (* keep *) wire [3:0] credits_base;
+    (* keep *) wire [3:0] credits_taken;
 
     assign credits_base = credits - {3'd0, issue} - {3'd0, completion_reserve} + {3'd0, release_unused} - {3'd0, completion_extra};
+    assign credits_taken = credits_base + {3'd0, output_valid};
 
     always @(posedge clock[3]) begin
         if (reset) begin
             credits <= DEPTH + 1;
         end else if (core_rsp_ready) begin
-            credits <= credits_base + {3'd0, output_valid};
+            credits <= credits_taken;
         end else begin
             credits <= credits_base;
         end
