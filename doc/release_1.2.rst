@@ -7,15 +7,19 @@
 Mussel-HPT 1.2 Release Notes
 ============================
 
-Release 1.2 mends two faults of the RTL of release 1.1 and is implemented
+Release 1.2 mends three faults of the RTL of release 1.1 and is implemented
 anew from its RTL by the whole flow. A completion no longer enters the
 response buffer ahead of hits that are still in the pipeline after a
 response stall, a completion can no longer be starved by a core that
 drops ``core_rsp_ready`` now and then, and every demand miss launches its
 next two pages, also inside a range that a live stream once launched. The RTL of release 1.1, which was added to
 release 1.0's layout as a functional ECO, is merged into ``rtl/``, so the
-``LOCK_RETRY_LIMIT`` field is part of the RTL that the flow reads. The
-layout is run 019 (``runs/019_release_1_2.rst``), which is not finished.
+``LOCK_RETRY_LIMIT`` field is part of the RTL that the flow reads.
+Release 1.2 is not signed off: its layout (runs 019 and 021) stopped in
+the final ECO, short of setup at SS. The last finished and signed-off
+layout is release 1.1's, of commit e0a2fee (run 016), whose views are
+the ones in ``handoff/``, so the delivered block still has the three
+faults.
 
 
 1 Changes
@@ -80,7 +84,22 @@ narrow register writes, byte lanes, the time to ``STATUS`` bit 0 and to
 2 Implementation
 ================
 
-Release 1.2's layout is run 019, ``make`` of every stage on the RTL with
+Run 021 (``runs/021_release_1_2.rst``) is run 019's flow on the same RTL
+(commit bdea281) from an empty build folder on a new machine. Every
+stage up to the flavour swaps after the ECO route gave run 019's
+figures. The first round of the final ECO then read -53.5 ps setup at SS
+with the hard regions held and -50.5 ps without the hold, before its
+route. The worst end, ``u_core_port.credits[2]``, is reached from
+``core_rsp_ready`` through ten cells of the credit adder: the RTL selects
+between two sums with the port input, but synthesis folded the select
+into the adder. Both configurations were stopped. Commit 16b402d keeps
+the next credit count, fifo count and write pointer of each
+``core_rsp_ready`` value as nets of their own (``(* keep *)`` in
+``rtl/core_port.v``), with the behaviour and the bench's figures
+unchanged; at placement the credit ends went from +1 to +56 ps. That RTL
+has been placed only.
+
+Run 019 is ``make`` of every stage on the RTL with
 the last predictor change (commit 2b37516) and the flow that run 018 below
 brought to its present form. Its incremental global route after setup
 repair ended with overflow, which the full global route after hold repair
@@ -145,9 +164,11 @@ the build or CI. They run at commit e0a2fee.
 3 Sign-Off Result
 =================
 
-Release 1.2 has not been signed off. Its final database, ``signoff run``
-in every mode, own checks, netlist simulations and views are still to be
-made by ``make signoff``.
+Release 1.2 has not been signed off. No final database, ``signoff run``
+in any mode, own layout check, netlist simulation or view of release 1.2
+has been made; ``make signoff`` on the RTL of commit 16b402d is the next
+run. The delivered views are release 1.1's (run 016, commit e0a2fee),
+which carry the three faults of section 1.
 
 
 4 Own Checks and Netlist Simulations
@@ -175,16 +196,22 @@ Nothing has been run on a release 1.2 netlist.
 ``signoff/pending`` is empty. The limits and weaknesses that stay, each
 with its reason:
 
-* **Layout and sign-off.** Run 019 stopped after its ECO stage. The final ECO,
-  finish, the whole ``signoff`` run in every mode, the own layout checks,
-  IR, netlist simulations and views of release 1.2 are open.
+* **Layout and sign-off.** Runs 019 and 021 stopped in the final ECO,
+  whose first round could not meet setup at SS on the credit counter's
+  port path (section 2). The final ECO, finish, the whole ``signoff`` run
+  in every mode, the own layout checks, IR, netlist simulations and views
+  of release 1.2 are open, and the RTL with the kept sums (commit 16b402d)
+  has been placed only. A whole ``make signoff`` from an empty build
+  folder takes about 7.5 hours on this machine.
 * **Hard regions against setup.** Where the detailed route was slow to
   converge, the ECO stage and the final ECO hold the cells as they are,
   and their setup repair then runs without load splits, buffer removal,
   gate cloning and pin swaps. In run 018 that cost 11 ps before the ECO
   route and 18 ps before the final ECO's route. Run 019's detailed route
   left two such squares over the response register block (44 of its 48
-  markers after pass 5), and its ECO stage held their 675 cells.
+  markers after pass 5), and its ECO stage held their 675 cells. On run
+  021's routed design the final ECO's first round read -53.5 ps with them
+  held and -50.5 ps without, before routing.
 * **Second reads.** A demand miss launches its next two pages even when
   they are held or in flight, so a core that runs ahead of its
   prefetches reads pages twice (section 6.2).

@@ -22,7 +22,7 @@ VSID macros in the west band. Run 018's placed database of release 1.2 is
 `runs/images/place.png`, and its routed database after the ECO stage
 (`5_route.odb`, `make image-route`) is `runs/images/route.png`; run 019's
 routed database after the ECO stage, drawn by the same command, is
-`runs/images/route_019.png`.
+`runs/images/route_019.png`; run 021 rebuilt the same database.
 
 ## Status
 
@@ -48,18 +48,25 @@ lines 99.0% and branches 99.1%, 30 of 30 mutants and 20 of 20 in control
 logic. The pipeline model passes with the mended completion rule at 2 and
 1 response places.
 
-**Not yet signed off.** Release 1.2's layout is run 019
-(`runs/019_release_1_2.rst`), the whole flow on the RTL with the last
-predictor change. Its detailed route ended with 0 markers after 12
-passes, and the ECO stage is through: its route ended with 0 markers
-after 9 passes, and after the flavour swaps the design reads -56.1 ps
-setup at SS and -16.7 ps hold at FF, for the final ECO to repair. Most of
-the short paths are `core_rsp_ready` paths through the response register
-block, whose cells the ECO stages hold as a hard region. Run 018
-(`runs/018_release_1_2.rst`), on the RTL before that change, is where the
-ECO stages got their present form. The final ECO, finish, `signoff run`,
-own checks, netlist simulations and views of release 1.2 have not been
-run, and `handoff/` still holds release 1.1's views (run 016).
+**Not signed off.** Release 1.2 has no finished layout. The last
+finished and signed-off layout is release 1.1's, of commit e0a2fee (run
+016), and `handoff/` holds its views, so the delivered block still has
+the three faults above. Run 021 (`runs/021_release_1_2.rst`) built
+release 1.2's RTL of commit bdea281 from an empty build folder on a new
+machine and repeated run 019's results stage by stage up to the ECO
+route (-56.1 ps setup at SS, -16.7 ps hold at FF). The first round of
+the final ECO then ended at -53.5 ps (hard regions held) and -50.5 ps
+(not held) before its route: `core_rsp_ready` reached the credit
+counter through ten cells of its adder, which synthesis had folded the
+select into, and the later clock and sizing cannot take that out. Both
+were stopped. Commit 16b402d keeps the next credit count, fifo count and
+write pointer of each `core_rsp_ready` value as nets of their own, so the
+port input only selects between them; at placement the credit ends went
+from +1 to +56 ps, with the bench's figures unchanged. That RTL has not
+been laid out beyond placement; a whole `make signoff` from an empty
+build folder takes about 7.5 hours here. Runs 018 and 019
+(`runs/018_release_1_2.rst`, `runs/019_release_1_2.rst`) are where the
+ECO stages got their present form.
 
 **Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
 `LOCK_RETRY_LIMIT` field as a functional ECO on release 1.0's layout, run
@@ -72,7 +79,9 @@ whose Makefile includes `eco/eco.mk`. **Release 1.0**
 Open, with reasons in `doc/release_1.2.rst`:
 
 - Release 1.2's layout, its whole `signoff` run in every mode, its own
-  checks and netlist simulations and its hand-off views.
+  checks and netlist simulations and its hand-off views: release 1.2 is
+  not signed off, and the delivered views (release 1.1, run 016) carry
+  its three faults.
 - The start-up clear runs twice after each reset, where the specification
   (section 10.4) describes one; `core_req_ready` still rises within the
   reset bound.
@@ -94,7 +103,7 @@ needed.
 
 The table gives each target of the specification against what was
 measured, with the run and commit that measured it. The function rows are
-release 1.2's, from `make ci` on a clean clone of commit 7274eaa (the RTL
+release 1.2's, from `make ci` on a clean clone of commit 16b402d (the RTL
 and bench of release 1.2). The layout rows are still release 1.1's, from
 run 016's whole `signoff run` of the ECO configuration (commit 8ee4309 for
 its bench) and its own checks, since release 1.2's layout is not yet
@@ -102,13 +111,13 @@ signed off.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 7274eaa |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 7274eaa |
-| Hit latency, both buffers | 9 cycles at most | 8 in the workload; within 9 after a response stall once its places are back (test=latency) | signoff bench, make ci | 7274eaa |
-| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL of 1.2); 29,792 on release 1.1's final netlist | signoff bench test=bist, make ci; eco-check-netlist-bist, run 016 | 7274eaa, 8ee4309 |
-| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, make ci | 7274eaa |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, make ci | 7274eaa |
-| Line and branch coverage | 90% | 99.0% and 99.1% by the main bench | signoff coverage, make ci | 7274eaa |
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 16b402d |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 16b402d |
+| Hit latency, both buffers | 9 cycles at most | 8 in the workload; within 9 after a response stall once its places are back (test=latency) | signoff bench, make ci | 16b402d |
+| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL of 1.2); 29,792 on release 1.1's final netlist | signoff bench test=bist, make ci; eco-check-netlist-bist, run 016 | 16b402d, 8ee4309 |
+| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, make ci | 16b402d |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, make ci | 16b402d |
+| Line and branch coverage | 90% | 99.0% and 99.1% by the main bench | signoff coverage, make ci | 16b402d |
 | Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,147 in sign-off's count of the patched RTL's synthesis, 72,100 placed | signoff size, run 016 | 8ee4309 |
 | Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 58.5% routed, unchanged by the ECO (`frozen`) | signoff goals and frozen, check-layout, run 016 | 8ee4309 |
 | Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 839 flops, spreads 1.31%, 1.11%, 0.49% and 0.25%, 25.6% largest group | eco-check-layout, run 016 | 8ee4309 |
@@ -133,8 +142,9 @@ It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 on `signoff/mussel_hpt.toml`, the project's own group-clock and four-state
 reset simulations, and the flow through global placement followed by the
 floorplan and scan target check, its negative test and `signoff run --early`
-on the placed database. The last clean-clone run (commit 7274eaa, empty
-HOME) took 30 minutes beside run 019's flow on the same machine.
+on the placed database. The last clean-clone run (commit 16b402d, empty
+HOME) took 33 minutes beside a placement and two final ECO sessions on the
+same machine.
 
 Other targets:
 
