@@ -260,9 +260,14 @@ module core_port (
     // empty, and holds otherwise. An empty register means an empty skid, so
     // the next word never depends on core_rsp_ready, which reaches only the
     // load select of each bit. The register is placed against the core port
-    // pins, which keeps that select inside the 650 ps input budget.
+    // pins, which keeps that select inside the 650 ps input budget. The
+    // next word and the load term without core_rsp_ready are kept nets, so
+    // that synthesis cannot merge the word's own select (skid or incoming)
+    // into each bit's load select: core_rsp_ready then reaches a bit through
+    // the load OR, the buffer tree and the bit's hold mux only.
     wire             taken_valid;
-    wire [WIDTH-1:0] taken_word;
+    (* keep *) wire [WIDTH-1:0] taken_word;
+    (* keep *) wire             output_refill;
     wire             output_load;
 
     // Each entry compares its own key, so the head needs only the select
@@ -270,7 +275,8 @@ module core_port (
 
     assign taken_valid = ~fifo_empty | incoming_valid;
     assign taken_word = fifo_empty ? incoming_marked : head_marked;
-    assign output_load = core_rsp_ready | ~output_valid | reset;
+    assign output_refill = ~output_valid | reset;
+    assign output_load = core_rsp_ready | output_refill;
 
     always @(posedge clock[0]) begin
         if (reset) begin
