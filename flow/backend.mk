@@ -165,7 +165,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/eco_route.sha256
 # repair and keep new cells out of them in legalisation, as eco.tcl does.
 final_eco_inputs = $(FLOW_BUILD)/5_route.odb flow/final_extract.tcl flow/final_setup.tcl \
 	flow/final_hold_list.tcl flow/final_eco.tcl flow/final_route.tcl flow/final_report.tcl flow/corners.tcl \
-	flow/supply_blockage.tcl flow/route_access.tcl flow/split_wires.tcl flow/hard_regions.tcl \
+	flow/supply_blockage.tcl flow/route_access.tcl flow/split_wires.tcl flow/hard_regions.tcl flow/liberty.tcl \
 	constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/capture.sdc \
 	constraints/test_ports.sdc $(FLOW_SDC)
 
@@ -199,7 +199,7 @@ $(FLOW_BUILD)/5_6_final_eco.odb: $(FLOW_HASHES)/final_eco.sha256
 # Final reports, database, GDS, netlist and parasitics
 # ------------------------------------------------------------------------------
 
-finish_inputs = $(FLOW_BUILD)/5_6_final_eco.odb flow/finish.tcl constraints/func.sdc $(FLOW_SDC)
+finish_inputs = $(FLOW_BUILD)/5_6_final_eco.odb flow/finish.tcl flow/liberty.tcl constraints/func.sdc $(FLOW_SDC)
 
 .PHONY: finish
 finish: $(FLOW_BUILD)/6_final.gds

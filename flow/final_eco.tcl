@@ -9,8 +9,9 @@
 # changes. final_setup.tcl (sourced) takes the capture clocks of short port
 # paths later and repairs setup, slew and load, and writes its database;
 # four final_hold_list.tcl sessions, one for each sign-off mode, run on it
-# side by side and list the hold ends that are short. Each listed end then
-# gets delay cells for its largest shortfall at FF and SS, at the pin of
+# side by side and list the hold ends that are short at SS, TT or FF. Each
+# listed end then gets delay cells for its largest shortfall at FF or TT
+# and at SS, at the pin of
 # its worst hold path nearest the end whose func setup slack at SS pays for
 # them, at the slew there, with 20 ps to spare: on the core_rsp_ready
 # registers that is the mux input of the held word, not the D pin that the
@@ -193,9 +194,12 @@ foreach mode {func bist shift capture} {
             dict set need $key [dict create fast 0.0 slow 0.0]
             dict set paths $key $pins
         }
+        # a shortfall at TT is counted with those at FF: each delay cell
+        # is slower at TT than at FF, so the FF delays below cover it
+        set column [expr {$corner eq "slow" ? "slow" : "fast"}]
         set short [expr {$target - $slack}]
-        if {$short > [dict get $need $key $corner]} {
-            dict set need $key $corner $short
+        if {$short > [dict get $need $key $column]} {
+            dict set need $key $column $short
         }
     }
 }

@@ -12,7 +12,7 @@
 # final_setup.tcl wrote with the routed parasitics (its new and changed
 # nets without wire), with the constraints of one sign-off mode
 # (HOLD_MODE = func, bist, shift or capture), and lists every end within
-# the target at SS or FF, with the input pins of its worst hold path from
+# the target at SS, TT or FF, with the input pins of its worst hold path from
 # the end back to the start. final_eco.tcl chooses where on that path a
 # delay cell costs no setup, and inserts it.
 
@@ -25,9 +25,14 @@ set mode $::env(HOLD_MODE)
 set stem $::env(FINAL_STEM)
 set spef $::env(FINAL_SPEF)
 
-source flow/corners.tcl
+# Sign-off judges hold at SS, TT and FF, so this session loads all three:
+# with SS and FF alone, the listing left the request registers' port
+# inputs short at TT, behind the later clocks of final_setup.tcl.
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/liberty.tcl
+read_corner_libraries {slow SS typical TT fast FF}
 read_db $build/${stem}_final_setup.odb
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
@@ -47,7 +52,7 @@ set listing [open $build/${stem}_hold_list_$mode.txt w]
 puts $listing "# hold ends within $target ps in $mode mode (final_hold_list.tcl):"
 puts $listing "# corner, slack in ps, end (instance and pin, or port), input pins of the path from the end back (up to three paths an end)"
 set ends 0
-foreach corner {fast slow} {
+foreach corner {fast typical slow} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $target \
                       -group_path_count 100000 -endpoint_path_count 3 -unique_paths_to_endpoint] {
         set end [get_property $path endpoint]
@@ -77,7 +82,7 @@ foreach corner {fast slow} {
         incr ends
     }
 }
-set summary "hold list ($mode): $ends paths within $target ps at FF or SS"
+set summary "hold list ($mode): $ends paths within $target ps at FF, TT or SS"
 puts $listing "# $summary"
 close $listing
 puts $summary

@@ -53,8 +53,20 @@ set skew_goal 20.0
 # weak buffers and a loaded OA211 into the response-entry clock gates,
 # which sizing can speed; its port paths run through the adder.
 set skew_launch_room 15.0
-# Sign-off allows 50 ps between a port register and the mean arrival
-set skew_limit 45.0
+# Sign-off allows 50 ps between a port register and the mean arrival, at
+# every corner. A move is judged before the new clock net has any wire, so
+# it is held to 40 ps here; the second round judges it again on the routed
+# wire of the first and takes back what is over 45 ps (below).
+set skew_limit 40.0
+# The registers of one leaf net that move are split into clusters whose
+# box is at most this wide and high together (in um), each below a buffer
+# of its own at its centre. The sign-off of commit 839cc53's layout, where
+# one buffer a leaf took every moving register of that leaf and the moves
+# were judged only without wire, read clock-pin slew up to 112 ps at TT
+# (60 allowed) and port registers up to 64 ps from the mean at SS (50
+# allowed), u_core_port.output_side[93] the furthest, and hold short at
+# TT and SS on the core request registers' port inputs.
+set skew_cluster_span 20.0
 
 # The ends and slacks are read first: a slack query on a pin starts a new
 # search, which frees the path ends of the earlier one (signal 11)
@@ -105,11 +117,59 @@ proc mean_offset {inst corner} {
     }
     return [expr {[sta::time_sta_ui [dict get $latencies core_clk $corner]] - [dict get $means $corner]}]
 }
+# The offsets at SS and FF, and the larger of their sizes
+proc mean_offsets {inst} {
+    return [lmap corner {slow fast} {mean_offset $inst $corner}]
+}
+proc largest_offset {offsets} {
+    return [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
+}
+proc move_clock_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
 
 set skew_buffers 0
 set skew_moved 0
 set skew_back 0
+# Clusters of a leaf's moving registers, taken in order of x: a register
+# joins the open cluster while the cluster's box stays within the span
+proc skew_clusters {entries span} {
+    set sorted [lsort -integer -index 2 [lmap entry $entries {
+        list {*}$entry {*}[[lindex $entry 0] getLocation]}]]
+    set clusters {}
+    set open {}
+    foreach entry $sorted {
+        lassign $entry inst slack x y
+        if {[llength $open]} {
+            set nx0 [expr {min($x0, $x)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {[ord::dbu_to_microns [expr {$nx1 - $nx0 + $ny1 - $ny0}]] <= $span} {
+                lappend open [list $inst $slack]
+                lassign [list $nx0 $nx1 $ny0 $ny1] x0 x1 y0 y1
+                continue
+            }
+            lappend clusters $open
+        }
+        set open [list [list $inst $slack]]
+        lassign [list $x $x $y $y] x0 x1 y0 y1
+    }
+    if {[llength $open]} {
+        lappend clusters $open
+    }
+    return $clusters
+}
+
+set skew_moves {}
 dict for {leaf entries} $by_leaf {
+    foreach cluster [skew_clusters $entries $skew_cluster_span] {
+        lappend skew_moves $leaf $cluster
+    }
+}
+
+foreach {leaf entries} $skew_moves {
     set pins {}
     set sum_x 0
     set sum_y 0
@@ -151,13 +211,9 @@ dict for {leaf entries} $by_leaf {
         if {[$iterm getNet] ne $new_net} {
             error "final_setup: [$inst getName] is not on [$new_net getName] after insert_buffer"
         }
-        set offsets {}
-        foreach corner {slow fast} {
-            lappend offsets [mean_offset $inst $corner]
-        }
-        if {[tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]] > $skew_limit} {
-            $iterm disconnect
-            $iterm connect $leaf_net
+        set offsets [mean_offsets $inst]
+        if {[largest_offset $offsets] > $skew_limit} {
+            move_clock_pin $iterm $leaf_net
             incr skew_back
             set verdict "back to $leaf"
         } else {
@@ -177,6 +233,93 @@ dict for {leaf entries} $by_leaf {
 }
 set skew_summary "later clocks: $skew_moved port-path registers moved below $skew_buffers buffers, $skew_back back for the skew limit, $skew_skipped kept for their launch slack"
 puts $skew_summary
+
+# ------------------------------------------------------------------------------
+# Later clocks on their routed wires (second round)
+# ------------------------------------------------------------------------------
+
+# The first round judges each move with no wire on the new clock net. The
+# second reads the routed and extracted wires of the first: a later-clock
+# buffer whose registers read more clock-pin slew at SS than the goal
+# takes the next larger buffer (sign-off allows 60 ps at TT, and SS read
+# 1.09 times TT in run 009, as in eco_clock.tcl), up to three steps, and a
+# register still further than 45 ps from the mean at SS or FF goes back
+# to the leaf net above its buffer. A buffer left without registers is
+# taken out. Setup and hold of the registers that go back are repaired
+# below and by the hold cells of final_eco.tcl.
+set routed_skew_limit 45.0
+set clock_slew_goal   62.0
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set routed_sized 0
+set routed_back 0
+set routed_removed 0
+set routed_kept 0
+if {$::final_stem eq "5_6"} {
+    set skew_buffers_found {}
+    foreach inst [$block getInsts] {
+        if {[string match final_skew_* [$inst getName]]} {
+            lappend skew_buffers_found $inst
+        }
+    }
+    foreach buffer $skew_buffers_found {
+        set buffer_name [$buffer getName]
+        set out_net [[$buffer findITerm Y] getNet]
+        set leaf_net [[$buffer findITerm A] getNet]
+        if {$out_net eq "NULL" || $leaf_net eq "NULL"} {
+            error "final_setup: later-clock buffer $buffer_name is not connected"
+        }
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                lappend loads $iterm
+            }
+        }
+        for {set step 0} {$step < 3} {incr step} {
+            set worst 0.0
+            foreach iterm $loads {
+                set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+                if {![string is double -strict $slew]} {
+                    error "final_setup: no clock slew read below $buffer_name: '$slew'"
+                }
+                set worst [expr {max($worst, $slew)}]
+            }
+            set master [[$buffer getMaster] getName]
+            set index [lsearch -exact $clock_sizes $master]
+            if {$worst <= $clock_slew_goal || $index < 0 || $index == [llength $clock_sizes] - 1} {
+                break
+            }
+            set next [lindex $clock_sizes [expr {$index + 1}]]
+            replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$next] 0]
+            incr routed_sized
+            puts $report [format "clock %-40s %d registers, %.1f ps of slew at SS: %s to %s" \
+                $buffer_name [llength $loads] $worst $master $next]
+        }
+        set kept 0
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set offsets [mean_offsets $inst]
+            if {[largest_offset $offsets] > $routed_skew_limit} {
+                move_clock_pin $iterm $leaf_net
+                incr routed_back
+                set verdict "back to [$leaf_net getName]"
+            } else {
+                incr kept
+                incr routed_kept
+                set verdict "stays"
+            }
+            puts $report [format "clock %-56s %.1f and %.1f ps from the mean at SS and FF, routed: %s" \
+                [$inst getName] {*}$offsets $verdict]
+        }
+        if {!$kept} {
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
+            incr routed_removed
+        }
+    }
+    set skew_summary "later clocks on routed wires: [llength $skew_buffers_found] buffers, $routed_sized size steps, $routed_back registers back for the skew limit, $routed_kept stay, $routed_removed buffers taken out"
+    puts $skew_summary
+}
 
 # The cells of the hard regions (final_eco.tcl) stay as they are in the
 # sizing and slew repair below, as in the ECO stage

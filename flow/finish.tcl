@@ -4,28 +4,14 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set macros   {fakeram_32x46 fakeram7_64x28 fakeram7_64x256 fakeram_256x64}
 
 # ------------------------------------------------------------------------------
 # Liberty at the slow, fast and typical corners
 # ------------------------------------------------------------------------------
 
 # The typical corner serves only the clock slew report
-source $platform/liberty_suppressions.tcl
-define_corners slow fast typical
-
-foreach {corner process} {slow SS fast FF typical TT} {
-    foreach flavour {LVT RVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${process}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${process}_nldm_220122.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${process}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${process}_nldm_211120.lib.gz
-    }
-    foreach macro $macros {
-        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-    }
-}
+source flow/liberty.tcl
+read_corner_libraries {slow SS fast FF typical TT}
 
 # ------------------------------------------------------------------------------
 # Routed design
