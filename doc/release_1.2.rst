@@ -15,8 +15,10 @@ drops ``core_rsp_ready`` now and then, and every demand miss launches its
 next two pages, also inside a range that a live stream once launched. The RTL of release 1.1, which was added to
 release 1.0's layout as a functional ECO, is merged into ``rtl/``, so the
 ``LOCK_RETRY_LIMIT`` field is part of the RTL that the flow reads.
-Release 1.2 is not signed off: its layout (runs 019 and 021) stopped in
-the final ECO, short of setup at SS. The last finished and signed-off
+Release 1.2 is not signed off: its layout (runs 019, 021 and 023) has
+not been finished and signed off here, and a whole ``make signoff`` of
+commit 839cc53 run elsewhere failed on setup, hold, port-register skew
+and clock slew (section 3). The last finished and signed-off
 layout is release 1.1's, of commit e0a2fee (run 016), whose views are
 the ones in ``handoff/``, so the delivered block still has the three
 faults.
@@ -83,6 +85,36 @@ narrow register writes, byte lanes, the time to ``STATUS`` bit 0 and to
 
 2 Implementation
 ================
+
+Run 023 (``runs/023_release_1_2.rst``) is ``make signoff`` of commit
+839cc53, the RTL with the kept sums, from an empty build folder, with the
+final ECO of commit 68586b7 (below). At placement it read +0.54 ps setup
+at SS with ideal clocks, after global routing and repair -86.1 ps, and
+its detailed route took 20 passes to 0 markers (12 in run 019).
+Its ECO stage read -38.6 ps setup at SS before its route (-54.9 ps in
+run 019). The run's ECO route, final ECO, finish and sign-off are not
+recorded; its record gives the state it had reached.
+
+A whole ``make signoff`` of commit 839cc53 from a clean checkout, run on
+two other machines and not here, failed on the items of section 3. The
+final ECO's scripts show why the clock items and the hold at TT failed:
+its first round moved every short port-path capture register of a leaf
+net below one new buffer, judged each move against the port-register
+skew limit before the new clock net had wire, and nothing read the
+moved clocks again once routed; and no session of the flow loaded the
+typical corner, at which sign-off also judges hold. Commit 68586b7
+splits the moves into clusters of at most 20 um, each below a buffer of
+its own, holds them to 40 ps from the mean at SS and FF, and has the
+second round read the first round's routed clock wires: a buffer whose
+registers read more than 62 ps of clock-pin slew at SS is made larger,
+and a register still over 45 ps from the mean goes back to its leaf net.
+The hold listings load SS, TT and FF. Commit 9c8d6d5 keeps the response
+register's next word and its load term without ``core_rsp_ready`` as
+nets of their own, so that ``core_rsp_ready`` reaches a response bit
+through seven cells at placement, where it reached it through nine (the
+word's skid-or-incoming select had been merged into each bit's load
+select); the setup miss of section 3 is on those paths. Both have been
+run only as far as run 023's record says.
 
 Run 021 (``runs/021_release_1_2.rst``) is run 019's flow on the same RTL
 (commit bdea281) from an empty build folder on a new machine. Every
@@ -166,9 +198,41 @@ the build or CI. They run at commit e0a2fee.
 
 Release 1.2 has not been signed off. No final database, ``signoff run``
 in any mode, own layout check, netlist simulation or view of release 1.2
-has been made; ``make signoff`` on the RTL of commit 16b402d is the next
-run. The delivered views are release 1.1's (run 016, commit e0a2fee),
-which carry the three faults of section 1.
+has been made here. A whole ``make signoff`` of commit 839cc53 from a
+clean checkout, run on two other machines and not here, failed on items
+that ``signoff/pending`` does not list; as read from its failure list:
+
+=====================================  ==============================================  ==========
+Item                                   Figure                                          Limit
+=====================================  ==============================================  ==========
+slack: setup, func, SS                 -38.3 ps, ``core_rsp_ready`` to                 0
+                                       ``u_core_port.output_side[85]``; 18 of 27,663
+                                       ends, -172.6 ps in all
+slack: hold, func, SS                  -16.4 ps, ``core_req_data[58]`` to              0
+                                       ``u_core_port.request_data[58]``; 20 ends
+slack: hold, func, TT                  -41.1 ps, ``core_req_valid`` to                 0
+                                       ``u_core_port.request_valid``; 88 ends,
+                                       -1,417 ps in all
+slack                                  14 more items, not named in the list            n/a
+clocks: port skew, func, SS            63.8 ps at ``u_core_port.output_side[93]``;     50 ps
+                                       35 of 661 port registers over
+clocks: port skew, func, FF            52.2 ps at ``u_core_port.request_valid``;       50 ps
+                                       8 of 661 over
+clocks: clock-pin slew, func, TT       112.1 ps at ``u_core_port.request_valid``;      60 ps
+                                       50 of 13,010 pins over
+clocks                                 5 more items, not named in the list             n/a
+record                                 excepted endpoints 2,864 (3,357 recorded),      2%
+                                       exceptions 21 (22), hold slack -60.8 ps
+                                       (+2.3 ps)
+=====================================  ==============================================  ==========
+
+The record rows of ``runs/signoff.csv`` for this configuration are run
+013's; they are to be written from release 1.2's first whole sign-off
+run. The changes of commits 68586b7 and 9c8d6d5 (section 2) address the
+slack and clock items; none of the items is met until a run of the
+present flow and RTL passes sign-off. The delivered views are release
+1.1's (run 016, commit e0a2fee), which carry the three faults of section
+1.
 
 
 4 Own Checks and Netlist Simulations
@@ -187,7 +251,11 @@ table survive). The first ``--seed 2`` draw on the new predictor also left a mut
 drops stream 7 from the covering-stream check of P + 1; the bench case
 ``stream_segment_end`` (``+test=model``) catches it now. The pipeline
 model passes at 2 and 1 response places with the mended completion rule.
-Nothing has been run on a release 1.2 netlist.
+``.ci/run`` on a clean clone of commit 9c8d6d5 (the response register
+kept nets) with an empty HOME passed in 33 minutes with the same figures
+(lines 99.0%, branches 99.1%, mutants 30 of 30 and 96.7% by the main
+bench, 20 of 20 in control logic). Nothing has been run on a release 1.2
+netlist.
 
 
 5 Open Items and Known Limits
@@ -196,13 +264,18 @@ Nothing has been run on a release 1.2 netlist.
 ``signoff/pending`` is empty. The limits and weaknesses that stay, each
 with its reason:
 
-* **Layout and sign-off.** Runs 019 and 021 stopped in the final ECO,
-  whose first round could not meet setup at SS on the credit counter's
-  port path (section 2). The final ECO, finish, the whole ``signoff`` run
-  in every mode, the own layout checks, IR, netlist simulations and views
-  of release 1.2 are open, and the RTL with the kept sums (commit 16b402d)
-  has been placed only. A whole ``make signoff`` from an empty build
-  folder takes about 7.5 hours on this machine.
+* **Layout and sign-off.** Release 1.2's final ECO, finish, the whole
+  ``signoff`` run in every mode, the own layout checks, IR, netlist
+  simulations and views are open here, and the misses of section 3 stand
+  until a run of the present flow and RTL passes. The response register
+  kept nets (commit 9c8d6d5) have been placed only. A whole ``make
+  signoff`` from an empty build folder took about 7.5 hours in run 021
+  and longer in run 023 (section 2), more than a session can land in.
+* **Later clocks against the port-register skew.** The final ECO's later
+  clocks can give a port path at most 40 ps (45 once routed) before the
+  skew limit binds, and in run 023's trial on its detailed-route database
+  49 registers of the response register's leaves went back for that
+  limit. A port path that needs more has to come from the logic.
 * **Hard regions against setup.** Where the detailed route was slow to
   converge, the ECO stage and the final ECO hold the cells as they are,
   and their setup repair then runs without load splits, buffer removal,

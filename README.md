@@ -51,22 +51,33 @@ logic. The pipeline model passes with the mended completion rule at 2 and
 **Not signed off.** Release 1.2 has no finished layout. The last
 finished and signed-off layout is release 1.1's, of commit e0a2fee (run
 016), and `handoff/` holds its views, so the delivered block still has
-the three faults above. Run 021 (`runs/021_release_1_2.rst`) built
-release 1.2's RTL of commit bdea281 from an empty build folder on a new
-machine and repeated run 019's results stage by stage up to the ECO
-route (-56.1 ps setup at SS, -16.7 ps hold at FF). The first round of
-the final ECO then ended at -53.5 ps (hard regions held) and -50.5 ps
-(not held) before its route: `core_rsp_ready` reached the credit
-counter through ten cells of its adder, which synthesis had folded the
-select into, and the later clock and sizing cannot take that out. Both
-were stopped. Commit 16b402d keeps the next credit count, fifo count and
-write pointer of each `core_rsp_ready` value as nets of their own, so the
-port input only selects between them; at placement the credit ends went
-from +1 to +56 ps, with the bench's figures unchanged. That RTL has not
-been laid out beyond placement; a whole `make signoff` from an empty
-build folder takes about 7.5 hours here. Runs 018 and 019
-(`runs/018_release_1_2.rst`, `runs/019_release_1_2.rst`) are where the
-ECO stages got their present form.
+the three faults above. A whole `make signoff` of commit 839cc53 (the RTL
+of commit 16b402d), run from a clean checkout on two other machines and
+not here, failed on items that `signoff/pending` does not list: setup at
+SS in func -38.3 ps (`core_rsp_ready` to `u_core_port.output_side[85]`,
+18 ends), hold -16.4 ps at SS and -41.1 ps at TT on the core request
+registers' port inputs (20 and 88 ends), port-register skew 63.8 ps at SS
+and 52.2 ps at FF (50 allowed; 35 and 8 of 661 registers over),
+clock-pin slew 112.1 ps at TT (60 allowed; 50 pins over), 19 more slack
+and clock items, and the run record (`runs/signoff.csv` holds run
+013's figures for this configuration). The final ECO's scripts show the
+cause of the clock items and of the hold at TT: its later clocks, which
+take short port paths' capture registers one buffer later, put a whole
+leaf net's moving registers below one buffer, judged each move before
+its clock net had wire and never again once routed, and no step of the
+flow read hold at TT. Commit 68586b7 splits the moves into clusters of
+20 um, holds them to 40 ps, judges them again on the first round's routed
+wires (a larger buffer for slew, back to the leaf past 45 ps) and lists
+hold at TT; commit 9c8d6d5 keeps the response register's next word out
+of its load select, so that `core_rsp_ready` reaches a response bit
+through seven cells instead of nine. Neither change has been laid out to
+the end, so every item above is still open. Run 023
+(`runs/023_release_1_2.rst`) rebuilt the flow of commit 839cc53 from an
+empty build folder; at its record it was in the ECO route (its ECO stage
+read -38.6 ps setup at SS before that route), and the new final ECO's
+first round had been tried on its detailed-route database only. A whole
+`make signoff` from an empty build folder takes more than 8 hours here.
+Runs 018, 019 and 021 are where the ECO stages got their present form.
 
 **Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
 `LOCK_RETRY_LIMIT` field as a functional ECO on release 1.0's layout, run
@@ -81,7 +92,10 @@ Open, with reasons in `doc/release_1.2.rst`:
 - Release 1.2's layout, its whole `signoff` run in every mode, its own
   checks and netlist simulations and its hand-off views: release 1.2 is
   not signed off, and the delivered views (release 1.1, run 016) carry
-  its three faults.
+  its three faults. The misses that a whole run of commit 839cc53 listed
+  (above: setup -38.3 ps at SS, hold at SS and TT, port skew at SS and FF,
+  clock slew at TT, the run record) stay open until a run of the present
+  flow and RTL reaches sign-off.
 - The start-up clear runs twice after each reset, where the specification
   (section 10.4) describes one; `core_req_ready` still rises within the
   reset bound.
@@ -103,7 +117,7 @@ needed.
 
 The table gives each target of the specification against what was
 measured, with the run and commit that measured it. The function rows are
-release 1.2's, from `make ci` on a clean clone of commit 16b402d (the RTL
+release 1.2's, from `make ci` on a clean clone of commit 9c8d6d5 (the RTL
 and bench of release 1.2). The layout rows are still release 1.1's, from
 run 016's whole `signoff run` of the ECO configuration (commit 8ee4309 for
 its bench) and its own checks, since release 1.2's layout is not yet
@@ -111,13 +125,13 @@ signed off.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 16b402d |
-| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 16b402d |
-| Hit latency, both buffers | 9 cycles at most | 8 in the workload; within 9 after a response stall once its places are back (test=latency) | signoff bench, make ci | 16b402d |
-| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL of 1.2); 29,792 on release 1.1's final netlist | signoff bench test=bist, make ci; eco-check-netlist-bist, run 016 | 16b402d, 8ee4309 |
-| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, make ci | 16b402d |
-| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, make ci | 16b402d |
-| Line and branch coverage | 90% | 99.0% and 99.1% by the main bench | signoff coverage, make ci | 16b402d |
+| Requests accepted, prefetch window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 9c8d6d5 |
+| Groups compared, hit window | 1000 per 1000 cycles | 1000 | signoff bench test=workload, make ci | 9c8d6d5 |
+| Hit latency, both buffers | 9 cycles at most | 8 in the workload; within 9 after a response stall once its places are back (test=latency) | signoff bench, make ci | 9c8d6d5 |
+| BIST, all 12 macros | under 50,000 cycles | 29,827 (RTL of 1.2); 29,792 on release 1.1's final netlist | signoff bench test=bist, make ci; eco-check-netlist-bist, run 016 | 9c8d6d5, 8ee4309 |
+| Mutants caught, all modules | 85% of 30 | 30 of 30, the extra bench's long count included (29 of 30 by the main bench) | signoff mutants, make ci | 9c8d6d5 |
+| Mutants caught, control logic | 70% of 20 | 20 of 20 | signoff mutants, make ci | 9c8d6d5 |
+| Line and branch coverage | 90% | 99.0% and 99.1% by the main bench | signoff coverage, make ci | 9c8d6d5 |
 | Cells (STREAMS = 8) | near 50,000, ceiling 100,000 | 57,147 in sign-off's count of the patched RTL's synthesis, 72,100 placed | signoff size, run 016 | 8ee4309 |
 | Outline | 1.6:1 at 54% | 238.518 x 149.040 um core, die 37,241.6 um2 (goal passes), 58.5% routed, unchanged by the ECO (`frozen`) | signoff goals and frozen, check-layout, run 016 | 8ee4309 |
 | Scan chains | balanced within 2%, at most 27% a group | 16 chains of 800 to 839 flops, spreads 1.31%, 1.11%, 0.49% and 0.25%, 25.6% largest group | eco-check-layout, run 016 | 8ee4309 |
@@ -142,9 +156,9 @@ It runs, side by side, `signoff run --only lock,design,bench,coverage,mutants`
 on `signoff/mussel_hpt.toml`, the project's own group-clock and four-state
 reset simulations, and the flow through global placement followed by the
 floorplan and scan target check, its negative test and `signoff run --early`
-on the placed database. The last clean-clone run (commit 16b402d, empty
-HOME) took 33 minutes beside a placement and two final ECO sessions on the
-same machine.
+on the placed database. The last clean-clone run (commit 9c8d6d5, empty
+HOME) took 33 minutes beside the clock-tree and global-route stages of a
+`make signoff` on the same machine.
 
 Other targets:
 
