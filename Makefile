@@ -115,9 +115,12 @@ ci-flow:
 # these lists.
 SIGNOFF_JOBS ?= 10
 
-# The run whose final database the committed hand-off views come from; the
-# views' first lines name it, and a rebuild must give the same lines
-HANDOFF_RUN := 021
+# The run that the hand-off copies of this build name in their first lines:
+# the run of release 1.2 whose views are to be delivered (run 024). The
+# committed views in handoff/ name the run they were written from (run 016,
+# release 1.1), so signoff's rebuilt check passes only once the views of
+# the signed-off run are committed in their place.
+HANDOFF_RUN := 024
 
 SIGNOFF_GROUPS = handoff-build+shift-activity+check-netlist-four-state \
 	signoff-run+check-layout+check-layout-negative+check-netlist-scan+check-netlist-bist \
