@@ -107,14 +107,15 @@ eco_route_inputs = $(FLOW_BUILD)/5_3_eco_preroute.odb flow/eco_route.tcl flow/sp
 	flow/route_access.tcl flow/supply_blockage.tcl flow/vt_swap.tcl flow/corners.tcl $(FLOW_SDC)
 
 # eco_route.tcl stops when the router finds a pin without an access point
-# (DRT-1231) and lists it, and the next attempt takes out the wires around
-# the listed pins. After twelve attempts, or any other stop, the router
-# routes every net again (ECO_ROUTE_FULL=1), which in run 018 did not
-# converge.
+# (DRT-1231), or in its first three routes that end with markers left, and
+# lists the pins or markers; the next attempt takes out the wires around
+# them (route_access.tcl). After twelve attempts, or any other stop, the
+# router routes every net again (ECO_ROUTE_FULL=1), which in run 018 did
+# not converge.
 ECO_ROUTE = ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		openroad -threads $(DRT_THREADS) -no_init -exit \
 			-log $(FLOW_LOGS)/eco_route_$$attempt.log flow/eco_route.tcl && exit 0; \
-		grep -q "DRT-1231" $(FLOW_LOGS)/eco_route_$$attempt.log || exit 1; \
+		grep -q -e "DRT-1231" -e "markers left after detailed routing" $(FLOW_LOGS)/eco_route_$$attempt.log || exit 1; \
 	done; exit 1 ) || \
 	ECO_ROUTE_FULL=1 openroad -threads $(DRT_THREADS) -no_init -exit \
 		-log $(FLOW_LOGS)/eco_route_full.log flow/eco_route.tcl
@@ -170,8 +171,9 @@ final_eco_inputs = $(FLOW_BUILD)/5_route.odb flow/final_extract.tcl flow/final_s
 	constraints/test_ports.sdc $(FLOW_SDC)
 
 # A round: final_eco.tcl up to global routing, then final_route.tcl, which
-# stops when the router finds a pin without an access point (DRT-1231) and
-# lists it; the next attempt takes out the wires around the listed pins.
+# stops when the router finds a pin without an access point (DRT-1231), or
+# in its first three routes that end with markers left, and lists the pins
+# or markers; the next attempt takes out the wires around them.
 # After twelve such attempts, as in the ECO stage, or any other stop, the
 # router routes every net again (FINAL_ROUTE_FULL=1).
 FINAL_ECO = FINAL_ROUND=$(1) openroad -threads $(DRT_THREADS) -no_init -exit \
@@ -179,7 +181,7 @@ FINAL_ECO = FINAL_ROUND=$(1) openroad -threads $(DRT_THREADS) -no_init -exit \
 	{ ( for attempt in 1 2 3 4 5 6 7 8 9 10 11 12; do \
 		FINAL_ROUND=$(1) openroad -threads $(DRT_THREADS) -no_init -exit \
 			-log $(FLOW_LOGS)/final_route_$(1)_$$attempt.log flow/final_route.tcl && exit 0; \
-		grep -q "DRT-1231" $(FLOW_LOGS)/final_route_$(1)_$$attempt.log || exit 1; \
+		grep -q -e "DRT-1231" -e "markers left after detailed routing" $(FLOW_LOGS)/final_route_$(1)_$$attempt.log || exit 1; \
 	done; exit 1 ) || \
 	FINAL_ROUND=$(1) FINAL_ROUTE_FULL=1 openroad -threads $(DRT_THREADS) -no_init -exit \
 		-log $(FLOW_LOGS)/final_route_$(1)_full.log flow/final_route.tcl; }

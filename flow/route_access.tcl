@@ -57,12 +57,95 @@ proc drop_wires_for_route {block access_file full_route} {
     if {[file exists $access_file]} {
         set listed [split [string trim [exec cat $access_file]] \n]
     }
-    foreach pin $listed {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set pins 0
+    set markers 0
+    foreach line $listed {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        if {[lindex $line 0] eq "marker"} {
+            incr dropped [drop_wires_at_marker $block {*}[lrange $line 1 end]]
+            incr markers
+            continue
+        }
+        set inst_name [string range $line 0 [expr {[string last / $line] - 1}]]
         incr dropped [drop_wires_near $block $inst_name]
+        incr pins
     }
-    return [format "routing: changed nets, and %d nets around %d pins that an earlier attempt found without access" \
-        $dropped [llength $listed]]
+    return [format "routing: changed nets, and %d nets around %d pins that an earlier attempt found without access and %d markers that it left" \
+        $dropped $pins $markers]
+}
+
+# The wires of the nets that a marker names and of every net of the
+# instances within 2 um of its box. Returns the count of wires taken out.
+proc drop_wires_at_marker {block x0 y0 x1 y1 args} {
+    set margin [ord::microns_to_dbu 2.0]
+    set box_x0 [expr {[ord::microns_to_dbu $x0] - $margin}]
+    set box_x1 [expr {[ord::microns_to_dbu $x1] + $margin}]
+    set box_y0 [expr {[ord::microns_to_dbu $y0] - $margin}]
+    set box_y1 [expr {[ord::microns_to_dbu $y1] + $margin}]
+    set nets {}
+    foreach name $args {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 ||
+            [$box yMax] < $box_y0 || [$box yMin] > $box_y1} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    set dropped 0
+    foreach net [lsort -unique $nets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    return $dropped
+}
+
+# The markers of a detailed-route report, each as {x0 y0 x1 y1 net ...} in
+# microns with the signal nets that it names. Every marker must be read.
+proc route_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        error "route access: $drc_report is missing"
+    }
+    set text [exec cat $drc_report]
+    set markers {}
+    foreach {all srcs x0 y0 x1 y1} [regexp -all -inline \
+            {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+        set nets {}
+        foreach src [regexp -all -inline {net:\S+} $srcs] {
+            set name [string range $src 4 end]
+            if {$name ni {VDD VSS}} {
+                lappend nets $name
+            }
+        }
+        lappend markers [list $x0 $y0 $x1 $y1 {*}$nets]
+    }
+    set violations [llength [regexp -all -inline {violation type} $text]]
+    if {$violations != [llength $markers]} {
+        error "route access: $drc_report has $violations markers, of which [llength $markers] were read"
+    }
+    return $markers
+}
+
+# Attempts so far that ended on markers left by the router
+proc marker_attempts {access_file} {
+    if {![file exists $access_file]} {
+        return 0
+    }
+    return [llength [regexp -all -inline {# markers left} [exec cat $access_file]]]
 }
 
 # detailed_route with its log copied to route_log. A DRT-1231 stop adds
@@ -84,6 +167,7 @@ proc route_with_access_list {drc_report route_log access_file full_route} {
     } route_message]
     utl::teeFileEnd
     if {!$route_failed} {
+        check_route_markers $drc_report $access_file $full_route
         return
     }
     set named [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_log]]
@@ -96,6 +180,34 @@ proc route_with_access_list {drc_report route_log access_file full_route} {
         error "route access: DRT-1231 at [expr {[llength $named] / 2}] pins, added to $access_file for the next attempt"
     }
     error "route access: detailed routing stopped: $route_message"
+}
+
+# Markers that the router leaves. In run 023's ECO route the last marker,
+# an M3 spacing between a changed scan net and a VDD via pad at the west
+# edge, stayed from the 20th pass through every later pass; a route that
+# stops so would keep it through each later route of the flow. So the
+# session lists the markers and stops, make starts it again, and the next
+# session first takes out the wires around them (drop_wires_at_marker).
+# After three such attempts the route stands with its markers, which its
+# report counts and sign-off judges.
+proc check_route_markers {drc_report access_file full_route} {
+    set markers [route_markers $drc_report]
+    if {![llength $markers] || $full_route} {
+        return
+    }
+    set earlier [marker_attempts $access_file]
+    if {$earlier >= 3} {
+        puts "route access: [llength $markers] markers stand after $earlier attempts that took out the wires around earlier markers"
+        return
+    }
+    set out [open $access_file a]
+    puts $out "# markers left by attempt [expr {$earlier + 1}]"
+    foreach marker $markers {
+        puts $out [list marker {*}$marker]
+    }
+    close $out
+    puts "route access: [llength $markers] markers left after detailed routing, added to $access_file for the next attempt"
+    error "route access: [llength $markers] markers left after detailed routing"
 }
 
 # Every net with two or more pins has wires

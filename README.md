@@ -167,7 +167,7 @@ Other targets:
 | `make bench` | the bench alone (about a minute) |
 | `make model` | the Murphi protocol models (about 7 minutes, outside CI) |
 | `make proof` | the SymbiYosys proof that the launched ranges of the live streams of one VSID and page size are disjoint, at 4 streams, then the same proof on a predictor copy with a deliberate fault, which must end in a counterexample (outside CI; on the present predictor the proof is undecided, see `doc/release_1.2.rst`, section 5) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `eco_route`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, and the repair after routing, each in a session of its own; `eco_route` routes the changed nets again (`flow/eco_route.tcl`, which first takes out the wires that end on a pin away from its access point, `flow/split_wires.tcl`, with the access-point retries of the final ECO) and swaps threshold flavours on the routed design; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point, take out the wires around it and the wires that end on a pin away from its access point, and route again |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `scan_hold`, `detail_route`, `eco`, `eco_route`, `final_eco`, `finish` | flow stages; each is redone only when its inputs' content changes (the stages read only the constraint files that `flow.sdc` sources, and `scan_hold` and `eco` the shift- and capture-mode files too); `scan_hold` is a capture-mode session for the crossing ends and a shift-mode session for the chain hops; `eco` is extraction, the shift-mode listing of spare chain-hop delay cells, a listing for each test mode of the delay cells that hold still needs, and the repair after routing, each in a session of its own; `eco_route` routes the changed nets again (`flow/eco_route.tcl`, which first takes out the wires that end on a pin away from its access point, `flow/split_wires.tcl`, with the access-point retries of the final ECO) and swaps threshold flavours on the routed design; `final_eco` is extraction and two rounds on the routed design: the first clocks the capture registers of short port paths later and repairs setup without cloning and slew, the second repairs on the first round's routed wires by sizing only (no buffers, no pin swaps) and splits the far loads of a slew driver that is the largest of its kind; each round runs a hold listing for each sign-off mode, inserts delay cells where setup pays, and routes the changed nets again in sessions of their own (`flow/final_route.tcl`), which, when the router stops at a pin without an access point or, in their first three routes, ends with markers left, take out the wires around the pins or markers and the wires that end on a pin away from its access point, and route again (`flow/route_access.tcl`; the ECO stage's route does the same) |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make signoff` | rebuilds every stage whose inputs changed up to the GDS, then runs the sign-off steps in three groups, the steps of a group side by side: the views with the hand-off copies that `signoff`'s `rebuilt` check reads (`build/handoff`), the shift activity and the four-state netlist simulation; the whole `signoff` run on 10 cores (`SIGNOFF_JOBS`) beside the own layout checks and the scan and BIST netlist simulations; the IR check, which reads the `signoff` report, and the netlist negative runs. Every step prints its start and end, and the target fails if any step fails (outside CI; release 1.2's whole run of commit 839cc53 failed, see the status) |
 | `make release` | `signoff run --release` on the database that `make signoff` left |
