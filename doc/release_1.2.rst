@@ -15,7 +15,7 @@ drops ``core_rsp_ready`` now and then, and every demand miss launches its
 next two pages, also inside a range that a live stream once launched. The RTL of release 1.1, which was added to
 release 1.0's layout as a functional ECO, is merged into ``rtl/``, so the
 ``LOCK_RETRY_LIMIT`` field is part of the RTL that the flow reads.
-Release 1.2 is not signed off: its layout (runs 019, 021 and 023) has
+Release 1.2 is not signed off: its layout (runs 019, 021, 023 and 024) has
 not been finished and signed off here, and a whole ``make signoff`` of
 commit 839cc53 run elsewhere failed on setup, hold, port-register skew
 and clock slew (section 3). The last finished and signed-off
@@ -225,6 +225,20 @@ record                                 excepted endpoints 2,864 (3,357 recorded)
                                        exceptions 21 (22), hold slack -60.8 ps
                                        (+2.3 ps)
 =====================================  ==============================================  ==========
+
+Run 024 (``runs/024_release_1_2.rst``), ``make signoff`` of commit
+6e82754 from an empty build folder, had reached its ECO route at its
+record. Its ECO stage read -40.9 ps setup at SS and -23.1 ps hold at FF
+before that route; the hold misses are the core request data inputs,
+whose delay cells would cost more setup than they have, and two clock
+pins that the tree builder hung on a second-level tree net read 305.2
+and 288.6 ps of slew at SS after the detailed route. Run 023's build
+(the RTL of commit 839cc53) went on with the present final ECO through
+its first round; the project's own timing sessions on that routed
+database, one corner at a time and in func mode only, read port
+registers within 36.8 ps of the mean (SS), clock-pin slew at most 51.4
+ps at TT, no hold end short at SS, TT or FF, and setup -18.7 ps at SS on
+21 ``core_rsp_ready`` ends. These readings are not sign-off.
 
 The record rows of ``runs/signoff.csv`` for this configuration are run
 013's; they are to be written from release 1.2's first whole sign-off

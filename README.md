@@ -71,12 +71,20 @@ wires (a larger buffer for slew, back to the leaf past 45 ps) and lists
 hold at TT; commit 9c8d6d5 keeps the response register's next word out
 of its load select, so that `core_rsp_ready` reaches a response bit
 through seven cells instead of nine. Neither change has been laid out to
-the end, so every item above is still open. Run 023
-(`runs/023_release_1_2.rst`) rebuilt the flow of commit 839cc53 from an
-empty build folder; at its record it was in the ECO route (its ECO stage
-read -38.6 ps setup at SS before that route), and the new final ECO's
-first round had been tried on its detailed-route database only. A whole
-`make signoff` from an empty build folder takes more than 8 hours here.
+the end, so every item above is still open. Run 024
+(`runs/024_release_1_2.rst`), `make signoff` of commit 6e82754 from an
+empty build folder, had reached its ECO route at its record; its ECO
+stage left hold at FF short by 23.1 ps on the core request data inputs
+(80 ends whose delay cells would cost more setup than they have), and
+two clock pins that the tree builder hung on a second-level tree net read
+over 280 ps of slew at SS after the detailed route. Run 023's build
+(commit 839cc53's RTL) went on with the present final ECO through its
+first round: the project's own timing sessions on that routed database
+read port registers within 36.8 ps of the mean, clock-pin slew at most
+51.4 ps at TT, no hold end short at SS, TT or FF, and setup -18.7 ps at
+SS on `core_rsp_ready` to `u_core_port.output_side` (func mode only;
+not sign-off). A whole `make signoff` from an empty build folder takes
+more than 8 hours here.
 Runs 018, 019 and 021 are where the ECO stages got their present form.
 
 **Release 1.1** (`doc/release_1.1.rst`) is commit e0a2fee: the
@@ -95,7 +103,10 @@ Open, with reasons in `doc/release_1.2.rst`:
   its three faults. The misses that a whole run of commit 839cc53 listed
   (above: setup -38.3 ps at SS, hold at SS and TT, port skew at SS and FF,
   clock slew at TT, the run record) stay open until a run of the present
-  flow and RTL reaches sign-off.
+  flow and RTL reaches sign-off. In run 024 (present flow and RTL), the
+  ECO stage left hold at FF on the core request data inputs -23.1 ps
+  short, and two clock pins on a second-level tree net read over 280 ps
+  of slew at SS after the detailed route; the final ECO had not run on it.
 - The start-up clear runs twice after each reset, where the specification
   (section 10.4) describes one; `core_req_ready` still rises within the
   reset bound.
