@@ -250,6 +250,36 @@ dict for {key shorts} $need {
             break
         }
     }
+    # Where no pin pays for the listing's margin as well, the cells cover
+    # the shortfall below 0 ps alone. In run 024's first round 80 core
+    # request data inputs were 23.5 ps short at FF and 6 at SS, with about
+    # 100 ps of setup slack at SS; with the margin each needed an HB4,
+    # bounded at 90 ps at SS, and no pin paid for it.
+    set note ""
+    if {$chosen eq ""} {
+        set bare_fast [expr {max(0.0, [dict get $shorts fast] - $target)}]
+        set bare_slow [expr {max(0.0, [dict get $shorts slow] - $target)}]
+        if {$bare_fast > 0.0 || $bare_slow > 0.0} {
+            set bare_cells [cells_for $bare_fast $bare_slow]
+            set bare_bound 0.0
+            foreach cell $bare_cells {
+                set bare_bound [expr {$bare_bound + [dict get $slow_delay_bound $cell]}]
+            }
+            foreach pin [dict get $paths $key] {
+                lassign $pin inst_name port
+                if {[[[$block findInst $inst_name] getMaster] isBlock]} {
+                    continue
+                }
+                set cost [expr {$setup_room + $bare_bound * [slew_factor [pin_slew $inst_name $port]]}]
+                if {[setup_slack $inst_name $port] >= $cost} {
+                    set chosen $pin
+                    set cells $bare_cells
+                    set note " (without the listing's margin)"
+                    break
+                }
+            }
+        }
+    }
     if {$chosen eq ""} {
         puts $hold_log [format "left  %-64s short %5.1f/%5.1f ps: no cell pin on the path whose setup slack pays for %.0f ps at its slew" \
             [join $end /] [dict get $shorts fast] [dict get $shorts slow] $bound]
@@ -280,8 +310,8 @@ dict for {key shorts} $need {
         }
         incr inserted
     }
-    puts $hold_log [format "cells %-64s short %5.1f/%5.1f ps: %s at %s/%s" \
-        [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cells $inst_name $port]
+    puts $hold_log [format "cells %-64s short %5.1f/%5.1f ps: %s at %s/%s%s" \
+        [join $end /] [dict get $shorts fast] [dict get $shorts slow] $cells $inst_name $port $note]
 }
 set hold_summary "hold cells (round $round): $inserted for [expr {[dict size $need] - $left}] paths, $left paths without a pin that pays"
 puts $hold_log $hold_summary
