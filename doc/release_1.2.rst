@@ -227,12 +227,14 @@ record                                 excepted endpoints 2,864 (3,357 recorded)
 =====================================  ==============================================  ==========
 
 Run 024 (``runs/024_release_1_2.rst``), ``make signoff`` of commit
-6e82754 from an empty build folder, had reached its ECO route at its
-record. Its ECO stage read -40.9 ps setup at SS and -23.1 ps hold at FF
-before that route; the hold misses are the core request data inputs,
-whose delay cells would cost more setup than they have, and two clock
-pins that the tree builder hung on a second-level tree net read 305.2
-and 288.6 ps of slew at SS after the detailed route. Run 023's build
+6e82754 from an empty build folder, had reached the route of its final
+ECO's first round at its record. That round read +15.1 ps setup at SS
+before its route and left about 130 port ends of ``u_core_port`` short
+of hold at FF (the core request data inputs by 23.5 ps) with no delay
+cell that setup at SS pays for, also without the listing's margin
+(commit 9069ca3, tried on that round's database); two clock pins that
+the tree builder hung on a second-level tree net read 305.2 and 288.6 ps
+of slew at SS after the detailed route. Run 023's build
 (the RTL of commit 839cc53) went on with the present final ECO through
 its first round; the project's own timing sessions on that routed
 database, one corner at a time and in func mode only, read port

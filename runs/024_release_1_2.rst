@@ -17,7 +17,8 @@ on the same machine after the run is stopped. At 22:53, when the global route st
 was stopped and started again on commit b015f1c (below), whose changes
 touch only the routing sessions of the ECO stages; the capture-hold
 session, which had just started, ran again. At this record the run was
-in its ECO route; nothing after it was reached.
+in the route of its final ECO's first round; nothing after it was
+reached.
 
 Beside it, at a lower scheduling priority, run 023's build went on from
 its ECO route with the flow of commit 6e82754 and the RTL of commit
@@ -40,7 +41,8 @@ global route and repair                     22:52     52       61
 capture- and shift-mode hold stages         23:48     52       50
 detailed route                              00:33     45       96
 ECO stage (extraction, listings, repair)    01:10     37       16
-ECO route and flavour swaps                 running   n/a      n/a
+ECO route and flavour swaps                 02:05     55       n/a
+final ECO, first round before its route     02:17     12       n/a
 ==========================================  ========  =======  ========
 
 The ECO stage shared the machine with run 023's final ECO and with
@@ -79,6 +81,28 @@ wire)::
 
 Run 023's ECO stage read -38.6 ps setup and +9.4 and +4.9 ps hold at the
 same point, with 45 port ends left to the hold repair.
+
+The ECO route needed 9 passes to 0 markers (35965 2943 1764 118 30 11 7
+7 0) and read, routed and extracted, -73.3 ps setup and -20.3 ps hold at
+SS and -28.5 ps hold at FF; the flavour swaps took setup at SS to -13.7
+ps (``reports/5_4_vt_swap.txt``). The final ECO's first round
+(``reports/5_5_final_setup.txt``, ``5_5_final_eco.txt``, func, new and
+changed nets without wire)::
+
+    routed, before this round of the final ECO (func)
+    slow   setup wns    -13.7 ends short     7  hold wns    -20.3 ends short    19
+    fast   setup wns    128.3 ends short     0  hold wns    -23.5 ends short   144
+    later clocks: 38 port-path registers moved below 10 buffers, 16 back for the skew limit, 0 kept for their launch slack
+    after the hold cells (func; new and changed nets without wire)
+    slow   setup wns     15.1 ends short     0  hold wns     -6.1 ends short    15
+    fast   setup wns    142.6 ends short     0  hold wns    -23.5 ends short   115
+    hold cells (round 1): 667 for 704 paths, 168 paths without a pin that pays
+
+So setup at SS reads +15.1 ps before the round's route, and the ends
+without delay cells are port ends of ``u_core_port`` (the request data
+inputs first, 37.7 ps short at FF with the listing's margin, each
+needing an HB4 bounded at 90 ps at SS against about 100 ps of setup
+slack). The run was stopped in that round's route.
 
 Readings of the stage databases
 -------------------------------
@@ -182,15 +206,32 @@ listing took out the wires of 263 nets, the fourth attempt let the route
 stand, and a report with a marker without a box stopped the reading
 with an error.
 
+Hold cells without the margin (commit 9069ca3)
+----------------------------------------------
+
+A listed hold end for which no pin on its path pays for the cells of its
+shortfall with the listing's margin now gets the cells of its shortfall
+below 0 ps alone, at a pin that pays for those (``flow/final_eco.tcl``;
+the log line ends with "without the listing's margin"). Tried on run
+024's first-round database after ``flow/final_setup.tcl``
+(``5_5_final_setup.odb``, with the round's four hold listings, the
+final-setup step skipped, in a scratch folder): 28 paths got an HB3 so,
+such as ``u_core_port.request_data[37]`` (35.0 ps short at FF with the
+margin), and 131 paths stayed without cells: 53 ``request_data``, 46
+``output_data``, 16 ``output_side`` and 16 other ``u_core_port`` bits.
+For those the delay cells cost more setup at SS than the path has,
+so the mend has to come from elsewhere; this is open.
+
 Open at this record
 -------------------
 
-* Run 024 had reached its ECO route; its final ECO, finish, sign-off
-  run, own checks and netlist simulations were not reached, so no item
-  of the failure list of commit 839cc53 is known to be met or missed on
-  this RTL.
-* The request registers' port hold at FF (-23.1 ps after the ECO stage)
-  and the two clock pins on a second-level tree net are open in this
-  run's databases.
+* Run 024 had reached the route of its final ECO's first round; its
+  second round, finish, sign-off run, own checks and netlist simulations
+  were not reached, so no item of the failure list of commit 839cc53 is
+  known to be met or missed on this RTL.
+* Hold at FF and SS on about 130 port ends of ``u_core_port`` (request
+  data inputs, response data and side registers) has no delay cell that
+  setup at SS pays for, and the two clock pins on a second-level tree
+  net were not read after routing.
 * The first round of the final ECO reads about 23 ps better before its
   route than after it.

@@ -35,7 +35,7 @@ Run   Stage reached        Cells (synth)     WNS ps    TNS ns    Hold  Overflow 
 019   ECO after route      56,429            -56.1     -3.26     -17   0         0    n/a (1.2, stopped)
 021   final ECO, round 1   56,429            -50.5     n/a       -4    0         n/a  n/a (1.2, stopped)
 023   final ECO, round 1   57,019            -33.2     n/a       +5    0         0    n/a (1.2, stopped)
-024   ECO route            56,352            -40.9     -0.12     -23   0         n/a  n/a (1.2, stopped)
+024   final ECO, round 1   56,352            +15.1     n/a       -23   0         n/a  n/a (1.2, stopped)
 ====  ===================  ================  ========  ========  ====  ========  ===  ===================
 
 Records: ``001_stream_count.rst`` (STREAMS 16 against 8), ``002_trial_placement.rst``
@@ -64,7 +64,7 @@ test-mode analyses on it), ``016_eco_retry_limit.rst`` (the lock-retry limit ECO
 1.1 on run 015's database: edit, routing, repair round, whole sign-off run, SIGNOFF PASS, and
 make's second build of its stages), ``017_clean_checkout.rst`` (``make signoff`` of release 1.1 from a clean
 checkout: the 1.0 database rebuilt with run 015's netlist and DEF bytes, the ECO's stages as in
-run 016, both configurations SIGNOFF PASS and the release bars met, in two parts), ``018_release_1_2.rst`` (release 1.2 from the merged RTL: clock-tree legalization, stages to the detailed route, the ECO stage's access-point stops and slow region, through the ECO stage, stopped in the final ECO), ``019_release_1_2.rst`` (release 1.2 with the last predictor change: the global route's incremental overflow, the detailed route in 12 passes, the ECO stage holding the response register block and its route in 9 passes, the wider block and the unheld ECO stage tried, the final ECO's hard-region hold tried on run 018), ``021_release_1_2.rst`` (release 1.2 from an empty build folder on a new machine: run 019's figures repeated to the ECO route, the final ECO's first round held and not held, both short on the credit counter's port path, and the RTL with kept sums placed), ``023_release_1_2.rst`` (release 1.2 with the kept sums from an empty build folder to its ECO route, the failure list of commit 839cc53's sign-off elsewhere, the final ECO's clusters, routed clock check and hold listings at TT, tried on the detailed-route database, and the response register kept nets placed), ``024_release_1_2.rst`` (release 1.2 at commit 6e82754 from an empty build folder to its ECO route: the request inputs' hold and two clock pins on a tree trunk after the ECO stage; run 023's build through the present final ECO's first round, read at SS, TT and FF; route sessions that start again on markers left). Run 014, the committed flow's final ECO run from make on run 013's
+run 016, both configurations SIGNOFF PASS and the release bars met, in two parts), ``018_release_1_2.rst`` (release 1.2 from the merged RTL: clock-tree legalization, stages to the detailed route, the ECO stage's access-point stops and slow region, through the ECO stage, stopped in the final ECO), ``019_release_1_2.rst`` (release 1.2 with the last predictor change: the global route's incremental overflow, the detailed route in 12 passes, the ECO stage holding the response register block and its route in 9 passes, the wider block and the unheld ECO stage tried, the final ECO's hard-region hold tried on run 018), ``021_release_1_2.rst`` (release 1.2 from an empty build folder on a new machine: run 019's figures repeated to the ECO route, the final ECO's first round held and not held, both short on the credit counter's port path, and the RTL with kept sums placed), ``023_release_1_2.rst`` (release 1.2 with the kept sums from an empty build folder to its ECO route, the failure list of commit 839cc53's sign-off elsewhere, the final ECO's clusters, routed clock check and hold listings at TT, tried on the detailed-route database, and the response register kept nets placed), ``024_release_1_2.rst`` (release 1.2 at commit 6e82754 from an empty build folder to its final ECO's first round: port ends whose hold no delay cell pays for, two clock pins on a tree trunk, hold cells without the margin; run 023's build through the present final ECO's first round, read at SS, TT and FF; route sessions that start again on markers left). Run 014, the committed flow's final ECO run from make on run 013's
 earlier stages, is described in ``013_final_eco_rounds.rst`` and has no row: run 015 rebuilt the
 same layout.
 
@@ -72,5 +72,5 @@ From run 013 the slack and hold columns are sign-off's (setup at SS in func,
 hold the worst over all modes at FF), for runs that reached sign-off. For
 runs 018 to 024, which did not, they are the flow's own figures at the
 stage reached: for 023 the final ECO's first round after its route (func,
-both corners in one session), for 024 the ECO stage after its repair and
-before its route.
+both corners in one session), for 024 the final ECO's first round after its
+hold cells and before its route.

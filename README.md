@@ -73,11 +73,13 @@ of its load select, so that `core_rsp_ready` reaches a response bit
 through seven cells instead of nine. Neither change has been laid out to
 the end, so every item above is still open. Run 024
 (`runs/024_release_1_2.rst`), `make signoff` of commit 6e82754 from an
-empty build folder, had reached its ECO route at its record; its ECO
-stage left hold at FF short by 23.1 ps on the core request data inputs
-(80 ends whose delay cells would cost more setup than they have), and
-two clock pins that the tree builder hung on a second-level tree net read
-over 280 ps of slew at SS after the detailed route. Run 023's build
+empty build folder, had reached the route of its final ECO's first
+round at its record: that round read +15.1 ps setup at SS before its
+route, and left about 130 port ends of `u_core_port` (the core request
+data inputs first, 23.5 ps short at FF) without delay cells, since none
+pays at SS even without the listing's margin (commit 9069ca3); two clock
+pins that the tree builder hung on a second-level tree net read over
+280 ps of slew at SS after the detailed route. Run 023's build
 (commit 839cc53's RTL) went on with the present final ECO through its
 first round: the project's own timing sessions on that routed database
 read port registers within 36.8 ps of the mean, clock-pin slew at most
@@ -104,9 +106,11 @@ Open, with reasons in `doc/release_1.2.rst`:
   (above: setup -38.3 ps at SS, hold at SS and TT, port skew at SS and FF,
   clock slew at TT, the run record) stay open until a run of the present
   flow and RTL reaches sign-off. In run 024 (present flow and RTL), the
-  ECO stage left hold at FF on the core request data inputs -23.1 ps
-  short, and two clock pins on a second-level tree net read over 280 ps
-  of slew at SS after the detailed route; the final ECO had not run on it.
+  final ECO's first round left about 130 port ends of `u_core_port`
+  short of hold at FF (the core request data inputs by 23.5 ps) with no
+  delay cell that setup at SS pays for, and two clock pins on a
+  second-level tree net read over 280 ps of slew at SS after the
+  detailed route; its second round, finish and sign-off were not reached.
 - The start-up clear runs twice after each reset, where the specification
   (section 10.4) describes one; `core_req_ready` still rises within the
   reset bound.
